@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. A second reading of the plan against
+the requirements added four cases (rows 13 to 16). The table keeps each
+failing case, its severity, what changed, and the test or run that covers
+it. Runs named ``test=...`` are runs of the top-level testbench (see
+Verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A query's last points reach the distance stages after the lane has
+       moved on, so its ID is gone when it ends. With the result stream
+       stalled, the next query's points are inserted over a finished list.
+     - high
+     - A finishing context keeps ID, coordinates and counts until the end
+       reaches the list. A query starts scanning only while at most one
+       earlier query of the lane has not left the result register.
+     - ``test=backpressure``
+   * - 2
+     - With a deferral limit of 0 the last read can be elided, and with an
+       empty home bucket and bound 0 no read is made at all. Such a query
+       never finishes, and a pending load waits forever.
+     - high
+     - The scanner sends an end token after every query's last decision. It
+       reads no bank and closes the query.
+     - ``test=empty``, ``test=elision``
+   * - 3
+     - A synchronous reset cannot reach flops behind a closed root gate, so
+       arbiter pointers keep their old value after ``rst_n``.
+     - high
+     - Every root gate is held open while its domain's reset is asserted,
+       and the minimum reset length counts the synchronizer, the enable flop
+       and one gated edge.
+     - ``test=resetsweep`` (reset after idle, then a bank conflict); the
+       four-state reset check
+   * - 4
+     - ``rst_n`` alone returns the compute side's configuration to its reset
+       values while the registers still show the written ones.
+     - high
+     - After either reset the fabric side sends the whole configuration
+       again, and ``query_tready`` stays low until it has landed.
+     - ``test=resets``
+   * - 5
+     - An AHB transfer in the first cycle after ``hresetn`` lands in logic
+       still held by a reset synchronizer.
+     - medium
+     - ``hresetn`` is used directly as a synchronous reset, timed as an
+       input on ``hclk``.
+     - ``test=resets``
+   * - 6
+     - The backtrack decision of a new query can use the fourth-best of the
+       query before it.
+     - medium
+     - The decision uses the query's own fourth-best, which counts as the
+       largest value until four of its own points are in the list.
+     - ``test=fourthbest``
+   * - 7
+     - Node bank 0 serves every root read and limits throughput at eight
+       and ten lanes.
+     - medium
+     - Nodes 0 to 2 are held in flops, so levels 0 and 1 need no bank read.
+     - ``test=workload`` figure; the model's figure before the lane RTL
+   * - 8
+     - A configuration change in traffic takes effect on a ``clk`` edge that
+       depends on the clock phase, which a model stepped on ``clk`` alone
+       cannot follow.
+     - medium
+     - The specification fixes the edge on which a transfer lands, and the
+       model steps both clocks at the testbench's exact edges.
+     - ``test=config``
+   * - 9
+     - The lane-to-arbiter retry loop misses the period on LVT at the far
+       corner of the lanes' region.
+     - medium
+     - The loop is built from SLVT where needed, requests are one-hot by
+       bank, and every scanner's request flops stay within 100 um of the
+       arbiter.
+     - Placed timing of the retry loop, reported by name in the run records
+   * - 10
+     - The lanes' region runs at about 70% while the east half is nearly
+       empty.
+     - medium
+     - Regions are sized from their units' synthesized area at no more than
+       63%, and the macro block is kept to about 87 um wide.
+     - Floorplan check in CI
+   * - 11
+     - Four stacked node banks block the channel's west opening, and the
+       loader has no room.
+     - medium
+     - Node banks sit west of the rows, two against P0 and two against P4,
+       and the loader and counters sit in the channel.
+     - Global-route congestion at the channel opening, with its picture
+   * - 12
+     - The load stream's output budget against a balanced clock tree.
+     - none
+     - No fault, because budgets count from the mean clock arrival. Every
+       port is registered at the boundary.
+     - Sign-off port budget and port skew items
+   * - 13
+     - With every input registered, a result word is either taken twice or
+       lost, because the block learns of ``result_tready`` one cycle late.
+       An AHB read cannot return data in the data phase after its address
+       phase.
+     - high
+     - ``result_tready`` and the AHB address-phase inputs feed next-state
+       logic directly, within their budgets. Every other input and every
+       output stays registered.
+     - ``test=backpressure``, ``test=regs``, the testbench's stream and bus
+       checks
+   * - 14
+     - ``hresetn`` during a configuration transfer clears the held data while
+       the compute side captures it, so a torn configuration can be taken.
+     - medium
+     - The held data are never reset and change only while the request and
+       the synchronized acknowledge are both low. A reset clears only the
+       request.
+     - ``test=resetsweep``; the crossing check in sign-off. Simulation
+       cannot show a metastable capture, so the structure is what covers it.
+   * - 15
+     - A rejected tile leaves the old tile marked valid but partly
+       overwritten, and queries run on a mix of two tiles.
+     - medium
+     - The first beat of a load clears tile valid, and only a correct beat
+       1087 sets it again.
+     - ``test=loaderr``
+   * - 16
+     - Writing a lane mask of zero strands a query already accepted by the
+       dispatcher, so busy never clears and a load waits forever.
+     - medium
+     - ``query_tready`` falls at once, the queued queries still go to lanes
+       of the last non-zero mask, and queued queries count as in flight.
+     - ``test=config``

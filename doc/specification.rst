@@ -1,0 +1,319 @@
+Bachata-KNN specification
+=========================
+
+Bachata-KNN finds the four nearest points of a tile for each query that it
+receives. A tile holds up to 2,048 points, sorted into 256 buckets of eight by
+a 255-node tree. ``LANES`` query lanes (8 in this implementation, 4 to 10
+allowed) work in parallel. Each lane walks the tree for one query while it
+scans buckets for the query before it, and all lanes share twelve SRAMs
+through one arbiter. The block is one hard macro in ASAP7, closed at
+1.35 GHz, and the same macro is placed four times in the accelerator.
+
+This page is the specification that the RTL and the reference model
+(``model/knn_model.py``) both follow. Ports, registers, the tile format and
+the result word are in interface.rst. The rules below are exact to the
+cycle wherever a result, its order or a counter can depend on them.
+
+Conventions
+-----------
+
+Cycle ``n`` of ``clk`` is the interval from rising edge ``n`` to edge
+``n+1``. "X in cycle ``n``" is the value that a register holds after edge
+``n``. "X is set in cycle ``n``" means that X takes the new value at edge
+``n+1``. The same holds for ``hclk``. Combinational terms in a rule use the
+register values of that cycle.
+
+Tile and tree
+-------------
+
+Bucket ``b`` (0 to 255) holds up to eight points in slots ``j`` = 0 to 7.
+Slot ``j`` of bucket ``b`` is word ``b`` of point bank ``(b + j) mod 8``, and
+its memory address is ``8b + ((b + j) mod 8)``. Node ``n`` (0 to 254) is word
+``n div 4`` of node bank ``n mod 4``. Its children are ``2n+1`` (left) and
+``2n+2`` (right). Levels 0 to 7 hold nodes ``2^l - 1`` to ``2^(l+1) - 2``.
+Bottom node ``127+k`` owns buckets ``2k`` (left) and ``2k+1`` (right).
+
+A query goes right at a node when its coordinate in the node's split
+dimension is greater than or equal to the split value. The eight decisions,
+root first, give the home bucket ``h`` from its most significant bit down.
+At level ``l`` the plane difference is ``e_l = q[dim] - split`` (17 bits,
+signed), and the candidate is the bucket ``h XOR (1 << (7 - l))``. Nodes 0, 1
+and 2 are also held in flip-flops, written from beat 0 of the tile, so the
+lane decides levels 0 and 1 in one cycle without a bank read.
+
+Squared distances are exact: ``(px-qx)^2 + (py-qy)^2 + (pz-qz)^2`` with
+17-bit differences, kept as 36 bits. The plane distance of a candidate is
+``e_l^2``. The largest value, ``2^36 - 1``, is written MAX.
+
+Configuration
+-------------
+
+The compute side holds the active configuration: lane enable mask, backtrack
+bound and deferral limit. It changes only when a transfer from the fabric
+side lands (Clock domain crossings). Reset values are all lanes enabled,
+bound 2 and limit 15. A bound of 3 acts as 2.
+
+Query port and dispatcher
+-------------------------
+
+The port flip-flops take ``query_tvalid`` and ``query_tdata`` at every edge,
+together with a copy of ``query_tready``. A query is accepted in cycle ``c``
+(``acc(c)``) when both copies are high, which means that it was transferred
+at edge ``c``. It enters the dispatch queue, four entries deep, at edge
+``c+1``.
+
+``query_tready`` in cycle ``c+1`` is high when all of these hold in cycle
+``c``: the tile is valid, the compute side holds a configuration
+(``cfg_loaded``), the loader is idle and sees no ``load_tvalid``, the active
+mask is not zero, and ``queue(c) - pop(c) + acc(c) + query_tready(c) <= 3``.
+
+Dispatch mask ``m(c)`` is the active mask if it is not zero, else the last
+non-zero active mask (reset: all ones). In cycle ``c`` the head of the queue
+is handed to the lowest lane ``L`` with ``m(c)[L]`` set and an empty descent
+stage, leaving out the lane that was handed a query in cycle ``c-1``. The
+hand-over register and the lane's root clock gate enable are set in cycle
+``c``. The lane's descent stage takes the query at edge ``c+2``, so its first
+descent cycle is ``d0 = c+2``. The lane keeps the backtrack bound of cycle
+``c+1`` for the whole query.
+
+Descent
+-------
+
+In ``d0`` the lane decides levels 0 and 1 from the node flip-flops and sets
+the request for the level 2 node. A node request for node ``n`` goes to bank
+``n mod 4`` at word ``n div 4``. A request in cycle ``r`` that is granted
+reads the bank at edge ``r+1``, and the lane compares in ``r+1`` and sets the
+request for the next level, which is made from ``r+2``. A request that is not
+granted is made again in the next cycle, and counts one node deferral. Without
+conflicts the level 2 to 7 requests are made in ``d0+1``, ``d0+3``, ...,
+``d0+11``, and the level 7 word arrives in ``t7 = d0+12``.
+
+The home bucket's fill count comes from the level 7 word. The two levels with
+the smallest ``|e_l|`` give candidate 1 and candidate 2, in that order, and a
+tie goes to the lower level. For candidate ``k`` (1 or 2) with ``k <=
+bound``, a fill-count read of its bottom node ``127 + (c_k >> 1)`` is made,
+unless its level is 7, whose fill count comes from the level 7 word. The
+first of these reads is requested from ``t7+2``, and the second from the
+cycle after the first one's grant. Each is repeated until granted.
+
+The descent is done in cycle ``D = max(t7 + 4, F + 1)``, where ``F`` is the
+cycle in which the last fill-count word arrives (grant cycle plus one). From
+``D`` the descended query waits for the scanner.
+
+Scanner
+-------
+
+The scanner makes at most one point request a cycle. Its request register
+holds a read of slot ``j`` of bucket ``B`` (bank ``(B + j) mod 8``, word
+``B``), a bare end token, or nothing.
+
+Arbitration of a read in cycle ``g``:
+
+- Granted: the decision of the read is "granted".
+- Not granted: one point deferral is counted. If the read has already lost
+  ``limit`` times or more (the active deferral limit in cycle ``g``), the
+  decision is "elided". Otherwise the loss count goes up by one and the read
+  is requested again in ``g+1``.
+
+A granted or elided read is decided. The next request is set in the cycle of
+the decision:
+
+1. If ``j + 1`` is below the fill count of the bucket, slot ``j+1`` of the
+   same bucket.
+2. Else, for each later candidate ``k`` in order (after the home bucket:
+   candidate 1 then 2; after candidate 1: candidate 2), the candidate is
+   visited when ``k <= bound`` and its plane distance is below ``fb(g)``. A
+   visited candidate counts as a bucket visited. If its fill count is not
+   zero, its slot 0 is next. If it is zero, the next candidate is tried in
+   the same way.
+3. Else the query ends, and the end flag goes with this cycle's decision.
+
+``fb(g)``, the fourth-best distance of the query's own list, is the fourth
+entry of the top-four list if the list holds four entries, no end flag is
+in the pipeline (slots decided in ``g-7`` to ``g-1``) and the list is not
+held (Top four). Otherwise it is MAX.
+
+The last decision of a query and the start of the next one can fall in the
+same cycle, so the scanner needs no idle cycle between queries.
+
+A query starts in cycle ``c`` when its descent is done (``D <= c``), the
+scanner is idle in ``c`` or decides the last read of the query ahead in
+``c``, and ``U(c) <= 1``. ``U`` counts the lane's queries that have started
+and not yet left the result register. It rises at the edge after a start and
+falls at the edge at which the collector takes the lane's result register. At the start the home bucket counts as
+visited and the first request is found as in rule 2 with ``fb`` = MAX, with
+the home bucket's slot 0 ahead of the candidates when its fill count is not
+zero. If there is nothing to read, the request register holds a bare end
+token, which is decided in ``c+1`` and carries the end flag. The descent
+stage is empty from ``c+1``.
+
+Distance pipeline and top four
+------------------------------
+
+A slot decided in cycle ``g`` carries a point if it was granted, and the end
+flag if it ended its query. The bank is read at edge ``g+1``. The word is in
+the crossbar register at ``g+2`` and the lane's input register at ``g+3``.
+The differences are registered at ``g+4``, the squares at ``g+5`` and
+``g+6``, and the sum at ``g+7``. The top-four list handles the slot in cycle
+``g+7`` and is updated at edge ``g+8``, eight edges after the grant. Only a
+granted point loads the distance pipeline's input registers, so the squarers
+hold still while the lane is idle, disabled or waiting on a deferred read.
+
+The list holds up to four entries in ascending order of (distance, memory
+address). A point goes in at its place. When the list is full, it goes in
+only if it is below the fourth entry, which then drops out.
+
+A slot with the end flag, handled in ``t``, first puts in its point if it
+has one. If the result register is empty in ``t``, the list moves into it at
+edge ``t+1`` and the list is emptied. Otherwise the list is held, complete,
+and moves at the edge after the first cycle in which the result register is
+empty. No point of a later query reaches a held list, because such a query
+cannot start (``U``).
+
+The result word (interface.rst) takes the query's ID, the list's entries
+and their count, the number of its reads that were elided, the number that
+were granted (points evaluated) and the number of buckets visited, home
+included.
+
+Result collector
+----------------
+
+Lanes whose list moves into their result register in cycle ``c`` join the
+completion queue at edge ``c+1``, in ascending lane order. In cycle ``c``,
+if the completion queue is not empty and the output register is empty or
+its word is taken in ``c`` (``result_tvalid`` and ``result_tready``), the
+head lane's result moves into the output register at edge ``c+1``, and that
+lane's result register is empty from ``c+1``.
+
+Arbiter
+-------
+
+Each of the twelve banks has a round-robin arbiter over the lanes. In each
+cycle the grant goes to the first requesting lane at or after the bank's
+pointer, counting upwards and wrapping. The pointer then moves to the lane
+after the one granted, and stays where it is in a cycle without requests.
+Pointers reset to lane 0. A lane makes at most one point request and one node
+request a cycle. During a load the loader owns every bank, and no lane
+requests.
+
+Loader
+------
+
+The port flip-flops take ``load_tvalid``, ``load_tlast`` and
+``load_tdata`` at every edge, together with a copy of ``load_tready``. A beat
+is taken in cycle ``c`` when both copies are high.
+
+- Idle: when ``load_tvalid`` is seen in ``c``, ``query_tready`` is low in
+  ``c``, no query is in flight in ``c`` and none was accepted in ``c``, the
+  loader starts a load with beat 0 in ``c+1``. A beat taken while idle is
+  beat 0 of a new load.
+- Loading: each beat taken is written at its beat number. Beat 0 clears the
+  tile valid status. A beat with ``load_tlast`` ends the load: valid tile if
+  it was beat 1087, else a load error. Beat 1087 without ``load_tlast`` is a
+  load error, and the loader drops beats up to and including the next one
+  with ``load_tlast``.
+- ``load_tready`` in cycle ``c+1`` is high when the loader is loading or
+  dropping in ``c+1``.
+
+A load error sets the load error status and counts once. A valid tile clears
+the status. Bank writes land no later than the second edge after the beat is
+taken.
+
+Busy and counters
+-----------------
+
+A query is in flight from the edge on which it is accepted until the edge on
+which its result is taken. Busy is high while a query is in flight or the
+loader is not idle. The counters count the events of cycle ``c`` at edge
+``c+2``: queries accepted, results taken, points granted, reads elided,
+point and node deferrals, cycles with a query in flight, and load errors.
+
+Clock domain crossings
+----------------------
+
+Configuration, from ``hclk`` to ``clk``, by a four-phase handshake with held
+data:
+
+- Fabric side, every ``hclk`` edge: a write to ``LANE_ENABLE``,
+  ``BACKTRACK`` or ``DEFER_LIMIT`` marks the configuration dirty. When the
+  request is low, the synchronized acknowledge is low, the compute side is
+  not seen in reset, and the configuration is dirty, the held data take the
+  current register values, the request rises and dirty clears (unless a
+  write lands at the same edge). When the request and the synchronized
+  acknowledge are both high, the request falls. When the compute side is
+  seen in reset, the request falls and the configuration is marked dirty.
+- Compute side, every ``clk`` edge: the request passes two synchronizer
+  flip-flops. The acknowledge follows the second stage. When the second stage
+  is high and the acknowledge is low in cycle ``c``, the active
+  configuration takes the held data at edge ``c+1``, and ``cfg_loaded`` is
+  set.
+
+A request that rises at an ``hclk`` edge is first taken at the first ``clk``
+edge strictly after it, so the active configuration changes at the third
+``clk`` edge after the request rises. The held data are not reset by either
+reset, and change only while the request and the synchronized acknowledge
+are both low, so the compute side never takes a torn or changing word.
+
+Counter snapshot, from ``clk`` to ``hclk``, by the same handshake in the
+other direction: writing 1 to ``SNAPSHOT`` bit 0 marks a snapshot pending.
+When pending, with the request and the synchronized acknowledge low, the
+request rises. The compute side copies its counters into held registers at
+the edge after the cycle in which its second synchronizer stage is high and
+its acknowledge low, and raises the acknowledge. When the fabric side sees
+the acknowledge high, it copies the held registers into ``QUERIES`` to
+``LOAD_ERRORS``, drops the request and clears pending. A compute reset seen
+on the fabric side abandons a pending snapshot.
+
+Status bits tile valid, busy, load error and compute domain in reset pass
+two-flop synchronizers into ``hclk``.
+
+AHB-Lite timing
+---------------
+
+An address phase is taken at an ``hclk`` edge where ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` are high. For a write taken at edge
+``A``, ``ahb_hwdata`` is registered at ``A+1`` and the register changes at
+``A+2``. A read taken at ``A`` loads ``ahb_hrdata`` at ``A``, with the data
+of a write that changes the same register at ``A`` passed through. A read
+taken directly after a write (at the next edge) gets one wait state:
+``ahb_hreadyout`` is low in its first data cycle, and ``ahb_hrdata`` is
+loaded one edge later.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, which ``test_mode`` bypasses. Every compute flip-flop outside
+the synchronizers resets synchronously while the synchronized reset is low,
+and every root clock gate is held open while it is low. ``hresetn`` is
+synchronous to ``hclk`` and resets the fabric flip-flops directly, without a
+synchronizer, so a transfer in the first cycle after it ends is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - Minimum length
+   * - ``rst_n`` alone
+     - Lanes, arbiter, loader, dispatcher, collector and counters restart.
+       Queries in flight are lost, the tile is invalid and the counters are
+       zero. The stream ports hold ready and valid low until the synchronized
+       reset has released their logic, and ``query_tready`` stays low until
+       the configuration sent again after the reset has landed. The registers
+       keep their values.
+     - 4 ``hclk`` periods and 8 ``clk`` periods (8.9 ns at the nominal
+       clocks)
+   * - ``hresetn`` alone
+     - Registers return to their reset values, which are then sent to the
+       compute side. A snapshot in progress is abandoned. Queries and loads go
+       on with the active configuration until the new one lands.
+     - 2 ``hclk`` periods
+   * - Both
+     - As both of the above
+     - As ``rst_n``
+
+The ``rst_n`` length covers the synchronizer, the root gate's enable
+flip-flop and one gated edge (3 ``clk`` periods), and the fabric side's
+synchronizer and the edge on which it drops a configuration request (3
+``hclk`` periods), with one period of margin on each clock.
