@@ -101,6 +101,11 @@ def unpack_result(word):
     }
 
 
+def arbitrate(requesters, pointer, lane_count):
+    """Round-robin grant: the first requesting lane at or after the pointer."""
+    return min(requesters, key=lambda index: (index - pointer) % lane_count)
+
+
 class Tile:
     """Point and node banks. SRAM contents survive every reset."""
 
@@ -161,7 +166,8 @@ class Descent:
         self.fills = [right if go_right else left, 0, 0]
         sibling_fill = left if go_right else right
 
-        # Candidates: two smallest plane differences, ties to the lower level
+        # Candidate 1 is read for its fill count before candidate 2 when
+        # both need a read.
         order = sorted(range(8), key=lambda lev: (abs(self.planes[lev]), lev))[:2]
         self.buckets = [self.home, 0, 0]
         self.plane_distances = [0, 0, 0]
@@ -189,13 +195,17 @@ class Scan:
         self.elided = 0
         self.granted = 0
         self.visited = 1
+        self.visited_buckets = [self.buckets[0]]
+        self.decisions = []
 
     def next_read(self, stage, slot, fourth_best):
+        # A visited candidate counts in the result even when it is empty.
         if slot + 1 < self.fills[stage]:
             return (stage, slot + 1)
         for rank in range(stage + 1, 3):
             if rank <= self.bound and self.plane_distances[rank] < fourth_best:
                 self.visited += 1
+                self.visited_buckets.append(self.buckets[rank])
                 if self.fills[rank]:
                     return (rank, 0)
         return None
@@ -205,6 +215,8 @@ class Lane:
     def __init__(self, index, tile):
         self.index = index
         self.tile = tile
+        self.moves = []
+        self.finished = []
         self.reset()
 
     def reset(self):
@@ -217,7 +229,6 @@ class Lane:
         self.result = None
         self.open_queries = 0
         self.handed = None
-        self.log = []
 
     # requests of the current cycle
     def node_bank(self):
@@ -233,10 +244,7 @@ class Lane:
         stage, slot, _losses = request
         return (self.scan.buckets[stage] + slot) % POINT_BANKS
 
-    def descent_empty(self):
-        return self.descent is None
-
-    def fourth_best(self, cycle):
+    def fourth_best(self):
         if len(self.top) < 4 or self.held is not None:
             return MAX_DISTANCE
         for record in self.pipeline:
@@ -287,6 +295,7 @@ class Lane:
                             descent.fill_from = cycle + 2
                         else:
                             descent.done = cycle + 4
+                # Without fill-count reads the descent is done in t7 + 4.
                 if (descent.fill_from == cycle + 1 and descent.request is None
                         and descent.fill_reads):
                     descent.request = ("fill",) + descent.fill_reads[0][::-1]
@@ -312,24 +321,29 @@ class Lane:
                 point = unpack_point(tile.point(bucket, slot))
                 distance = squared_distance(point[1:], scan.coords)
                 record_point = (distance, point_address(bucket, slot), point[0])
+                scan.decisions.append((cycle, bucket, slot, True))
             else:
                 events[POINT_DEFERRALS] += 1
                 if losses >= limit:
                     decided = True
                     scan.elided += 1
                     events[ELIDED] += 1
+                    scan.decisions.append((cycle, scan.buckets[stage], slot, False))
                 else:
                     next_request = (stage, slot, losses + 1)
             if decided:
-                following = scan.next_read(stage, slot, self.fourth_best(cycle))
+                following = scan.next_read(stage, slot, self.fourth_best())
                 if following is None:
                     end = (scan.ident, scan.elided, scan.granted, scan.visited)
                     next_request = None
                 else:
                     next_request = following + (0,)
         ending = end is not None
+        if ending:
+            self.finished.append(scan)
 
-        # start of the next query
+        # start of the next query; a bare end token decided in this cycle
+        # counts as the last read of the query ahead
         started = False
         if (descent is not None and descent.done is not None and descent.done <= cycle
                 and (request is None or ending) and self.open_queries <= 1):
@@ -361,6 +375,7 @@ class Lane:
                     top.append(point)
                     top.sort()
                 elif point[:2] < top[3][:2]:
+                    # "below the fourth entry" is taken in (distance, address) order
                     top[3] = point
                     top.sort()
             if handled[2] is not None:
@@ -368,7 +383,7 @@ class Lane:
         if self.held is not None and result_empty:
             ident, elided, granted, visited = self.held
             self.result = pack_result(ident, self.top, elided, granted, visited)
-            self.log.append((cycle, ident, visited))
+            self.moves.append((cycle, self.index, ident))
             self.top = []
             self.held = None
             moved = True
@@ -395,15 +410,17 @@ class ComputeDomain:
         self.lanes = [Lane(index, tile) for index in range(lanes)]
         self.reset_first = 0
         self.reset_second = 0
+        # synchronizers and snapshot registers, which no reset clears
         self.config_sync = [0, 0]
         self.snapshot_sync = [0, 0]
-        self.reset_logic()
+        self.snapshot_held = [0] * COUNTERS
         if rng is not None:
             self.config_sync = [rng.randrange(2), rng.randrange(2)]
             self.snapshot_sync = [rng.randrange(2), rng.randrange(2)]
+            self.snapshot_held = [rng.getrandbits(32) for _ in range(COUNTERS)]
             self.reset_first = rng.randrange(2)
             self.reset_second = rng.randrange(2)
-        self.trace = None
+        self.reset_logic()
 
     def reset_logic(self):
         lanes = self.lane_count
@@ -411,6 +428,7 @@ class ComputeDomain:
         for lane in self.lanes:
             lane.reset()
         self.pointers = [0] * (POINT_BANKS + NODE_BANKS)
+        self.winners = [None] * (POINT_BANKS + NODE_BANKS)
         self.node_flops = [0, 0, 0]
 
         # ports
@@ -451,8 +469,6 @@ class ComputeDomain:
         self.counters = [0] * COUNTERS
         self.events = [0] * COUNTERS
         self.snapshot_ack = 0
-        if not hasattr(self, "snapshot_held"):
-            self.snapshot_held = [0] * COUNTERS
 
     def in_reset(self):
         return 0 if self.reset_second else 1
@@ -508,11 +524,12 @@ class ComputeDomain:
                 requests[POINT_BANKS + bank].append(lane.index)
         point_grants = [False] * lane_count
         node_grants = [False] * lane_count
+        self.winners = [None] * (POINT_BANKS + NODE_BANKS)
         for bank, requesters in enumerate(requests):
             if not requesters:
                 continue
-            pointer = self.pointers[bank]
-            winner = min(requesters, key=lambda index: (index - pointer) % lane_count)
+            winner = arbitrate(requesters, self.pointers[bank], lane_count)
+            self.winners[bank] = winner
             self.pointers[bank] = (winner + 1) % lane_count
             if bank < POINT_BANKS:
                 point_grants[winner] = True
@@ -561,6 +578,9 @@ class ComputeDomain:
         loader = self.loader
         tile_valid = self.tile_valid
         load_error = self.load_error
+        # A beat taken while idle is beat 0 of a new load, ahead of the start
+        # rule, and with load_tlast it is a load error. The load error status
+        # is cleared only by a valid tile and by rst_n.
         if beat_taken:
             if loader == DROPPING:
                 if self.load_last:
@@ -597,6 +617,9 @@ class ComputeDomain:
         room = queue_length - (popped is not None) + accepted + self.query_ready <= 3
         query_ready = int(bool(self.tile_valid and self.config_loaded and self.loader == IDLE
                                and not self.load_valid and self.mask and room))
+        # Busy is registered before its synchronizer, so it follows the
+        # cycle's state one edge late. A query counts from the cycle in which
+        # it is accepted to the cycle in which its result is taken.
         self.busy = 1 if (in_flight or self.loader != IDLE) else 0
         self.in_flight += accepted - taken
         self.loader = loader
@@ -654,7 +677,8 @@ class FabricDomain:
     def __init__(self, lanes, rng=None):
         self.lane_count = lanes
         self.all_lanes = (1 << lanes) - 1
-        # The held data and the synchronizer flops have no reset.
+        # The held data and the synchronizer flops have no reset. hresetn
+        # resets every other fabric flop.
         self.config_held = (self.all_lanes, 2, 15)
         self.ack_sync = [0, 0]
         self.snapshot_ack_sync = [0, 0]
@@ -688,11 +712,15 @@ class FabricDomain:
         self.hreadyout = 1
 
     def status(self):
+        # bit 4: a configuration write not yet sent, or a request up
         return (self.status_sync[0][1] | self.status_sync[1][1] << 1
                 | self.status_sync[2][1] << 2 | self.reset_sync[1] << 3
                 | (self.dirty | self.config_request) << 4 | self.snapshot_pending << 5)
 
     def read_value(self, address, landing, data):
+        """Read data from the values before the edge, with a word write to
+        the same register landing at this edge passed through. Addresses are
+        decoded on bits 11:2, and BACKTRACK reads back 3 as written."""
         register = address & 0xFFC
         forward = landing is not None and landing[1] and (landing[0] & 0xFFC) == register
         if register == LANE_ENABLE:
@@ -749,7 +777,8 @@ class FabricDomain:
             elif register == SNAPSHOT and data & 1:
                 snapshot_write = True
 
-        # address phase and read data
+        # address phase and read data; a read directly after any write,
+        # whatever its size or address, waits one cycle
         taken = bus["hsel"] and bus["htrans"] & 2 and self.hreadyout
         hrdata = self.hrdata
         hreadyout = self.hreadyout
@@ -781,7 +810,8 @@ class FabricDomain:
             request = 0
         dirty = dirty or config_write
 
-        # snapshot handshake
+        # snapshot handshake; a compute reset wins over a completion, and a
+        # SNAPSHOT write landing at the same edge leaves the snapshot pending
         pending = self.snapshot_pending
         snapshot_request = self.snapshot_request
         if compute_in_reset:
@@ -820,6 +850,9 @@ class FabricView:
 
 
 class AhbRecord:
+    """One bus record of the testbench. An idle record holds the address
+    phase for one cycle, stretched by a wait state like a transfer."""
+
     READ = 0
     WRITE = 1
     IDLE = 2
@@ -837,7 +870,9 @@ class AhbRecord:
 
 class Bench:
     """Drives both clock domains the way the testbench does and records
-    what the testbench would see."""
+    what the testbench would see. Inputs change just after the edge of their
+    clock, and a stream record is presented from the cycle that begins at
+    the edge on which the record before it was transferred."""
 
     def __init__(self, lanes=8, clk_period=741, clk_first=370, hclk_period=2222,
                  hclk_first=1111, random_start=None):
