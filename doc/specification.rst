@@ -51,7 +51,7 @@ Configuration
 The compute side holds the active configuration: lane enable mask, backtrack
 bound and deferral limit. It changes only when a transfer from the fabric
 side lands (Clock domain crossings). Reset values are all lanes enabled,
-bound 2 and limit 15. A bound of 3 acts as 2.
+bound 2 and limit 15. A bound of 3 acts as 2, and reads back as 3.
 
 Query port and dispatcher
 -------------------------
@@ -92,8 +92,8 @@ The home bucket's fill count comes from the level 7 word. The two levels with
 the smallest ``|e_l|`` give candidate 1 and candidate 2, in that order, and a
 tie goes to the lower level. For candidate ``k`` (1 or 2) with ``k <=
 bound``, a fill-count read of its bottom node ``127 + (c_k >> 1)`` is made,
-unless its level is 7, whose fill count comes from the level 7 word. The
-first of these reads is requested from ``t7+2``, and the second from the
+unless its level is 7, whose fill count comes from the level 7 word.
+Candidate 1 is read first. The first of these reads is requested from ``t7+2``, and the second from the
 cycle after the first one's grant. Each is repeated until granted.
 
 The descent is done in cycle ``D = max(t7 + 4, F + 1)``, where ``F`` is the
@@ -144,7 +144,9 @@ falls at the edge at which the collector takes the lane's result register. At th
 visited and the first request is found as in rule 2 with ``fb`` = MAX, with
 the home bucket's slot 0 ahead of the candidates when its fill count is not
 zero. If there is nothing to read, the request register holds a bare end
-token, which is decided in ``c+1`` and carries the end flag. The descent
+token, which is decided in ``c+1`` and carries the end flag. For the start
+rule a bare end token counts as the last read of its query. A visited
+candidate with a fill count of zero still counts as visited. The descent
 stage is empty from ``c+1``.
 
 Distance pipeline and top four
@@ -161,7 +163,8 @@ hold still while the lane is idle, disabled or waiting on a deferred read.
 
 The list holds up to four entries in ascending order of (distance, memory
 address). A point goes in at its place. When the list is full, it goes in
-only if it is below the fourth entry, which then drops out.
+only if its (distance, address) is below the fourth entry's, which then
+drops out.
 
 A slot with the end flag, handled in ``t``, first puts in its point if it
 has one. If the result register is empty in ``t``, the list moves into it at
@@ -203,20 +206,21 @@ The port flip-flops take ``load_tvalid``, ``load_tlast`` and
 ``load_tdata`` at every edge, together with a copy of ``load_tready``. A beat
 is taken in cycle ``c`` when both copies are high.
 
-- Idle: when ``load_tvalid`` is seen in ``c``, ``query_tready`` is low in
-  ``c``, no query is in flight in ``c`` and none was accepted in ``c``, the
-  loader starts a load with beat 0 in ``c+1``. A beat taken while idle is
-  beat 0 of a new load.
+- Idle: a beat taken while idle is beat 0 of a new load, ahead of the rule
+  that follows. Otherwise, when ``load_tvalid`` is seen in ``c``,
+  ``query_tready`` is low in ``c``, no query is in flight in ``c`` and none
+  was accepted in ``c``, the loader starts a load with beat 0 in ``c+1``.
 - Loading: each beat taken is written at its beat number. Beat 0 clears the
-  tile valid status. A beat with ``load_tlast`` ends the load: valid tile if
+  tile valid status and writes the node flip-flops, also in a load that is
+  later rejected. A beat with ``load_tlast`` ends the load: valid tile if
   it was beat 1087, else a load error. Beat 1087 without ``load_tlast`` is a
   load error, and the loader drops beats up to and including the next one
   with ``load_tlast``.
 - ``load_tready`` in cycle ``c+1`` is high when the loader is loading or
   dropping in ``c+1``.
 
-A load error sets the load error status and counts once. A valid tile clears
-the status. Bank writes land no later than the second edge after the beat is
+A load error sets the load error status and counts once. Only a valid tile or
+``rst_n`` clears the status. Bank writes land no later than the second edge after the beat is
 taken.
 
 Busy and counters
@@ -224,7 +228,8 @@ Busy and counters
 
 A query is in flight from the edge on which it is accepted until the edge on
 which its result is taken. Busy is high while a query is in flight or the
-loader is not idle. The counters count the events of cycle ``c`` at edge
+loader is not idle. It is registered: busy in cycle ``c+1`` reflects cycle
+``c``, counting ``acc(c)``, and passes a synchronizer from there. The counters count the events of cycle ``c`` at edge
 ``c+2``: queries accepted, results taken, points granted, reads elided,
 point and node deferrals, cycles with a query in flight, and load errors.
 
@@ -235,7 +240,8 @@ Configuration, from ``hclk`` to ``clk``, by a four-phase handshake with held
 data:
 
 - Fabric side, every ``hclk`` edge: a write to ``LANE_ENABLE``,
-  ``BACKTRACK`` or ``DEFER_LIMIT`` marks the configuration dirty. When the
+  ``BACKTRACK`` or ``DEFER_LIMIT`` marks the configuration dirty at the
+  edge where it lands, so the request rises one edge later at the earliest. When the
   request is low, the synchronized acknowledge is low, the compute side is
   not seen in reset, and the configuration is dirty, the held data take the
   current register values, the request rises and dirty clears (unless a
@@ -255,17 +261,22 @@ reset, and change only while the request and the synchronized acknowledge
 are both low, so the compute side never takes a torn or changing word.
 
 Counter snapshot, from ``clk`` to ``hclk``, by the same handshake in the
-other direction: writing 1 to ``SNAPSHOT`` bit 0 marks a snapshot pending.
+other direction: writing 1 to ``SNAPSHOT`` bit 0 marks a snapshot pending at
+the edge where the write lands.
 When pending, with the request and the synchronized acknowledge low, the
 request rises. The compute side copies its counters into held registers at
 the edge after the cycle in which its second synchronizer stage is high and
 its acknowledge low, and raises the acknowledge. When the fabric side sees
 the acknowledge high, it copies the held registers into ``QUERIES`` to
 ``LOAD_ERRORS``, drops the request and clears pending. A compute reset seen
-on the fabric side abandons a pending snapshot.
+on the fabric side abandons a pending snapshot, also at an edge where the
+snapshot would complete. A ``SNAPSHOT`` write that lands at the same edge as
+a completion or an abandon leaves a new snapshot pending.
 
 Status bits tile valid, busy, load error and compute domain in reset pass
-two-flop synchronizers into ``hclk``.
+two-flop synchronizers into ``hclk``. Compute domain in reset is the reset
+synchronizer's output, so it rises as soon as ``rst_n`` is asserted. The
+synchronizer flip-flops on both sides have no reset.
 
 AHB-Lite timing
 ---------------
@@ -274,8 +285,10 @@ An address phase is taken at an ``hclk`` edge where ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. For a write taken at edge
 ``A``, ``ahb_hwdata`` is registered at ``A+1`` and the register changes at
 ``A+2``. A read taken at ``A`` loads ``ahb_hrdata`` at ``A``, with the data
-of a write that changes the same register at ``A`` passed through. A read
-taken directly after a write (at the next edge) gets one wait state:
+of a word write that changes the same read-write register at ``A`` passed
+through. Registers are decoded on ``ahb_haddr[11:2]``. A read taken directly
+after any write address phase (at the next edge, also a byte write or a write
+to a read-only or unmapped address) gets one wait state:
 ``ahb_hreadyout`` is low in its first data cycle, and ``ahb_hrdata`` is
 loaded one edge later.
 
