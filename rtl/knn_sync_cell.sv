@@ -1,0 +1,15 @@
+// Two-flop synchronizer cell
+module knn_sync_cell (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q <= stage1;
+  end
+
+endmodule
