@@ -365,7 +365,7 @@ writes to them have no effect.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0
+     - see text
      - Bit 0 tile valid, bit 1 busy, bit 2 load error, bit 3 compute domain
        in reset, bit 4 configuration transfer pending, bit 5 snapshot pending
    * - 0x010
@@ -424,7 +424,8 @@ The counters are 32 bits wide, count on ``clk``, wrap, and are cleared by
 ``rst_n``. The registers 0x020 to 0x03C show the values of the last completed
 snapshot and are cleared by ``hresetn``. Status bits are taken through
 two-flop synchronizers, so they lag the compute domain by two to three
-``hclk`` cycles.
+``hclk`` cycles. Right after ``hresetn`` bit 4 reads 1, because the
+configuration is then sent again.
 
 Where requests meet
 -------------------

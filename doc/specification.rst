@@ -241,7 +241,7 @@ data:
 
 - Fabric side, every ``hclk`` edge: a write to ``LANE_ENABLE``,
   ``BACKTRACK`` or ``DEFER_LIMIT`` marks the configuration dirty at the
-  edge where it lands, so the request rises one edge later at the earliest. When the
+  edge where it lands (word writes only), so the request rises one edge later at the earliest. When the
   request is low, the synchronized acknowledge is low, the compute side is
   not seen in reset, and the configuration is dirty, the held data take the
   current register values, the request rises and dirty clears (unless a
@@ -296,9 +296,13 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer, which ``test_mode`` bypasses. Every compute flip-flop outside
-the synchronizers resets synchronously while the synchronized reset is low,
-and every root clock gate is held open while it is low. ``hresetn`` is
+synchronizer, which ``test_mode`` bypasses. Every compute flip-flop that holds
+control state resets synchronously while the synchronized reset is low, and
+every root clock gate is held open while it is low. Data registers (port
+flops, queue and hand-over words, pipeline data, result words, snapshot and
+held words) have no reset, and nothing reads them before a control flop marks
+them valid. A ``load_tvalid`` seen while in reset starts no load in the first
+cycle after the release. ``hresetn`` is
 synchronous to ``hclk`` and resets the fabric flip-flops directly, without a
 synchronizer, so a transfer in the first cycle after it ends is taken.
 
