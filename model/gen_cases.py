@@ -119,6 +119,88 @@ def home_path(nodes, coords):
     return node - 255, planes
 
 
+def bucket_box(nodes, bucket):
+    """The tightest splits on each side of a bucket's region, per dimension,
+    as (lower, its level, upper, its level). A side without a split has no
+    level."""
+    box = [[-32768, None, 32768, None] for _ in range(3)]
+    node = 0
+    for level in range(8):
+        split, dimension = nodes[node]
+        right = bucket >> (7 - level) & 1
+        limits = box[dimension]
+        if right and split > limits[0]:
+            limits[0:2] = [split, level]
+        if not right and split < limits[2]:
+            limits[2:4] = [split, level]
+        node = 2 * node + 1 + right
+    return box
+
+
+def plane_tie_query(nodes, rng, ident):
+    """A query close to three walls of its bucket, one per dimension. The
+    nearest wall gives candidate 1. The wall of the last of the three levels
+    is as near as the middle one or one closer, so that the tie rule or a
+    difference of one decides candidate 2."""
+    while True:
+        bucket = rng.randrange(256)
+        box = bucket_box(nodes, bucket)
+        walls = []
+        for dimension, (_lower, lower_level, _upper, upper_level) in enumerate(box):
+            sides = [(level, dimension, side) for level, side in ((lower_level, 1), (upper_level, -1))
+                     if level is not None]
+            if sides:
+                walls.append(rng.choice(sides))
+        if len(walls) < 3:
+            continue
+        walls.sort()
+        nearest_wall, middle_wall = rng.sample(walls[:2], 2)
+        middle = rng.randrange(3, 64)
+        last = middle - rng.randrange(2)
+        nearest = rng.randrange(1, last)
+        coords = [0, 0, 0]
+        for (_level, dimension, side), gap in ((nearest_wall, nearest), (middle_wall, middle),
+                                               (walls[2], last)):
+            lower, _lower_level, upper, _upper_level = box[dimension]
+            coords[dimension] = lower + gap if side == 1 else upper - gap
+        home, planes = home_path(nodes, coords)
+        gaps = sorted(abs(value) for value in planes)
+        if home == bucket and gaps[:3] == sorted([nearest, middle, last]) and gaps[3] > middle:
+            return pack_point(ident, *coords)
+
+
+def duplicate_slots(buckets, chosen):
+    """Gives each chosen full bucket exact distance ties. Slots 1, 2, 3, 5
+    and 7 take the position of slot 0 and keep their own IDs, so that a far
+    point falls between the tied ones in scan order. Returns the shared
+    positions."""
+    anchors = []
+    for bucket in chosen:
+        members = buckets[bucket]
+        if len(members) < 8:
+            continue
+        anchor = members[0][1:]
+        buckets[bucket] = [(p[0],) + anchor if slot in (1, 2, 3, 5, 7) else p
+                           for slot, p in enumerate(members)]
+        anchors.append(anchor)
+    return anchors
+
+
+def mixed_queries(rng, count, nodes, anchors):
+    """Random queries, with one in four on a tied position and one in four
+    at a plane tie."""
+    queries = []
+    for ident in range(count):
+        kind = rng.randrange(4)
+        if kind == 0 and anchors:
+            queries.append(pack_point(ident, *rng.choice(anchors)))
+        elif kind == 1:
+            queries.append(plane_tie_query(nodes, rng, ident))
+        else:
+            queries.append(random_query(rng, ident))
+    return queries
+
+
 class Case:
     def __init__(self, name, clk_first, hclk_first, lanes=8):
         self.name = name
@@ -297,9 +379,10 @@ def case_elision():
     case.power_up()
     case.write(case.first_hclk, 0x008, 0)
     nodes, buckets = full_tile(rng)
+    anchors = duplicate_slots(buckets, rng.sample(range(256), 64))
     case.load(tile_beats(nodes, buckets, rng))
-    for index in range(800):
-        case.query(random_query(rng, index))
+    for data in mixed_queries(rng, 800, nodes, anchors):
+        case.query(data)
     switch = case.hclk_cycle(case.bench.clk_time(case.first_clk + 1100 + 1500))
     case.write(switch, 0x008, 2)
     case.read(switch + 1, 0x008)
@@ -344,9 +427,10 @@ def case_config():
     case = Case("config", clk_first, clk_first + 1000)
     case.power_up()
     nodes, buckets = full_tile(rng)
+    anchors = duplicate_slots(buckets, rng.sample(range(256), 64))
     case.load(tile_beats(nodes, buckets, rng))
-    for index in range(750):
-        case.query(random_query(rng, index))
+    for data in mixed_queries(rng, 750, nodes, anchors):
+        case.query(data)
     base = case.hclk_cycle(case.bench.clk_time(case.first_clk + 1150))
     case.write(base + 60, 0x000, 0x5A)
     case.write(base + 120, 0x004, 1)
@@ -390,7 +474,7 @@ class ConfigWatch:
         self.request_seen[cycle + 1] = bench.fabric.config_request
 
 
-def mixed_tile(rng, empty_share=0.15):
+def mixed_buckets(rng, empty_share=0.15):
     nodes, buckets = full_tile(rng)
     fills = []
     for bucket in range(256):
@@ -399,6 +483,11 @@ def mixed_tile(rng, empty_share=0.15):
             size = 0
         buckets[bucket] = buckets[bucket][:size]
         fills.append(rng.randrange(9, 16) if size == 8 and rng.random() < 0.3 else size)
+    return nodes, buckets, fills
+
+
+def mixed_tile(rng, empty_share=0.15):
+    nodes, buckets, fills = mixed_buckets(rng, empty_share)
     return tile_beats(nodes, buckets, rng, fills)
 
 
@@ -406,9 +495,11 @@ def case_backpressure():
     rng = random.Random(107)
     case = Case("backpressure", 41, 777)
     case.power_up()
-    case.load(mixed_tile(rng))
-    for index in range(700):
-        case.query(random_query(rng, index))
+    nodes, buckets, fills = mixed_buckets(rng)
+    anchors = duplicate_slots(buckets, rng.sample(range(256), 96))
+    case.load(tile_beats(nodes, buckets, rng, fills))
+    for data in mixed_queries(rng, 700, nodes, anchors):
+        case.query(data)
     start = case.first_clk + 1100
     case.hold_ready(start + 150, start + 650, 0)
     case.hold_ready(start + 800, start + 1100, 0)
@@ -583,7 +674,13 @@ def case_resetsweep():
     hclk = case.hclk_cycle(bench.clk_time(idle))
     case.write(hclk, 0x000, 0x03)
     case.write(hclk + 1, 0x008, 0)
-    assertion = bench.hclk_time(hclk + 30) + 400
+    # rst_n falls in the clk cycle whose end edge comes just before hclk edge
+    # H, so a gate that opens one edge late shows in the STATUS read at H
+    status_edge = hclk + 30
+    edge_before = bench.clk_cycle_at(bench.hclk_time(status_edge))
+    assertion = bench.clk_time(edge_before - 1) + 100
+    for offset in range(-2, 6):
+        case.read(status_edge + offset, 0x00C)
     case.reset_assertion = bench.clk_cycle_at(assertion)
     release = case.reset(assertion, RESET_LENGTH, 1)
     case.reset_release = case.clk_cycle(release)

@@ -8,10 +8,10 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import (build_tree, case_fourthbest, random_points, random_query,  # noqa: E402
-                       tile_beats)
+from gen_cases import (build_tree, case_fourthbest, duplicate_slots,  # noqa: E402
+                       plane_tie_query, random_points, random_query, tile_beats)
 from knn_model import (MAX_DISTANCE, AhbRecord, Bench, FabricDomain, arbitrate,  # noqa: E402
-                       pack_point, unpack_result)
+                       pack_point, unpack_point, unpack_result)
 
 RESET = [(0, 8888, 3)]
 SNAPSHOT_READS = [0x020 + 4 * index for index in range(8)]
@@ -277,6 +277,54 @@ def test_equal_distances_go_to_the_lower_address():
         bucket = result["id"]
         lowest = sorted(range(8), key=lambda slot: address(bucket, slot))[:4]
         assert result["neighbours"] == [(buckets[bucket][slot][0], 9) for slot in lowest]
+
+
+def test_tied_slots_around_far_points():
+    """Slots 4 and 6 keep their own points while the other six share one
+    position. A query on that position gets four neighbours at distance 0,
+    the tied slots of the four lowest memory addresses."""
+    rng = random.Random(29)
+    nodes, buckets = build_tree(random_points(rng, 2048), rng)
+    chosen = list(range(3, 256, 11))
+    anchors = duplicate_slots(buckets, chosen)
+    beats = tile_beats(nodes, buckets, rng)
+    queries = [(0, pack_point(bucket, *anchor)) for bucket, anchor in zip(chosen, anchors)]
+    bench = Bench()
+    results = bench.run(2600, queries, loads_of(beats), [], RESET)
+    assert len(results) == len(chosen)
+    for _cycle, word in results:
+        result = unpack_result(word)
+        bucket = result["id"]
+        tied = [slot for slot in range(8) if slot not in (4, 6)]
+        lowest = sorted(tied, key=lambda slot: address(bucket, slot))[:4]
+        assert result["neighbours"] == [(buckets[bucket][slot][0], 0) for slot in lowest]
+
+
+def test_plane_ties_go_to_the_lower_level():
+    """Queries whose second and third smallest plane differences are equal
+    or one apart. Candidate 2 is the lower level of a tie, else the smaller
+    difference, and it is visited."""
+    rng = random.Random(31)
+    nodes, buckets = build_tree(random_points(rng, 2048), rng)
+    beats = tile_beats(nodes, buckets, rng)
+    queries = [(0, plane_tie_query(nodes, rng, ident)) for ident in range(80)]
+    bench = Bench()
+    bench.run(3000, queries, loads_of(beats), [], RESET)
+    scans = scans_by_id(bench)
+    ties = 0
+    for _earliest, data in queries:
+        ident, *coords = unpack_point(data)
+        home, planes = descend(nodes, coords)
+        gaps = sorted((abs(value), level) for level, value in enumerate(planes))
+        (second_gap, second), (third_gap, third) = gaps[1], gaps[2]
+        assert third_gap - second_gap in (0, 1)
+        if second_gap == third_gap:
+            ties += 1
+            assert second < third
+        scan = scans[ident]
+        assert scan.buckets[2] == home ^ (1 << (7 - second))
+        assert scan.buckets[2] in scan.visited_buckets
+    assert ties > 20
 
 
 def test_conflict_on_one_bank_goes_to_lane_zero_after_reset():

@@ -116,8 +116,10 @@ module bachata_knn #(
   logic                         counters_wake;
 
   // Root clock gates
-  // Each enable flop sits beside its gate on the free clock. Every gate is
-  // held open during reset so that the synchronous resets reach its flops.
+  // Each enable flop sits beside its gate on the free clock. The synchronized
+  // reset also drives the gates' test enable, so every gate opens as soon as
+  // rst_n is asserted and the synchronous resets reach its flops on the next
+  // edge, whatever state the enable flop was left in.
   logic [LANES-1:0] lane_gate_enable;
   logic             arb_gate_enable;
   logic             load_gate_enable;
@@ -129,19 +131,23 @@ module bachata_knn #(
   logic             res_gclk;
   logic             cnt_gclk;
 
+  logic gate_test_enable;
+
+  assign gate_test_enable = scan_en | ~rst_n_sync;
+
   always_ff @(posedge clk) begin
-    lane_gate_enable <= lane_wake | handover_next | {LANES{~rst_n_sync}};
-    arb_gate_enable <= (|lane_wake) | (|handover_next) | loader_wake | arbiter_wake | ~rst_n_sync;
-    load_gate_enable <= loader_wake | ~rst_n_sync;
-    res_gate_enable <= results_wake | ~rst_n_sync;
-    cnt_gate_enable <= counters_wake | ~rst_n_sync;
+    lane_gate_enable <= lane_wake | handover_next;
+    arb_gate_enable <= (|lane_wake) | (|handover_next) | loader_wake | arbiter_wake;
+    load_gate_enable <= loader_wake;
+    res_gate_enable <= results_wake;
+    cnt_gate_enable <= counters_wake;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_gate
     knn_clock_gate u_gate (
       .clk     (clk),
       .en      (lane_gate_enable[lane]),
-      .test_en (scan_en),
+      .test_en (gate_test_enable),
       .gclk    (lane_gclk[lane])
     );
   end
@@ -149,28 +155,28 @@ module bachata_knn #(
   knn_clock_gate u_arb_gate (
     .clk     (clk),
     .en      (arb_gate_enable),
-    .test_en (scan_en),
+    .test_en (gate_test_enable),
     .gclk    (arb_gclk)
   );
 
   knn_clock_gate u_load_gate (
     .clk     (clk),
     .en      (load_gate_enable),
-    .test_en (scan_en),
+    .test_en (gate_test_enable),
     .gclk    (load_gclk)
   );
 
   knn_clock_gate u_res_gate (
     .clk     (clk),
     .en      (res_gate_enable),
-    .test_en (scan_en),
+    .test_en (gate_test_enable),
     .gclk    (res_gclk)
   );
 
   knn_clock_gate u_cnt_gate (
     .clk     (clk),
     .en      (cnt_gate_enable),
-    .test_en (scan_en),
+    .test_en (gate_test_enable),
     .gclk    (cnt_gclk)
   );
 
