@@ -1,0 +1,127 @@
+# Bachata-KNN implementation flow
+
+TOP := bachata_knn
+BUILD ?= build
+THREADS ?= 8
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+export TOP BUILD THREADS RTL
+export SYNTH_DIR := $(BUILD)/synth
+export FLOORPLAN_DIR := $(BUILD)/floorplan
+export PLACE_DIR := $(BUILD)/place
+export GROUTE_DIR := $(BUILD)/groute
+export CTS_DIR := $(BUILD)/cts
+export ROUTE_DIR := $(BUILD)/route
+export FINAL_DIR := $(BUILD)/final
+
+SETTINGS := flow/settings.tcl
+
+.PHONY: synth floorplan place groute cts route gds signoff early check-floorplan clean-flow cases ci FORCE
+
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stage's digest is rewritten only when the sum of its inputs differs.
+# $(call digest,FILES,WORDS)
+define digest
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sum: FORCE
+	$(call digest,$(RTL) constraints/func.sdc tools/synth.tcl tools/units.tcl $(SETTINGS),$(TOP) $(SYNTHESIS_VERSION))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sum
+	$(call synthesize,tools/units.tcl,$(SYNTH_DIR)/units.log)
+	$(call synthesize,tools/synth.tcl,$(SYNTH_DIR)/synth.log)
+	cp constraints/func.sdc $(SYNTH_DIR)/$(TOP).sdc
+	python3 flow/cell_mix.py $(SYNTH_DIR)/$(TOP).v | tee $(SYNTH_DIR)/cell_mix.rpt
+
+# Floorplan, taps, power grid and scan flops
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+
+$(FLOORPLAN_DIR)/inputs.sum: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call digest,$< $(SYNTH_DIR)/units.tsv flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sum
+	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --units $(SYNTH_DIR)/units.tsv --out $(FLOORPLAN_DIR)
+	$(call layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+
+# Placement and scan stitching
+place: $(PLACE_DIR)/placed.def
+
+$(PLACE_DIR)/inputs.sum: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/loops.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+
+$(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
+	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
+
+# Global route and congestion
+groute: $(GROUTE_DIR)/congestion.rpt
+
+$(GROUTE_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
+	$(call digest,$< flow/groute.tcl flow/picture.tcl $(SETTINGS),$(LAYOUT_VERSION))
+
+$(GROUTE_DIR)/congestion.rpt: $(GROUTE_DIR)/inputs.sum
+	$(call layout,flow/groute.tcl,$(GROUTE_DIR)/groute.log)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(GROUTE_DIR)/picture.log 2>&1
+
+# Clock tree
+cts: $(CTS_DIR)/cts.odb
+
+$(CTS_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
+	$(call digest,$< flow/cts.tcl flow/loops.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
+	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+# Routing
+route: $(FINAL_DIR)/$(TOP).def
+
+$(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
+	$(call digest,$< flow/route.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+
+$(FINAL_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sum
+	mkdir -p $(FINAL_DIR)
+	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+# Layout stream
+gds: $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DIR)/gds.sum: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call digest,$< flow/gds.py,)
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/gds.sum
+	python3 flow/gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --out $@
+
+# Sign-off
+# The configuration names the files under build/, so this target serves the
+# default build folder only.
+signoff: $(FINAL_DIR)/$(TOP).gds
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+# Checks on the placed design
+early: $(PLACE_DIR)/placed.def
+	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early -j $(THREADS)
+
+check-floorplan: $(PLACE_DIR)/placed.def
+	python3 scripts/check_floorplan.py --def $< --plan $(FLOORPLAN_DIR)/plan.json --settings $(SETTINGS)
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GROUTE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+
+# Bench cases and landing checks
+cases:
+	python3 model/gen_cases.py
+
+ci:
+	BUILD=$(BUILD) scripts/ci.sh

@@ -1,0 +1,102 @@
+# Floorplan, taps, power grid and scan flops
+source flow/settings.tcl
+set top $::env(TOP)
+set out $::env(FLOORPLAN_DIR)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [dict get $corner_libs SS] {
+    read_liberty $lib
+}
+read_verilog $::env(SYNTH_DIR)/$top.v
+link_design $top
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $layout_dont_use
+
+source $out/plan.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+
+# Outline
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macros
+# Each bank goes to the slot of its index, which is the first number in its
+# instance path.
+set placed_macros 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    regexp {\d+} $name bank
+    foreach slot $macro_slots {
+        lassign $slot slot_master slot_bank x y orient
+        if {$slot_master eq $master && $slot_bank == $bank} {
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+            incr placed_macros
+        }
+    }
+}
+if {$placed_macros != [llength $macro_slots]} {
+    error "placed $placed_macros macros for [llength $macro_slots] slots"
+}
+
+# Keep-outs
+foreach rect $soft_blockages {
+    create_blockage -region $rect -soft
+}
+
+# Fences
+# The units at the west and south edges are held to their strips. Cells that
+# layout adds later belong to no fence.
+foreach {name spec} $regions {
+    lassign $spec rect prefixes
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $rect x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
+        [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
+    set members 0
+    foreach inst [$block getInsts] {
+        set path [string map {\\ {}} [$inst getName]]
+        foreach prefix $prefixes {
+            if {[string first "$prefix." $path] == 0} {
+                $region addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts "region $name: $members cells"
+}
+
+# Pins
+foreach group $pin_groups {
+    lassign $group edge low high pins
+    set_io_pin_constraint -pin_names $pins -region $edge:$low-$high
+}
+foreach pin $fixed_pins {
+    lassign $pin name layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+place_pins -hor_layers $west_pin_layers -ver_layers $edge_pin_layers -min_distance 2 -min_distance_in_tracks
+
+# Scan flops
+source flow/scan_swap.tcl
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Power grid
+source flow/pdn.tcl
+
+report_design_area
+write_db $out/floorplan.odb

@@ -1,0 +1,64 @@
+# Placement, scan stitching and timing repair at the slow corner
+source flow/settings.tcl
+set top $::env(TOP)
+set out $::env(PLACE_DIR)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [dict get $corner_libs SS] {
+    read_liberty $lib
+}
+read_db $::env(FLOORPLAN_DIR)/floorplan.odb
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $layout_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
+
+# First placement, for the scan order
+global_placement -density $place_density
+
+# Scan chains
+source flow/scan_stitch.tcl
+
+# Tie cells
+# Registers that synthesis keeps although they are constant share one tie
+# cell per lane, which would need long wires, so each load gets its own.
+repair_tie_fanout -separation 0.5 $tie_low
+repair_tie_fanout -separation 0.5 $tie_high
+
+# Port buffers
+buffer_ports -buffer_cell $port_buffer
+
+# Timing-driven placement
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+
+# Electrical repair
+# scan_en is constant in functional mode, so we lift its case analysis while
+# the nets are buffered. It must still reach every scan flop and clock gate
+# within the slew limits when it shifts.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Legal placement and setup repair
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $out/setup.rpt
+source flow/loops.tcl
+
+write_db $out/placed.odb
+write_def $out/placed.def

@@ -1,0 +1,56 @@
+# Global and detailed route, with timing repair on the global routes
+source flow/settings.tcl
+set out $::env(ROUTE_DIR)
+set final $::env(FINAL_DIR)
+set top $::env(TOP)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(CTS_DIR)/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $layout_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
+
+# Global route and repair
+global_route -congestion_report_file $out/overflow.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# Detailed route
+detailed_route -output_drc $out/drc.rpt
+filler_placement $filler_cells
+global_connect
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Outputs
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+write_db $out/routed.odb
+write_def $final/$top.def
+write_verilog $final/$top.v
+
+# Reports
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $out/hold.rpt

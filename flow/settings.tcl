@@ -1,0 +1,80 @@
+# Flow settings by stage
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_64x28.lef]
+set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x28.lib]
+
+# LVT is the main Vt and SLVT serves the loops that LVT cannot close.
+set vt_tags {LVT SLVT}
+set corner_libs {}
+foreach corner {SS TT FF} {
+    set files {}
+    foreach vt $vt_tags {
+        lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    dict set corner_libs $corner [concat $files $macro_libs]
+}
+
+# Synthesis
+# DFFHQx4 has no scan twin, and the scan flops go in by swap after the
+# floorplan. Clock gates other than the inferred one come only from the RTL.
+set synth_dont_use {DFFHQx4_* DFFL* SDF* DHL* DLL* ICG*}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set synth_effort medium
+
+# Floorplan
+set target_utilization 0.63
+set aspect_ratio 1.5
+set core_margin 1.08
+set macro_halo 1.0
+set pin_channel_use 0.45
+set region_utilization 0.63
+
+# Pins
+set west_pin_layers {M4 M6}
+set edge_pin_layers {M5 M7}
+
+# Taps and power grid
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set strap_pitch 5.4
+set mesh_pitch 21.6
+
+# Scan
+set scan_chains 16
+set fabric_chain 15
+
+# Placement
+set layout_dont_use {DFFHQx4_* DFFL* DHL* DLL*}
+set place_density 0.70
+set port_buffer BUFx2_ASAP7_75t_L
+set tie_low TIELOx1_ASAP7_75t_L/L
+set tie_high TIEHIx1_ASAP7_75t_L/H
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+
+# Clock tree
+# Clock wires are priced on M5, where the trunks run, and the tree is built
+# of LVT buffers.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set hold_margin 10
+
+# Global route
+set layer_adjustment 0.25
+
+# Detailed route
+# Only fillers go in after routing, because decap cells can break the
+# spacing to wires that are already there.
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and prints one line for each.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build="${BUILD:-build}"
+logs="$build/ci"
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    if "$@" >"$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Verdict line of a sign-off run
+verdict_ok() {
+    local log="$1"
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+function_checks() {
+    signoff run signoff/bachata_knn.toml --only lock,design,bench,mutants \
+        --out "$build/signoff/ci-function" -j 8 | tee "$logs/function.out"
+    verdict_ok "$logs/function.out"
+}
+
+early_checks() {
+    signoff run signoff/bachata_knn.toml --early "$build/place/placed.def" \
+        --out "$build/signoff/ci-early" -j 8 | tee "$logs/early.out"
+    verdict_ok "$logs/early.out"
+}
+
+step cases python3 model/gen_cases.py --check
+step model-tests python3 -m pytest -q model/test_model.py
+step signoff-function function_checks
+step flow make BUILD="$build" route groute
+step signoff-early early_checks
+step floorplan-check make BUILD="$build" check-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
