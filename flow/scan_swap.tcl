@@ -36,8 +36,9 @@ puts "scan flops: [llength $plain]"
 
 # Clock gates
 # Synthesis ties the test enable of the gates that it infers low. In shift
-# every gate must pass the clock, so each one takes scan_en, as the root gates
-# of the RTL already do.
+# every gate must pass the clock, so each of those takes scan_en. The RTL's own
+# gates keep their test enable, which already holds scan_en (the root gates
+# add the compute reset to it).
 set opened 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -45,18 +46,27 @@ foreach inst [$block getInsts] {
     }
     set test_enable [$inst findITerm SE]
     set net [$test_enable getNet]
-    if {$net eq $scan_enable} {
+    if {$net eq "NULL"} {
+        $test_enable connect $scan_enable
+        incr opened
+        continue
+    }
+    set ties {}
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+            lappend ties $driver
+        }
+    }
+    if {[llength $ties] == 0} {
         continue
     }
     $test_enable disconnect
     $test_enable connect $scan_enable
     incr opened
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-        set tie [[lindex [$net getITerms] 0] getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $net
-        }
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [lindex $ties 0]
+        odb::dbNet_destroy $net
     }
 }
 puts "clock gates on scan_en: $opened"
