@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner
+(SS) for setup and the fast corner (FF) for hold, in ps. Flow figures before
+sign-off come from the layout tool's own timing with estimated or extracted
+parasitics, and sign-off figures from the sign-off command on its own
+extraction. Figures that touch the SRAMs rest on their typical-only Liberty
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - `model-throughput`_
+     - deca86e
+     - model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `first-layout`_ (synthesis)
+     - d6c8c47
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,446
+     - 68,378
+   * - `first-layout`_ (placement)
+     - d6c8c47
+     - global route
+     - +52.8
+     - 0
+     - n/a
+     - 68
+     - n/a
+     - 17,222
+     - 75,380
+   * - `signoff-1`_ (flow)
+     - d4ca3f3
+     - detailed route
+     - +1.4
+     - 0
+     - +10.0
+     - 171
+     - 0 (router)
+     - 11,808
+     - 81,730
+   * - `signoff-1`_ (sign-off)
+     - d4ca3f3
+     - whole sign-off
+     - +15.3
+     - 0
+     - +2.1
+     - 171
+     - 576 (deck)
+     - 11,808
+     - 81,730
+   * - `signoff-1`_ (rebuilt)
+     - 0a14244
+     - detailed route, logic checks
+     - +23.0
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Cells are standard cells without taps, fill or macros. The placed cell area
+includes the scan flops and the repair buffers, the routed cell area is the
+sign-off command's figure.
+
+.. _model-throughput: model-throughput.rst
+.. _first-layout: first-layout.rst
+.. _signoff-1: signoff-1.rst
