@@ -22,7 +22,9 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}$::env(RTL)
 link_design $top
 read_sdc -read_dir /opt/signoff constraints/func.sdc
-synthesize -effort $synth_effort
+# The inner stages and hints guide the equivalence check of the final netlist.
+synthesize -effort $synth_effort -stages $out/stages
+write_hints $out/hints
 
 write_netlist -flat -paths $out/$top.v
 report_cell_usage > $out/cells.rpt
