@@ -20,10 +20,11 @@ export GROUTE_DIR := $(BUILD)/groute
 export CTS_DIR := $(BUILD)/cts
 export ROUTE_DIR := $(BUILD)/route
 export FINAL_DIR := $(BUILD)/final
+export HANDOFF_DIR := $(BUILD)/handoff
 
 SETTINGS := flow/settings.tcl
 
-.PHONY: synth floorplan place groute cts route gds signoff early check-floorplan clean-flow cases ci FORCE
+.PHONY: synth floorplan place groute cts route equiv gds handoff signoff early check-floorplan check-flow clean-flow cases ci FORCE
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage's digest is rewritten only when the sum of its inputs differs.
@@ -60,7 +61,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sum
 place: $(PLACE_DIR)/placed.def
 
 $(PLACE_DIR)/inputs.sum: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/loops.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
@@ -69,7 +70,7 @@ $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
 groute: $(GROUTE_DIR)/congestion.rpt
 
 $(GROUTE_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
-	$(call digest,$< flow/groute.tcl flow/picture.tcl $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/groute.tcl flow/picture.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(GROUTE_DIR)/congestion.rpt: $(GROUTE_DIR)/inputs.sum
 	$(call layout,flow/groute.tcl,$(GROUTE_DIR)/groute.log)
@@ -79,7 +80,7 @@ $(GROUTE_DIR)/congestion.rpt: $(GROUTE_DIR)/inputs.sum
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
-	$(call digest,$< flow/cts.tcl flow/loops.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/cts.tcl flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
@@ -88,11 +89,17 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 route: $(FINAL_DIR)/$(TOP).def
 
 $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/route.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(FINAL_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sum
 	mkdir -p $(FINAL_DIR)
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+# Equivalence of the routed netlist with the RTL
+include tools/equiv.mk
+
+# Scan shift, reset check, power reports, gating and SLVT shares
+include tools/checks.mk
 
 # Layout stream
 gds: $(FINAL_DIR)/$(TOP).gds
@@ -103,21 +110,49 @@ $(FINAL_DIR)/gds.sum: $(FINAL_DIR)/$(TOP).def FORCE
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/gds.sum
 	python3 flow/gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --out $@
 
+# Views for chip integration
+# Each timing view is written in a session with its corner alone, from the
+# functional constraints without the driving cells, which would otherwise be
+# counted into every arc of the view.
+HANDOFF_CORNERS := slow typical fast
+
+handoff: $(FINAL_DIR)/$(TOP).gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/work
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/work/view.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$corner.log); \
+	done
+	for mode in func shift; do \
+	    HANDOFF_MODE=$$mode $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/work/$$mode.log); \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	done
+	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
 # Sign-off
-# The configuration names the files under build/, so this target serves the
-# default build folder only.
+# Both parts run whatever the first gives, and the target fails if either fails.
 signoff: $(FINAL_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	status=0; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Checks on the placed design
 early: $(PLACE_DIR)/placed.def
-	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/early -j $(THREADS)
 
 check-floorplan: $(PLACE_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $< --plan $(FLOORPLAN_DIR)/plan.json --settings $(SETTINGS)
 
+# Checks on the routed design
+check-flow: $(FINAL_DIR)/$(TOP).def $(GROUTE_DIR)/congestion.rpt
+	python3 scripts/check_flow.py --build $(BUILD) --top $(TOP) --pending signoff/pending
+
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GROUTE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GROUTE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(HANDOFF_DIR)
 
 # Bench cases and landing checks
 cases:

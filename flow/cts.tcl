@@ -1,5 +1,6 @@
 # Clock tree and timing repair at the slow and fast corners
 source flow/settings.tcl
+source flow/reports.tcl
 set out $::env(CTS_DIR)
 
 read_lef $tech_lef
@@ -24,7 +25,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 
 # Port budgets
 # The constraints are read again with the tree built, so that the port
-# delays count from the mean clock arrival at the registers.
+# delays count from the mean clock arrival at the registers. The arrivals
+# are taken on estimated wires.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -43,6 +46,7 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 5 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out/hold.rpt
+write_stage_reports $out {SS FF} {setup hold}
 source flow/loops.tcl
 
 write_db $out/cts.odb

@@ -1,13 +1,15 @@
 # Global route of the placed design and congestion at the channel's west opening
 source flow/settings.tcl
+source flow/reports.tcl
 set out $::env(GROUTE_DIR)
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
+define_corners SS
 foreach lib [dict get $corner_libs SS] {
-    read_liberty $lib
+    read_liberty -corner SS $lib
 }
 read_db $::env(PLACE_DIR)/placed.odb
 read_sdc constraints/func.sdc
@@ -20,6 +22,7 @@ global_route -guide_file $out/route.guide -congestion_report_file $out/overflow.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+write_stage_reports $out SS setup
 
 # Channel opening
 # Every net whose horizontal guides cross the opening's west and east lines

@@ -1,5 +1,6 @@
 # Placement, scan stitching and timing repair at the slow corner
 source flow/settings.tcl
+source flow/reports.tcl
 set top $::env(TOP)
 set out $::env(PLACE_DIR)
 
@@ -7,8 +8,9 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
+define_corners SS
 foreach lib [dict get $corner_libs SS] {
-    read_liberty $lib
+    read_liberty -corner SS $lib
 }
 read_db $::env(FLOORPLAN_DIR)/floorplan.odb
 read_sdc constraints/func.sdc
@@ -58,6 +60,8 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $out/setup.rpt
+# Hold waits for the clock tree.
+write_stage_reports $out SS setup
 source flow/loops.tcl
 
 write_db $out/placed.odb

@@ -1,5 +1,6 @@
 # Global and detailed route, with timing repair on the global routes
 source flow/settings.tcl
+source flow/reports.tcl
 set out $::env(ROUTE_DIR)
 set final $::env(FINAL_DIR)
 set top $::env(TOP)
@@ -42,15 +43,67 @@ check_power_grid -net VSS
 
 # Outputs
 # The database and DEF are written before any extraction, which would drop
-# the router's patches.
-write_db $out/routed.odb
+# the router's patches. The netlist leaves out fill and taps.
+write_db $final/$top.odb
 write_def $final/$top.def
-write_verilog $final/$top.v
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $final/$top.v
+
+# Connectivity
+set block [ord::get_db_block]
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set use [[$iterm getMTerm] getSigType]
+        if {$use ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $use} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+set report [open $out/connectivity.rpt w]
+puts $report "wiring_faults [check_wiring -verbose]"
+puts $report "unrouted_nets [llength $unrouted]"
+foreach name $unrouted {
+    puts $report "  $name"
+}
+puts $report "unconnected_supply_pins [llength $unconnected]"
+foreach name $unconnected {
+    puts $report "  $name"
+}
+close $report
+
+# Parasitics
+# The kit has one set of extraction rules, so both corners read one file.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final/$top.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $final/$top.spef
+}
+
+# The budgets are read again on the extracted wires, so that the reference
+# pins are the registers nearest the mean arrival as routed. A port load read
+# after the SPEF is timed wrongly until the SPEF is read again.
+read_sdc constraints/func.sdc
+foreach corner {SS FF} {
+    read_spef -corner $corner $final/$top.spef
+}
 
 # Reports
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 5 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out/hold.rpt
+write_stage_reports $out {SS FF} {setup hold}

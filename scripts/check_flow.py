@@ -1,0 +1,440 @@
+#!/usr/bin/env python3
+"""Holds a routed build to the flow's gates: constraints, slack, router, wiring, supplies and macros."""
+import argparse
+import fnmatch
+import json
+import os
+import re
+import subprocess
+import sys
+
+# Stage folders, the checks of their slack reports, the corners, and whether
+# negative slack fails there. The congestion run times the placed design on
+# global routes before the tree and any repair, so its slack is only printed.
+STAGES = {
+    'place': (['setup'], ['SS'], True),
+    'groute': (['setup'], ['SS'], False),
+    'cts': (['setup', 'hold'], ['SS', 'FF'], True),
+    'route': (['setup', 'hold'], ['SS', 'FF'], True),
+}
+LAYOUT_LOGS = ['floorplan/floorplan.log', 'place/place.log', 'groute/groute.log', 'cts/cts.log', 'route/route.log']
+
+# The macros' Liberty is read once for each corner, which the timer notes.
+HARMLESS = {'STA-1140'}
+
+TIMER_MESSAGE = re.compile(r'^\[(WARNING|ERROR) (STA-\d+)\] (.*)')
+ANY_ERROR = re.compile(r'^\[ERROR ([A-Z]+-\d+)\] (.*)')
+SYNTHESIS_SDC = re.compile(r'^(Warning|Error): \[(SDC-\d+)\] (.*)')
+SETUP_WARNING = re.compile(r'^Warning: There (?:is|are) (\d+) (.*?)\.?$')
+GROUP = re.compile(r'^(max|min)_delay/(setup|hold) group (.+)$')
+ENDPOINT = re.compile(r'^(\S+) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$')
+TABLE_LINES = re.compile(r'^(Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$')
+
+
+class Check:
+    def __init__(self, pending):
+        self.pending = pending
+        self.used = set()
+        self.misses = 0
+        self.listed = 0
+
+    def miss(self, key, message):
+        for row, reason in self.pending:
+            if fnmatch.fnmatchcase(key, row):
+                self.used.add(row)
+                self.listed += 1
+                print(f'LISTED {key}: {message} (pending: {reason})')
+                return
+        self.misses += 1
+        print(f'FAIL {key}: {message}')
+
+    def broken(self, message):
+        self.misses += 1
+        print(f'FAIL cannot check: {message}')
+
+    def note(self, message):
+        print(message)
+
+
+def read_pending(path):
+    rows = []
+    if not path or not os.path.exists(path):
+        return rows
+    with open(path) as text:
+        for line in text:
+            line = line.strip()
+            if not line or line.startswith('#'):
+                continue
+            words = line.split(None, 1)
+            rows.append((words[0], words[1] if len(words) > 1 else ''))
+    return rows
+
+
+def read_lines(check, path):
+    if not os.path.exists(path):
+        check.broken(f'{path} is missing')
+        return None
+    with open(path, errors='replace') as text:
+        return text.read().splitlines()
+
+
+def flow_settings(names):
+    script = 'source flow/settings.tcl\n' + ''.join(f'puts [set {name}]\n' for name in names)
+    result = subprocess.run(['tclsh'], input=script, capture_output=True, text=True, check=True)
+    return dict(zip(names, result.stdout.splitlines()))
+
+
+# Constraints
+
+def check_messages(check, build):
+    found = 0
+    for name in LAYOUT_LOGS:
+        lines = read_lines(check, os.path.join(build, name))
+        if lines is None:
+            continue
+        for line in lines:
+            message = TIMER_MESSAGE.match(line)
+            error = ANY_ERROR.match(line)
+            if message and message.group(2) not in HARMLESS:
+                found += 1
+                check.miss('flow/sdc', f'{name}: {line}')
+            elif error and not message:
+                found += 1
+                check.miss('flow/errors', f'{name}: {line}')
+    lines = read_lines(check, os.path.join(build, 'synth/synth.log'))
+    for line in lines or []:
+        if SYNTHESIS_SDC.match(line):
+            found += 1
+            check.miss('flow/sdc', f'synth/synth.log: {line}')
+    if not found:
+        check.note('constraints: no timer or SDC message in the stage logs')
+
+
+def bounded_inputs(sdc_path):
+    """Ports that the SDC bounds by set_max_delay, as it does an asynchronous input."""
+    patterns = []
+    with open(sdc_path) as text:
+        for line in text:
+            match = re.match(r'^\s*set_max_delay\b.*-from \[get_ports \{?([^\]\}]+)\}?\]', line)
+            if match:
+                patterns += match.group(1).split()
+    return patterns
+
+
+def check_constraints(check, build, stage, unread, bounded):
+    lines = read_lines(check, os.path.join(build, stage, 'check_setup.rpt'))
+    if lines is None:
+        return
+    sections = []
+    for line in lines:
+        warning = SETUP_WARNING.match(line)
+        if warning:
+            sections.append((warning.group(2), int(warning.group(1)), []))
+        elif line.startswith('  ') and sections:
+            sections[-1][2].append(line.strip())
+        elif line.strip():
+            check.broken(f'{stage}/check_setup.rpt: unread line "{line}"')
+    for kind, count, names in sections:
+        if len(names) != count:
+            check.broken(f'{stage}/check_setup.rpt: "{kind}" counts {count} but lists {len(names)}')
+        if 'unconstrained endpoint' in kind:
+            left = [name for name in names if name not in unread]
+            if len(left) < len(names):
+                check.note(f'{stage}: {len(names) - len(left)} unconstrained endpoints are inputs that drive nothing')
+            if left:
+                check.miss('flow/unconstrained', f'{stage}: {len(left)} unconstrained endpoints, first {left[:5]}')
+        elif 'missing set_input_delay' in kind:
+            left = [name for name in names if not any(fnmatch.fnmatchcase(name, pattern) for pattern in bounded)]
+            if len(left) < len(names):
+                check.note(f'{stage}: inputs bounded by set_max_delay alone: {", ".join(sorted(set(names) - set(left)))}')
+            if left:
+                check.miss('flow/unconstrained', f'{stage}: {len(left)} inputs have no input delay, first {left[:5]}')
+        else:
+            check.miss('flow/unconstrained', f'{stage}: {count} {kind}, first {names[:5]}')
+
+
+# Slack
+
+def read_slack(check, path):
+    """Worst slack of each path group, in ps."""
+    lines = read_lines(check, path)
+    if lines is None:
+        return None
+    groups = {}
+    group = None
+    for line in lines:
+        line = line.strip()
+        if not line or TABLE_LINES.match(line):
+            continue
+        heading = GROUP.match(line)
+        row = ENDPOINT.match(line)
+        if heading:
+            group = heading.group(3)
+        elif row and group:
+            groups[group] = min(groups.get(group, float('inf')), float(row.group(4)))
+        else:
+            check.broken(f'{path}: unread line "{line}"')
+            return None
+    if not groups:
+        check.broken(f'{path}: no path')
+        return None
+    return groups
+
+
+def check_slack(check, build, stage, checks, corners, gate):
+    for kind in checks:
+        for corner in corners:
+            groups = read_slack(check, os.path.join(build, stage, f'slack_{kind}_{corner}.rpt'))
+            if groups is None:
+                continue
+            group, worst = min(groups.items(), key=lambda item: item[1])
+            summary = f'{stage} {kind} at {corner}: worst {worst:.2f} ps ({group})'
+            if worst < 0 and not gate:
+                check.note(f'{summary}, not a gate before the tree')
+            elif worst < 0:
+                failing = ', '.join(f'{name} {slack:.2f}' for name, slack in sorted(groups.items()) if slack < 0)
+                check.miss(f'bachata_knn:slack:{kind}/func/{corner}', f'{summary}; negative in {failing}')
+            else:
+                check.note(summary)
+
+
+# Routing
+
+def check_router(check, build):
+    lines = read_lines(check, os.path.join(build, 'route/drc.rpt'))
+    log = read_lines(check, os.path.join(build, 'route/route.log'))
+    if lines is None or log is None:
+        return
+    markers = sum(1 for line in lines if 'violation type' in line)
+    counts = [int(match.group(1)) for match in (re.search(r'Number of violations = (\d+)', line) for line in log) if match]
+    if not counts:
+        check.broken('route/route.log: the router gave no count of violations')
+        return
+    if markers or counts[-1]:
+        check.miss('flow/router_violations', f'the router left {counts[-1]} violations, {markers} in route/drc.rpt')
+    else:
+        check.note('router: 0 violations')
+
+
+def check_connectivity(check, build):
+    lines = read_lines(check, os.path.join(build, 'route/connectivity.rpt'))
+    if lines is None:
+        return
+    figures = {}
+    names = {}
+    current = None
+    for line in lines:
+        match = re.match(r'^(\w+) (\d+)$', line)
+        if match:
+            current = match.group(1)
+            figures[current] = int(match.group(2))
+            names[current] = []
+        elif line.startswith('  ') and current:
+            names[current].append(line.strip())
+        elif line.strip():
+            check.broken(f'route/connectivity.rpt: unread line "{line}"')
+    wanted = {'wiring_faults': ('flow/wiring', 'opens, dead ends or rings of wire'),
+              'unrouted_nets': ('flow/unrouted', 'signal nets without wires'),
+              'unconnected_supply_pins': ('flow/supply', 'supply pins on no supply net of their kind')}
+    for figure, (key, text) in wanted.items():
+        if figure not in figures:
+            check.broken(f'route/connectivity.rpt has no {figure}')
+        elif figures[figure]:
+            check.miss(key, f'{figures[figure]} {text}, first {names[figure][:5]}')
+        else:
+            check.note(f'{figure}: 0')
+
+
+# Macros
+
+def read_lef(path, masters):
+    name = None
+    grid = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'MANUFACTURINGGRID':
+                grid = float(words[1])
+            elif words[0] == 'MACRO':
+                name = words[1]
+                masters[name] = {'class': None, 'size': None}
+            elif name and words[0] == 'CLASS':
+                masters[name]['class'] = words[1]
+            elif name and words[0] == 'SIZE':
+                masters[name]['size'] = (float(words[1]), float(words[3]))
+            elif words[0] == 'END' and len(words) > 1 and words[1] == name:
+                name = None
+    return grid
+
+
+def read_def_components(path):
+    units = None
+    die = None
+    components = []
+    section = False
+    statement = ''
+    with open(path) as text:
+        for line in text:
+            if not section:
+                words = line.split()
+                if words[:3] == ['UNITS', 'DISTANCE', 'MICRONS']:
+                    units = int(words[3])
+                elif words[:1] == ['DIEAREA']:
+                    die = [int(value) for value in re.findall(r'-?\d+', line)]
+                elif words[:1] == ['COMPONENTS']:
+                    section = True
+                continue
+            if line.startswith('END COMPONENTS'):
+                break
+            statement += ' ' + line.strip()
+            if not statement.rstrip().endswith(';'):
+                continue
+            match = re.match(r'^\s*-\s+(\S+)\s+(\S+)(.*);\s*$', statement)
+            statement = ''
+            if not match:
+                continue
+            place = re.search(r'\+\s+(FIXED|PLACED|COVER|UNPLACED)(?:\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?', match.group(3))
+            components.append({'name': match.group(1).replace('\\', ''), 'master': match.group(2),
+                               'status': place.group(1) if place else None,
+                               'x': int(place.group(2)) if place and place.group(2) else None,
+                               'y': int(place.group(3)) if place and place.group(3) else None,
+                               'orient': place.group(4) if place else None})
+    return units, die, components
+
+
+def check_macros(check, build, top, plan_path):
+    settings = flow_settings(['tech_lef', 'macro_lefs'])
+    masters = {}
+    grid = read_lef(settings['tech_lef'], masters)
+    for path in settings['macro_lefs'].split():
+        read_lef(path, masters)
+    blocks = {name for name, master in masters.items() if master['class'] == 'BLOCK'}
+    def_path = os.path.join(build, 'final', f'{top}.def')
+    if not os.path.exists(def_path) or not os.path.exists(plan_path) or grid is None:
+        check.broken(f'{def_path}, {plan_path} or the manufacturing grid is missing')
+        return
+    units, die, components = read_def_components(def_path)
+    with open(plan_path) as text:
+        core = [round(value * units) for value in json.load(text)['core']]
+    step = round(grid * units)
+    macros = [component for component in components if component['master'] in blocks]
+    if not macros:
+        check.broken(f'{def_path} places no macro of {sorted(blocks)}')
+        return
+    boxes = []
+    for macro in macros:
+        name = macro['name']
+        if macro['status'] != 'FIXED':
+            check.miss('flow/macros', f'{name} is {macro["status"]}, not FIXED')
+        if macro['x'] is None:
+            continue
+        width, height = (round(value * units) for value in masters[macro['master']]['size'])
+        if macro['orient'] in ('E', 'W', 'FE', 'FW'):
+            width, height = height, width
+        box = (macro['x'], macro['y'], macro['x'] + width, macro['y'] + height)
+        if macro['x'] % step or macro['y'] % step:
+            check.miss('flow/macros', f'{name} at ({macro["x"]}, {macro["y"]}) is off the {grid} um grid')
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            check.miss('flow/macros', f'{name} {[value / units for value in box]} is not inside the core {[value / units for value in core]}')
+        for other, other_box in boxes:
+            if box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]:
+                check.miss('flow/macros', f'{name} overlaps {other}')
+        boxes.append((name, box))
+    check.note(f'macros: {len(macros)} checked for status, grid, core and overlap')
+
+
+# Scan enable
+
+def read_netlist(path):
+    """Input ports, the nets that each instance pin connects, and the masters."""
+    inputs = []
+    instances = []
+    used = set()
+    statement = ''
+    with open(path) as text:
+        for line in text:
+            statement += ' ' + line.strip()
+            if not statement.rstrip().endswith(';'):
+                continue
+            body = statement.strip()
+            statement = ''
+            declaration = re.match(r'^input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;', body)
+            if declaration:
+                high, low, base = declaration.groups()
+                if high is None:
+                    inputs.append(base)
+                else:
+                    inputs += [f'{base}[{bit}]' for bit in range(min(int(low), int(high)), max(int(low), int(high)) + 1)]
+                continue
+            if body.startswith('assign'):
+                used.update(re.findall(r'[\w\\\[\]$.]+', body.split('=', 1)[1]))
+                continue
+            cell = re.match(r'^(\w+)\s+(\S+)\s*\((.*)\)\s*;$', body)
+            if cell and cell.group(1) not in ('module', 'wire', 'output', 'inout'):
+                pins = dict((pin, net.strip()) for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', cell.group(3)))
+                instances.append((cell.group(1), pins))
+                used.update(pins.values())
+    return inputs, instances, used
+
+
+def note_scan_enable(check, instances):
+    loads = {}
+    buffers = {}
+    for master, pins in instances:
+        for pin, net in pins.items():
+            if pin not in ('Y', 'QN', 'GCLK', 'CON', 'SN', 'H', 'L'):
+                loads[net] = loads.get(net, 0) + 1
+        if re.match(r'^(BUF|HB)', master) and 'A' in pins and 'Y' in pins:
+            buffers.setdefault(pins['A'], []).append(pins['Y'])
+    level = 0
+    frontier = ['scan_en']
+    count = 0
+    largest = 0
+    while frontier:
+        largest = max([largest] + [loads.get(net, 0) for net in frontier])
+        frontier = [output for net in frontier for output in buffers.get(net, [])]
+        count += len(frontier)
+        level += 1 if frontier else 0
+    check.note(f'scan_en: {count} buffers in {level} levels, at most {largest} loads on a net')
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--build', default='build')
+    parser.add_argument('--top', default='bachata_knn')
+    parser.add_argument('--sdc', default='constraints/func.sdc')
+    parser.add_argument('--pending', default='signoff/pending')
+    args = parser.parse_args()
+
+    check = Check(read_pending(args.pending))
+    netlist = os.path.join(args.build, 'final', f'{args.top}.v')
+    if os.path.exists(netlist):
+        inputs, instances, used = read_netlist(netlist)
+        unread = {name for name in inputs if name not in used}
+        note_scan_enable(check, instances)
+    else:
+        check.broken(f'{netlist} is missing')
+        unread = set()
+    bounded = bounded_inputs(args.sdc)
+
+    check_messages(check, args.build)
+    for stage, (checks, corners, gate) in STAGES.items():
+        check_constraints(check, args.build, stage, unread, bounded)
+        check_slack(check, args.build, stage, checks, corners, gate)
+    check_router(check, args.build)
+    check_connectivity(check, args.build)
+    check_macros(check, args.build, args.top, os.path.join(args.build, 'floorplan', 'plan.json'))
+
+    for row, reason in check.pending:
+        if row.startswith('flow/') and row not in check.used:
+            check.note(f'note: pending row {row} matches no miss and can go')
+    if check.misses:
+        print(f'flow check: {check.misses} misses, {check.listed} listed')
+        sys.exit(1)
+    print(f'flow check: pass, {check.listed} listed')
+
+
+if __name__ == '__main__':
+    main()
