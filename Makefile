@@ -24,7 +24,7 @@ export HANDOFF_DIR := $(BUILD)/handoff
 
 SETTINGS := flow/settings.tcl
 
-.PHONY: synth floorplan place groute cts route equiv gds handoff signoff early check-floorplan check-flow clean-flow cases ci FORCE
+.PHONY: synth floorplan place groute cts route equiv gds picture handoff signoff early check-floorplan check-flow clean-flow cases ci FORCE
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage's digest is rewritten only when the sum of its inputs differs.
@@ -109,6 +109,12 @@ $(FINAL_DIR)/gds.sum: $(FINAL_DIR)/$(TOP).def FORCE
 
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/gds.sum
 	python3 flow/gds.py --def $(FINAL_DIR)/$(TOP).def --top $(TOP) --out $@
+
+# README picture of the routed block, reduced to a small palette
+picture: $(FINAL_DIR)/$(TOP).def
+	LAYOUT_DEF=$< PICTURE=$(FINAL_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	convert $(FINAL_DIR)/layout_full.png -resize 720x -colors 32 PNG8:doc/layout.png
 
 # Views for chip integration
 # Each timing view is written in a session with its corner alone, from the

@@ -334,3 +334,11 @@ The ``rst_n`` length covers the synchronizer, the root gate's enable
 flip-flop and one gated edge (3 ``clk`` periods), and the fabric side's
 synchronizer and the edge on which it drops a configuration request (3
 ``hclk`` periods), with one period of margin on each clock.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d4ca3f3, after the first whole sign-off run and
+the review cases. From the freeze on, coverage runs on every landing, and an
+RTL change needs a reason from a sign-off report, a review finding or a
+failing test, recorded in the run records.

@@ -30,7 +30,7 @@ verdict_ok() {
 }
 
 function_checks() {
-    signoff run signoff/bachata_knn.toml --only lock,design,bench,mutants \
+    signoff run signoff/bachata_knn.toml --only lock,design,bench,coverage,mutants \
         --out "$build/signoff/ci-function" -j 8 | tee "$logs/function.out"
     verdict_ok "$logs/function.out"
 }
@@ -47,6 +47,8 @@ step signoff-function function_checks
 step flow make BUILD="$build" route groute
 step signoff-early early_checks
 step floorplan-check make BUILD="$build" check-floorplan
+step flow-check make BUILD="$build" check-flow
+step equivalence make BUILD="$build" equiv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
