@@ -140,9 +140,11 @@ handoff: $(FINAL_DIR)/$(TOP).gds
 
 # Sign-off
 # Both parts run whatever the first gives, and the target fails if either fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after the run.
+SIGNOFF_JOBS ?= 4
 signoff: $(FINAL_DIR)/$(TOP).gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
