@@ -80,7 +80,7 @@ $(GROUTE_DIR)/congestion.rpt: $(GROUTE_DIR)/inputs.sum
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
-	$(call digest,$< flow/cts.tcl flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/cts.tcl flow/electrical.tcl flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
@@ -89,7 +89,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 route: $(FINAL_DIR)/$(TOP).def
 
 $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(FINAL_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sum
 	mkdir -p $(FINAL_DIR)

@@ -1,6 +1,7 @@
 # Clock tree and timing repair at the slow and fast corners
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/electrical.tcl
 set out $::env(CTS_DIR)
 
 read_lef $tech_lef
@@ -30,6 +31,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# Electrical repair
+# Legalizing the tree's buffers moves cells, and the repair of placement sized
+# down buffers that no functional path times, so long nets are repaired again
+# before timing repair.
+estimate_parasitics -placement
+repair_electrical
 
 # Timing repair
 estimate_parasitics -placement

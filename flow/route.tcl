@@ -1,6 +1,7 @@
 # Global and detailed route, with timing repair on the global routes
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/electrical.tcl
 set out $::env(ROUTE_DIR)
 set final $::env(FINAL_DIR)
 set top $::env(TOP)
@@ -28,8 +29,13 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_a
 global_route -congestion_report_file $out/overflow.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers are small and some drive the long write-data nets between two
+# point banks, so slew is repaired once more after them.
+repair_electrical
 detailed_placement
 global_route -end_incremental
 
@@ -107,3 +113,14 @@ report_tns
 report_checks -path_delay max -group_path_count 5 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out/hold.rpt
 write_stage_reports $out {SS FF} {setup hold}
+report_check_types -max_slew -max_capacitance -violators
+
+# Clock skew and insertion delay
+foreach corner {SS FF} {
+    foreach clock {clk hclk} {
+        set file $out/clock_${clock}_$corner.rpt
+        report_clock_skew -setup -clock $clock -corner $corner -digits 2 > $file
+        report_clock_skew -hold -clock $clock -corner $corner -digits 2 >> $file
+        report_clock_latency -clock $clock -corner $corner -digits 2 >> $file
+    }
+}

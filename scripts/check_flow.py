@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Holds a routed build to the flow's gates: constraints, slack, router, wiring, supplies and macros."""
+"""Holds a routed build to the flow's gates: constraints, slack, router, wiring, supplies and macros.
+
+Also prints the clock skew and insertion delay at route, and the utilization of the routed core.
+"""
 import argparse
 import fnmatch
 import json
@@ -198,6 +201,70 @@ def check_slack(check, build, stage, checks, corners, gate):
                 check.note(summary)
 
 
+# Clock skew and insertion delay
+
+CLOCK_REPORTS = (['clk', 'hclk'], ['SS', 'FF'])
+CLOCK_HEADING = re.compile(r'^Clock (\S+)$')
+SKEW_TERM = re.compile(r'^(-?[\d.]+) (source latency|target latency|clock uncertainty|CRPR)\b.*$')
+SKEW_TOTAL = re.compile(r'^(-?[\d.]+) (setup|hold) skew$')
+EDGES = re.compile(r'^(rise|fall) -> (rise|fall)$')
+LATENCY_COLUMNS = re.compile(r'^min\s+max$')
+LATENCY_TERM = re.compile(r'^(-?[\d.]+)\s+(-?[\d.]+)?\s*(source latency|network latency \S+|latency)$')
+LATENCY_SKEW = re.compile(r'^(-?[\d.]+) skew$')
+TOOL_NOTE = re.compile(r'^\[INFO [A-Z]+-\d+\] ')
+
+
+def read_clock_report(check, path, clock):
+    """Setup and hold skew, and the least and most insertion delay of each edge, in ps."""
+    lines = read_lines(check, path)
+    if lines is None:
+        return None
+    figures = {}
+    edge = None
+    for line in lines:
+        line = line.strip()
+        if not line or any(pattern.match(line) for pattern in (TABLE_LINES, LATENCY_COLUMNS, SKEW_TERM, TOOL_NOTE)):
+            continue
+        heading = CLOCK_HEADING.match(line)
+        total = SKEW_TOTAL.match(line)
+        edges = EDGES.match(line)
+        term = LATENCY_TERM.match(line)
+        spread = LATENCY_SKEW.match(line)
+        if heading and heading.group(1) == clock:
+            edge = None
+        elif total:
+            figures[f'{total.group(2)} skew'] = float(total.group(1))
+        elif edges:
+            edge = edges.group(1)
+        elif term and edge and term.group(3) == 'latency' and term.group(2) is not None:
+            figures[f'{edge} latency'] = (float(term.group(1)), float(term.group(2)))
+        elif (term or spread) and edge:
+            continue
+        else:
+            check.broken(f'{path}: unread line "{line}"')
+            return None
+    wanted = ['setup skew', 'hold skew', 'rise latency', 'fall latency']
+    missing = [name for name in wanted if name not in figures]
+    if missing:
+        check.broken(f'{path} gives no {", ".join(missing)}')
+        return None
+    return figures
+
+
+def note_clocks(check, build):
+    clocks, corners = CLOCK_REPORTS
+    for corner in corners:
+        for clock in clocks:
+            figures = read_clock_report(check, os.path.join(build, 'route', f'clock_{clock}_{corner}.rpt'), clock)
+            if figures is None:
+                continue
+            rise = figures['rise latency']
+            fall = figures['fall latency']
+            check.note(f'clock {clock} at {corner}: skew {figures["setup skew"]:.2f} ps setup, '
+                       f'{figures["hold skew"]:.2f} ps hold; insertion delay {rise[0]:.2f} to {rise[1]:.2f} ps rising, '
+                       f'{fall[0]:.2f} to {fall[1]:.2f} ps falling')
+
+
 # Routing
 
 def check_router(check, build):
@@ -247,8 +314,9 @@ def check_connectivity(check, build):
 
 # Macros
 
-def read_lef(path, masters):
+def read_lef(path, masters, sites=None):
     name = None
+    site = None
     grid = None
     with open(path) as text:
         for line in text:
@@ -260,16 +328,21 @@ def read_lef(path, masters):
             elif words[0] == 'MACRO':
                 name = words[1]
                 masters[name] = {'class': None, 'size': None}
+            elif words[0] == 'SITE' and len(words) == 2 and name is None:
+                site = words[1]
             elif name and words[0] == 'CLASS':
                 masters[name]['class'] = words[1]
             elif name and words[0] == 'SIZE':
                 masters[name]['size'] = (float(words[1]), float(words[3]))
-            elif words[0] == 'END' and len(words) > 1 and words[1] == name:
+            elif site and words[0] == 'SIZE' and sites is not None:
+                sites[site] = (float(words[1]), float(words[3]))
+            elif words[0] == 'END' and len(words) > 1 and words[1] in (name, site):
                 name = None
+                site = None
     return grid
 
 
-def read_def_components(path):
+def read_def_components(path, rows=None):
     units = None
     die = None
     components = []
@@ -283,6 +356,10 @@ def read_def_components(path):
                     units = int(words[3])
                 elif words[:1] == ['DIEAREA']:
                     die = [int(value) for value in re.findall(r'-?\d+', line)]
+                elif words[:1] == ['ROW'] and rows is not None:
+                    # ROW name site x y orient DO columns BY lines STEP dx dy
+                    rows.append({'site': words[2], 'x': int(words[3]), 'y': int(words[4]),
+                                 'columns': int(words[7]), 'lines': int(words[9])})
                 elif words[:1] == ['COMPONENTS']:
                     section = True
                 continue
@@ -304,24 +381,37 @@ def read_def_components(path):
     return units, die, components
 
 
-def check_macros(check, build, top, plan_path):
-    settings = flow_settings(['tech_lef', 'macro_lefs'])
+def read_layout(check, build, top):
+    """Masters and sites of the LEFs, and the routed DEF's rows and components."""
+    settings = flow_settings(['tech_lef', 'cell_lefs', 'macro_lefs', 'filler_cells'])
     masters = {}
-    grid = read_lef(settings['tech_lef'], masters)
-    for path in settings['macro_lefs'].split():
-        read_lef(path, masters)
-    blocks = {name for name, master in masters.items() if master['class'] == 'BLOCK'}
+    sites = {}
+    grid = read_lef(settings['tech_lef'], masters, sites)
+    for path in settings['cell_lefs'].split() + settings['macro_lefs'].split():
+        read_lef(path, masters, sites)
     def_path = os.path.join(build, 'final', f'{top}.def')
-    if not os.path.exists(def_path) or not os.path.exists(plan_path) or grid is None:
-        check.broken(f'{def_path}, {plan_path} or the manufacturing grid is missing')
+    if not os.path.exists(def_path) or grid is None:
+        check.broken(f'{def_path} or the manufacturing grid is missing')
+        return None
+    rows = []
+    units, die, components = read_def_components(def_path, rows)
+    return {'masters': masters, 'sites': sites, 'grid': grid, 'units': units, 'rows': rows,
+            'components': components, 'fillers': set(settings['filler_cells'].split()), 'path': def_path}
+
+
+def check_macros(check, layout, plan_path):
+    masters = layout['masters']
+    units = layout['units']
+    blocks = {name for name, master in masters.items() if master['class'] == 'BLOCK'}
+    if not os.path.exists(plan_path):
+        check.broken(f'{plan_path} is missing')
         return
-    units, die, components = read_def_components(def_path)
     with open(plan_path) as text:
         core = [round(value * units) for value in json.load(text)['core']]
-    step = round(grid * units)
-    macros = [component for component in components if component['master'] in blocks]
+    step = round(layout['grid'] * units)
+    macros = [component for component in layout['components'] if component['master'] in blocks]
     if not macros:
-        check.broken(f'{def_path} places no macro of {sorted(blocks)}')
+        check.broken(f'{layout["path"]} places no macro of {sorted(blocks)}')
         return
     boxes = []
     for macro in macros:
@@ -335,7 +425,7 @@ def check_macros(check, build, top, plan_path):
             width, height = height, width
         box = (macro['x'], macro['y'], macro['x'] + width, macro['y'] + height)
         if macro['x'] % step or macro['y'] % step:
-            check.miss('flow/macros', f'{name} at ({macro["x"]}, {macro["y"]}) is off the {grid} um grid')
+            check.miss('flow/macros', f'{name} at ({macro["x"]}, {macro["y"]}) is off the {layout["grid"]} um grid')
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             check.miss('flow/macros', f'{name} {[value / units for value in box]} is not inside the core {[value / units for value in core]}')
         for other, other_box in boxes:
@@ -343,6 +433,36 @@ def check_macros(check, build, top, plan_path):
                 check.miss('flow/macros', f'{name} overlaps {other}')
         boxes.append((name, box))
     check.note(f'macros: {len(macros)} checked for status, grid, core and overlap')
+
+
+# Utilization
+
+def note_utilization(check, layout):
+    """Standard cells and macros over the core, as the rows span it, with fill left out."""
+    units = layout['units']
+    masters = layout['masters']
+    rows = layout['rows']
+    if not rows or any(row['site'] not in layout['sites'] for row in rows):
+        check.broken(f'{layout["path"]}: no rows, or a row on a site that no LEF gives')
+        return
+    left = min(row['x'] for row in rows) / units
+    bottom = min(row['y'] for row in rows) / units
+    right = max(row['x'] / units + row['columns'] * layout['sites'][row['site']][0] for row in rows)
+    top = max(row['y'] / units + row['lines'] * layout['sites'][row['site']][1] for row in rows)
+    core = (right - left) * (top - bottom)
+    areas = {'cells': 0.0, 'macros': 0.0}
+    for component in layout['components']:
+        master = masters.get(component['master'])
+        if master is None or master['size'] is None:
+            check.broken(f'{layout["path"]}: no LEF size for {component["master"]}')
+            return
+        if component['master'] in layout['fillers']:
+            continue
+        width, height = master['size']
+        areas['macros' if master['class'] == 'BLOCK' else 'cells'] += width * height
+    share = (areas['cells'] + areas['macros']) / core
+    check.note(f'utilization: {share:.1%} of the core ({right - left:.2f} x {top - bottom:.2f} um), '
+               f'standard cells {areas["cells"]:.0f} um2 and macros {areas["macros"]:.0f} um2, fill left out')
 
 
 # Scan enable
@@ -425,7 +545,11 @@ def main():
         check_slack(check, args.build, stage, checks, corners, gate)
     check_router(check, args.build)
     check_connectivity(check, args.build)
-    check_macros(check, args.build, args.top, os.path.join(args.build, 'floorplan', 'plan.json'))
+    note_clocks(check, args.build)
+    layout = read_layout(check, args.build, args.top)
+    if layout:
+        check_macros(check, layout, os.path.join(args.build, 'floorplan', 'plan.json'))
+        note_utilization(check, layout)
 
     for row, reason in check.pending:
         if row.startswith('flow/') and row not in check.used:

@@ -8,3 +8,6 @@ synthesize = gatesyn $(1) > $(2) 2>&1
 
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/null
+
+# Wiring check that the route stage sources
+export WIRING_CHECK := tools/wiring.tcl
