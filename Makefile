@@ -89,7 +89,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 route: $(FINAL_DIR)/$(TOP).def
 
 $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl $(WIRING_CHECK) constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(FINAL_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sum
 	mkdir -p $(FINAL_DIR)

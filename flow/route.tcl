@@ -79,7 +79,6 @@ foreach inst [$block getInsts] {
     }
 }
 set report [open $out/connectivity.rpt w]
-puts $report "wiring_faults [check_wiring -verbose]"
 puts $report "unrouted_nets [llength $unrouted]"
 foreach name $unrouted {
     puts $report "  $name"
@@ -89,6 +88,12 @@ foreach name $unconnected {
     puts $report "  $name"
 }
 close $report
+
+# The layout tool's own wiring check, where the make include names one, adds
+# its count of opens and dead ends to the same report.
+if {[info exists ::env(WIRING_CHECK)] && $::env(WIRING_CHECK) ne ""} {
+    source $::env(WIRING_CHECK)
+}
 
 # Parasitics
 # The kit has one set of extraction rules, so both corners read one file.
