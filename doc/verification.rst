@@ -83,27 +83,37 @@ Runs
      - What it shows
    * - ``test=workload``
      - Full load on a full random tile, all lanes, result stream always ready.
-       Prints ``lane_evals_per_cycle`` and gives the activity for power
+       Prints ``lane_evals_per_cycle`` and gives the activity for power. Two
+       counter snapshots in full load check the counters once they have
+       carried into their upper bits
    * - ``test=idle``
      - Both clocks running, a tile loaded, no query: activity for idle power
    * - ``test=twolane``
      - Two lanes enabled, queries at a quarter of the peak query rate of the
        workload run: activity for the two-lane power figure
    * - ``test=elision``
-     - Deferral limits 0 and 2 under heavy conflict, so reads are elided
+     - Deferral limits 0 and 2 under heavy conflict, so reads are elided,
+       and a counter snapshot with thousands of elided reads
    * - ``test=empty``
      - An empty tile, and empty buckets with backtrack bound 0: every query
        ends with an end token
    * - ``test=config``
      - Lane enable, bound and limit changes in traffic, including a mask of
-       zero with queries waiting in the dispatcher
+       zero with queries waiting in the dispatcher. Queries whose nearest
+       points tie across the wall between the home bucket and its first
+       candidate, for every tree level, so that the order of the list rests
+       on each bucket bit of the memory address
    * - ``test=backpressure``
      - Long result backpressure with mixed bucket sizes
    * - ``test=loaderr``
      - Early ``load_tlast``, missing ``load_tlast``, and queries refused
-       after a rejected load
+       after a rejected load. ``rst_n`` alone while the tile is invalid and
+       nothing is in flight, followed by a snapshot that must read zero
    * - ``test=fourthbest``
-     - A small home bucket after a query with a close fourth-best
+     - A small home bucket after a query with a close fourth-best. Queries
+       whose second candidate's plane distance equals the fourth-best (not
+       visited) or lies one below it (visited), on lane 0 alone and on all
+       lanes
    * - ``test=resets``
      - Each reset alone in traffic, with an AHB write and read in the first
        ``hclk`` cycle after ``hresetn``, and ``rst_n`` alone after a

@@ -186,6 +186,118 @@ def duplicate_slots(buckets, chosen):
     return anchors
 
 
+def mirrored_ties(nodes, buckets, rng, count, taken):
+    """Queries whose nearest points tie across the wall between the home
+    bucket and its first candidate. The wall of level l sits on the query,
+    and three points at one distance go into each of the two buckets, so
+    the order of the list rests on bucket bit 7 - l of the addresses. Levels
+    take turns, and the buckets used are added to taken."""
+    queries = []
+    attempts = 0
+    while len(queries) < count:
+        attempts += 1
+        assert attempts < 100000
+        level = len(queries) % 8
+        home = rng.randrange(256)
+        other = home ^ (1 << (7 - level))
+        if home in taken or other in taken or len(buckets[home]) < 8 or len(buckets[other]) < 8:
+            continue
+        walls = [(dimension, side) for dimension, limits in enumerate(bucket_box(nodes, home))
+                 for side, wall_level in ((0, limits[1]), (1, limits[3])) if wall_level == level]
+        if not walls:
+            continue
+        dimension, side = walls[0]
+        base = list(rng.choice(buckets[home])[1:])
+        limits = bucket_box(nodes, home)[dimension]
+        base[dimension] = limits[0] if side == 0 else limits[2] - 1
+        found, planes = home_path(nodes, base)
+        order = sorted(range(8), key=lambda lev: (abs(planes[lev]), lev))
+        if found != home or order[0] != level:
+            continue
+        reach = rng.randrange(20, 400)
+        spots = []
+        for axis in range(3):
+            for sign in (-1, 1):
+                spot = list(base)
+                spot[axis] += sign * reach
+                spots.append(tuple(spot))
+        rng.shuffle(spots)
+        for bucket, share in ((home, spots[:3]), (other, spots[3:])):
+            members = list(buckets[bucket])
+            for slot, spot in zip(rng.sample(range(8), 3), share):
+                members[slot] = (members[slot][0],) + spot
+            buckets[bucket] = members
+        taken.update((home, other))
+        queries.append(tuple(base))
+    return queries
+
+
+def far_spot(centre, least, rng):
+    """A position whose squared distance from centre is above least**2 * 3,
+    kept inside the signed 16-bit range."""
+    spot = []
+    for value in centre:
+        step = rng.randrange(least + 1, least + 300)
+        spot.append(value - step if value > 0 else value + step)
+    return tuple(spot)
+
+
+def fourth_best_edge_queries(nodes, buckets, rng, count, taken):
+    """Queries whose second candidate lies exactly at the fourth-best or one
+    below it. The query sits next to two walls of its bucket in different
+    dimensions, one wall as near as 0 or 1 and the other g away, with every
+    other wall further. Four points of the home bucket are at squared
+    distance g*g (not visited) or g*g + 1 (visited), and every other point
+    of the home bucket and of candidate 1 is further away."""
+    queries = []
+    attempts = 0
+    while len(queries) < count:
+        attempts += 1
+        assert attempts < 200000
+        home = rng.randrange(256)
+        if home in taken or len(buckets[home]) < 8:
+            continue
+        box = bucket_box(nodes, home)
+        walls = [(level, dimension, side) for dimension, (_lower, lower_level, _upper, upper_level)
+                 in enumerate(box) for level, side in ((lower_level, 1), (upper_level, -1))
+                 if level is not None]
+        if len(walls) < 2:
+            continue
+        near_wall, edge_wall = rng.sample(walls, 2)
+        if near_wall[1] == edge_wall[1]:
+            continue
+        gap = int(2 ** rng.uniform(1, 12))
+        coords = list(rng.choice(buckets[home])[1:])
+        for (_level, dimension, side), distance in ((near_wall, rng.randrange(2)), (edge_wall, gap)):
+            lower, _lower_level, upper, _upper_level = box[dimension]
+            coords[dimension] = lower + distance if side == 1 else upper - max(distance, 1)
+        found, planes = home_path(nodes, coords)
+        order = sorted(range(8), key=lambda lev: (abs(planes[lev]), lev))
+        if found != home or order[:2] != [near_wall[0], edge_wall[0]] or abs(planes[edge_wall[0]]) != gap:
+            continue
+        first = home ^ (1 << (7 - near_wall[0]))
+        second = home ^ (1 << (7 - edge_wall[0]))
+        if len({home, first, second} | taken) != len(taken) + 3 or len(buckets[first]) < 8:
+            continue
+        centre = tuple(coords)
+        if len(queries) % 2:
+            offsets = {(gap, 1, 0), (gap, 0, 1), (1, gap, 0), (0, gap, 1), (1, 0, gap), (0, 1, gap)}
+        else:
+            offsets = {(gap, 0, 0), (0, gap, 0), (0, 0, gap)}
+        offsets = sorted({tuple(sign * value for value in offset)
+                          for offset in offsets for sign in (1, -1)})
+        spots = [tuple(a + b for a, b in zip(centre, offset)) for offset in rng.sample(offsets, 4)]
+        if any(abs(value) > 32767 for spot in spots for value in spot):
+            continue
+        spots += [far_spot(centre, gap + 1, rng) for _ in range(4)]
+        rng.shuffle(spots)
+        buckets[home] = [(p[0],) + spot for p, spot in zip(buckets[home], spots)]
+        buckets[first] = [(p[0],) + far_spot(centre, gap + 1, rng) for p in buckets[first]]
+        taken.update((home, first, second))
+        queries.append(centre)
+    return queries
+
+
 def mixed_queries(rng, count, nodes, anchors):
     """Random queries, with one in four on a tied position and one in four
     at a plane tie."""
@@ -334,6 +446,14 @@ def case_workload():
     case.load(tile_beats(nodes, buckets, rng))
     for index in range(3300):
         case.query(random_query(rng, index))
+
+    # counter snapshots in full load, when the counts have carried into
+    # their upper bits
+    for cycle in (6000, 12000):
+        snapshot = case.hclk_cycle(case.bench.clk_time(case.first_clk + cycle))
+        case.write(snapshot, 0x010, 1)
+        for offset in range(8):
+            case.read(snapshot + 20 + offset, 0x020 + 4 * offset)
     case.run(16000)
     accepted = case.bench.query_transfers
     first = accepted[0] + 500
@@ -386,6 +506,10 @@ def case_elision():
     switch = case.hclk_cycle(case.bench.clk_time(case.first_clk + 1100 + 1500))
     case.write(switch, 0x008, 2)
     case.read(switch + 1, 0x008)
+    snapshot = switch + 300
+    case.write(snapshot, 0x010, 1)
+    for offset in range(8):
+        case.read(snapshot + 20 + offset, 0x020 + 4 * offset)
     case.run(case.first_clk + 5000)
     return case
 
@@ -427,10 +551,14 @@ def case_config():
     case = Case("config", clk_first, clk_first + 1000)
     case.power_up()
     nodes, buckets = full_tile(rng)
-    anchors = duplicate_slots(buckets, rng.sample(range(256), 64))
+    chosen = rng.sample(range(256), 64)
+    anchors = duplicate_slots(buckets, chosen)
+    ties = mirrored_ties(nodes, buckets, rng, 48, set(chosen))
     case.load(tile_beats(nodes, buckets, rng))
     for data in mixed_queries(rng, 750, nodes, anchors):
         case.query(data)
+    for index, coords in enumerate(ties):
+        case.query(pack_point(0x400 + index, *coords))
     base = case.hclk_cycle(case.bench.clk_time(case.first_clk + 1150))
     case.write(base + 60, 0x000, 0x5A)
     case.write(base + 120, 0x004, 1)
@@ -537,11 +665,21 @@ def case_loaderr():
     for offset in range(8):
         case.read(status + 20 + offset, 0x020 + 4 * offset)
 
+    # rst_n alone with the tile invalid and nothing in flight, so that no
+    # event keeps the counters' clock running, then a snapshot of zeros
+    quiet = status + 40
+    release = case.reset(case.bench.hclk_time(quiet) + 300, RESET_LENGTH, 1)
+    after = case.bench.hclk_cycle_at(release)
+    case.read(after + 2, 0x00C)
+    case.write(after + 4, 0x010, 1)
+    for offset in range(8):
+        case.read(after + 24 + offset, 0x020 + 4 * offset)
+
     # a valid tile, after which the waiting queries go on
-    valid = missing + 1400
+    valid = missing + 1500
     case.load(mixed_tile(rng), earliest=valid)
     case.read(case.hclk_cycle(case.bench.clk_time(valid + 1150)), 0x00C)
-    case.run(case.first_clk + 6400)
+    case.run(case.first_clk + 6600)
     return case
 
 
@@ -564,7 +702,6 @@ def case_fourthbest():
         buckets[bucket] = [anchor] + [
             (p[0],) + tuple(a + (v - a) // 64 for a, v in zip(anchor[1:], p[1:]))
             for p in buckets[bucket][1:]]
-    case.load(tile_beats(nodes, buckets, rng))
 
     # A query on the first point of a dense bucket has a close fourth-best.
     # The next one starts in a small bucket whose first candidate lies
@@ -590,19 +727,25 @@ def case_fourthbest():
         if len(pairs) == 40:
             break
     case.pairs = pairs
+    edges = fourth_best_edge_queries(nodes, buckets, rng, 32, set(chosen))
     case.tree = (nodes, buckets)
+    case.load(tile_beats(nodes, buckets, rng))
     ident = 0
     for dense_point, sparse_point in pairs:
         for point in (dense_point, sparse_point):
             case.query(pack_point(ident, *point[1:]))
             ident += 1
-    switch = case.first_clk + 1100 + 2000
+    for index, coords in enumerate(edges):
+        case.query(pack_point(0x300 + index, *coords))
+    switch = case.first_clk + 1100 + 2600
     case.write(case.hclk_cycle(case.bench.clk_time(switch)), 0x000, 0xFF)
     for dense_point, sparse_point in pairs:
         for point in (dense_point, sparse_point):
             case.query(pack_point(ident, *point[1:]), earliest=switch + 100)
             ident += 1
-    case.run(case.first_clk + 4200)
+    for index, coords in enumerate(edges):
+        case.query(pack_point(0x380 + index, *coords), earliest=switch + 100)
+    case.run(case.first_clk + 5000)
     return case
 
 
