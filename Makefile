@@ -24,7 +24,7 @@ export HANDOFF_DIR := $(BUILD)/handoff
 
 SETTINGS := flow/settings.tcl
 
-.PHONY: synth floorplan place groute cts route equiv gds picture handoff signoff early check-floorplan check-flow clean-flow cases ci FORCE
+.PHONY: synth floorplan place groute cts route equiv gds picture handoff signoff early check-floorplan check-flow sources clean-flow cases ci FORCE
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage's digest is rewritten only when the sum of its inputs differs.
@@ -158,6 +158,10 @@ check-floorplan: $(PLACE_DIR)/placed.def
 # Checks on the routed design
 check-flow: $(FINAL_DIR)/$(TOP).def $(GROUTE_DIR)/congestion.rpt
 	python3 scripts/check_flow.py --build $(BUILD) --top $(TOP) --pending signoff/pending
+
+# Feed points of the IR drop check, from the parent's bumps over the mesh
+sources: $(FINAL_DIR)/$(TOP).def
+	python3 scripts/bump_sources.py --def $< --config signoff/$(TOP).toml
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GROUTE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(HANDOFF_DIR)

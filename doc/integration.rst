@@ -80,13 +80,22 @@ power.
 Power
 -----
 
-The macro has one supply, ``VDD``, and one ground, ``VSS``, with a mesh on
-M8 and M9 that the parent connects from its own M9 straps or bumps. The
-static IR drop limit of 3% per rail is shared between the levels, because
-their drops add. The macro is signed off with its feed points at the
-crossings of its M9 straps with the parent's bump pitch, given in the
-sign-off configuration as ``power.sources``. The SRAM power assumed for the
-drop is 3.0 mW for each point bank and 1.0 mW for each node bank.
+The macro has one supply, ``VDD``, and one ground, ``VSS``. Its mesh on M8
+and M9 carries only supply, in 1.6 um straps at a 5.4 um pitch for each rail,
+and the parent connects it from its bumps or its own top metal. The static IR
+drop limit of 3% per rail is shared between the levels, because their drops
+add.
+
+The drop is signed off with the parent's bumps as feed points. The bumps
+stand on a 21.6 um grid, with VDD and VSS alternating as on a checkerboard and
+the outer rows and columns 10.8 um inside the die edges, so each rail's bumps
+are 43.2 um apart along a row or a column. Each bump has a 12 um pad, which
+covers two M9 straps of its rail, because the mesh strap pairs are centred on
+the bump rows and columns. Each of those straps is fed at three points along
+the pad. ``scripts/bump_sources.py`` writes the points into the sign-off
+configuration as ``power.sources``. A parent with another bump plan must
+check the drop again. The SRAM power assumed for the drop is 3.0 mW for each
+point bank and 1.0 mW for each node bank.
 
 Scan
 ----

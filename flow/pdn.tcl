@@ -7,30 +7,56 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2, straps on M5 and M6 that also run over the SRAMs, and a
-# mesh on M8 and M9 that carries the block's supply pins. M7 holds only the
-# via stacks from the M6 straps up to M9.
+# Rails on M1 and M2 and straps on M5 and M6 feed the cells. M7 straps lift
+# the M6 straps to the mesh on M8 and M9, which carries only supply. Each mesh
+# strap pair is centred on a row or column of the parent's bumps, so that a
+# pad covers as many VDD straps as VSS straps.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $riser_width -spacing [expr {$riser_pitch / 2 - $riser_width}] \
+    -pitch $riser_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The default via arrays break the cut spacing of V6 to V8, so their cuts are
-# spread to the pitch that V8 needs, which suits the layers below as well.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# Upper vias
+# pdngen's own arrays set the V6 cuts 34 nm apart, and the deck wants 45, so
+# V6 gets a 78 nm cut pitch. V7 and V8 get the 114 nm pitch that V8 needs.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins
-# The banks bring VDD and VSS out as M4 stripes across their width. The core
-# grid's M5 straps cross them, and this grid adds the vias.
-define_pdn_grid -name banks -voltage_domains CORE -macro -default -halo $macro_halo
-add_pdn_connect -grid banks -layers {M4 M5}
+# Node banks
+# A node bank draws about 5 mW on 88 um2, ten times the density of the logic,
+# and the core straps reach it at only a few points. It gets its own finer
+# straps on M5 to M7, which end at its edges.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match {g_node_bank*} [$inst getName]]} {
+        set node_bank_master [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name node_banks -voltage_domains CORE -macro -cells $node_bank_master -grid_over_boundary
+add_pdn_stripe -grid node_banks -layer M5 -width 0.12 -spacing 0.69 -pitch 1.62 -offset 0.3
+add_pdn_stripe -grid node_banks -layer M6 -width 0.288 -spacing 0.712 -pitch 2.0 -offset 0.2
+add_pdn_stripe -grid node_banks -layer M7 -width $riser_width -spacing [expr {2.7 - $riser_width}] \
+    -pitch 5.4 -offset 0.6
+add_pdn_connect -grid node_banks -layers {M4 M5}
+add_pdn_connect -grid node_banks -layers {M5 M6}
+add_pdn_connect -grid node_banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid node_banks -layers {M7 M8} -cut_pitch 0.114
+
+# Point bank supply pins
+# The point banks bring VDD and VSS out as M4 stripes across their width. The
+# core grid's M5 straps cross them, and this grid adds the vias.
+define_pdn_grid -name point_banks -voltage_domains CORE -macro -default -halo $macro_halo
+add_pdn_connect -grid point_banks -layers {M4 M5}
 
 pdngen
 check_power_grid -net VDD -floorplanning

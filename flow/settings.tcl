@@ -44,10 +44,17 @@ set west_pin_layers {M4 M6}
 set edge_pin_layers {M5 M7}
 
 # Taps and power grid
+# The mesh pitch is a quarter of the parent's 21.6 um bump pitch. Its offset
+# from the core edge puts a VSS and a VDD strap 1.35 um either side of every
+# bump row and column, which lie at 10.8 um and then every 21.6 um.
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set strap_pitch 5.4
-set mesh_pitch 21.6
+set riser_pitch 10.8
+set riser_width 0.544
+set mesh_pitch 5.4
+set mesh_width 1.6
+set mesh_offset 2.97
 
 # Scan
 set scan_chains 16

@@ -81,6 +81,36 @@ and are estimates.
      - n/a
      - n/a
      - n/a
+   * - `electrical-repair`_ (sign-off)
+     - 2a0d36f, with the slew repair
+     - slack and electrical
+     - +30.5
+     - 0
+     - +2.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `power-grid`_ (flow)
+     - 2a0d36f, with the new grid
+     - detailed route
+     - +8.6
+     - 0
+     - +1.35
+     - 108
+     - 0 (router)
+     - n/a
+     - n/a
+   * - `power-grid`_ (sign-off)
+     - 2a0d36f, with the new grid
+     - ir and drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (deck)
+     - n/a
+     - n/a
 
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
@@ -89,3 +119,5 @@ sign-off command's figure.
 .. _model-throughput: model-throughput.rst
 .. _first-layout: first-layout.rst
 .. _signoff-1: signoff-1.rst
+.. _electrical-repair: electrical-repair.rst
+.. _power-grid: power-grid.rst
