@@ -76,7 +76,11 @@ set min_clock_layer M4
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set hold_margin 10
+
+# Hold is repaired on estimated wires. After extraction the point banks' write
+# data and the fabric-side scan inputs read up to 11 ps faster at FF, so the
+# repair keeps 15 ps in hand.
+set hold_margin 15
 
 # Global route
 set layer_adjustment 0.25
