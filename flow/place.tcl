@@ -32,7 +32,18 @@ repair_tie_fanout -separation 0.5 $tie_low
 repair_tie_fanout -separation 0.5 $tie_high
 
 # Port buffers
+# Timing repair may otherwise take a port's buffer out again and rebuffer the
+# net from the pin, so the buffers are kept as placed.
+set cells_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells_before [$inst getName] 1
+}
 buffer_ports -buffer_cell $port_buffer
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
 
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
