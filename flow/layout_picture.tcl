@@ -7,7 +7,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(LAYOUT_DEF)
 
-set hidden {{Nets/Power} {Nets/Ground}}
+set hidden {{Nets/Power} {Nets/Ground} {Nets/Signal}}
 set options {}
 foreach layer $hidden {
     lappend options -display_option [list $layer false]
