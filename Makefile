@@ -136,6 +136,11 @@ handoff: $(FINAL_DIR)/$(TOP).gds
 	    cp $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
 	done
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
+	# The power reports come from make own-checks on the same build.
+	for run in workload idle twolane; do \
+	    test -f $(BUILD)/power/$$run.rpt || { echo "no $(BUILD)/power/$$run.rpt: run make own-checks first"; exit 1; }; \
+	    cp $(BUILD)/power/$$run.rpt $(HANDOFF_DIR)/$(TOP)_power_$$run.rpt; \
+	done
 	ls -l $(HANDOFF_DIR)
 
 # Sign-off

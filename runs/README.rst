@@ -111,6 +111,26 @@ and are estimates.
      - 0 (deck)
      - n/a
      - n/a
+   * - `signoff-2`_ (first build)
+     - 3b9a4c0
+     - whole sign-off
+     - +57.0
+     - 0
+     - -3.1
+     - n/a
+     - 0 (deck)
+     - 11,774
+     - 80,779
+   * - `signoff-2`_ (final build)
+     - 4bd1c05
+     - whole sign-off, SIGNOFF PASS
+     - +31.8
+     - 0
+     - +11.7
+     - 144 (adjusted capacity)
+     - 0 (deck)
+     - 12,009
+     - 84,748
 
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
@@ -121,3 +141,4 @@ sign-off command's figure.
 .. _signoff-1: signoff-1.rst
 .. _electrical-repair: electrical-repair.rst
 .. _power-grid: power-grid.rst
+.. _signoff-2: signoff-2.rst

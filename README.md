@@ -1,0 +1,80 @@
+# Bachata-KNN
+
+Bachata-KNN is the approximate k-nearest-neighbour search engine of a robotics
+point-cloud accelerator. For each query it returns the four nearest points of
+a tile of up to 2,048 points, with their exact squared distances. Eight query
+lanes share eight point banks and four node banks through one round-robin
+arbiter. The block is an ASAP7 hard macro clocked at 1.35 GHz, with an
+AHB-Lite register interface on a 450 MHz fabric clock, and the accelerator
+places four copies of it.
+
+![Routed layout](doc/layout.png)
+
+The picture shows the routed block (194.4 x 129.6 um) with its clock nets,
+and with signal and supply wiring hidden: lanes in the west, point banks in
+two mirrored rows in the east with the node banks at their west ends, and the
+arbiter and crossbars in the channel between the rows. `make picture` draws
+it from the routed DEF.
+
+## Status
+
+The block signs off. The whole sign-off run of commit 4bd1c05 (`signoff-2`
+in [runs/README.rst](runs/README.rst)), made by `make signoff` from a clean
+clone, ended with SIGNOFF PASS in both modes at every corner, and the
+project's own checks passed in the same target. Each figure below names its
+run. Timing and power that touch the SRAMs rest on their typical-only Liberty
+and are estimates, the DRC deck ran on 52 of the die's 260 windows that the
+command draws, and `signoff/pending` lists the mutants that no test can catch.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +31.8 ps at SS, hold +11.7 ps at FF, both modes | signoff-2 |
+| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run | signoff-2 |
+| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-2 |
+| About 80,000 placed cells, `LANES` 4 to 10 | 84,748 standard cells at `LANES` = 8 | signoff-2 |
+| SLVT at most 35% of cells | 15.5% | signoff-2 |
+| Outline 3:2 at 63% starting utilization | 194.4 x 129.6 um, 62.9% at the start, 73.8% routed | first-layout, signoff-2 |
+| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check | signoff-2 |
+| Static IR drop at most 3% per rail | VDD 1.40%, VSS 1.48%, fed from the parent's bumps | signoff-2 |
+| Idle standard-cell power at most 15% of full load | 5.4% (2.4 of 44.2 mW, estimate) | signoff-2 |
+| Two lanes at a quarter rate at most 40% of full load | 31.6% (13.9 of 44.2 mW, estimate) | signoff-2 |
+| At least 90% of flops behind clock gates | 99.0% | signoff-2 |
+| DRC and LVS | 0 violations, LVS clean | signoff-2 |
+| Line and branch coverage at least 90% | 100% and 99.4% | signoff-2 |
+| Mutants | 29 of 30 caught, 20 of 20 control | signoff-2 |
+
+Power at TT is 114.2 mW for the workload run by the sign-off command, of
+which the SRAMs are estimated at about 74 mW.
+
+The RTL is frozen at commit d4ca3f3. Since then an RTL change needs a reason
+from a report, a review finding or a failing test, recorded in `runs/`.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the bench, coverage and mutants through sign-off, the flow through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
+| `make cases` | Writes the bench cases from the reference model |
+| `make synth`, `floorplan`, `place`, `groute`, `cts`, `route`, `gds` | Flow stages, each redone only when the content of its inputs changes |
+| `make signoff` | Builds to GDS and runs the whole sign-off and the project's own checks |
+| `make handoff` | Writes the hand-off views into `build/handoff/`: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, both modes' constraints and the three power reports of `make own-checks` |
+| `make equiv` | Proves the routed netlist equal to the RTL, with scan held off |
+| `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs and their ratios, and the gating and SLVT shares |
+| `make picture` | Draws `doc/layout.png` from the routed DEF |
+
+`build/` is a scratch folder and is never committed. The flow runs with a
+fixed thread count (`THREADS`, default 8) so that runs repeat exactly.
+
+The project needs the machine's `signoff` command, which is the sign-off of
+record, and the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), with OpenROAD, Verilator, KLayout and the
+ASAP7 platform of OpenROAD-flow-scripts.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the design, cycle by cycle
+- [doc/interface.rst](doc/interface.rst): ports, registers, tile and result formats
+- [doc/verification.rst](doc/verification.rst): the model, the cases and the bench runs
+- [doc/integration.rst](doc/integration.rst): what the parent level provides
+- [doc/design_review.rst](doc/design_review.rst): review findings and what covers them
+- [runs/README.rst](runs/README.rst): the runs and what each decided
