@@ -49,6 +49,10 @@ which the SRAMs are estimated at about 74 mW.
 The RTL is frozen at commit d4ca3f3. Since then an RTL change needs a reason
 from a report, a review finding or a failing test, recorded in `runs/`.
 
+Still open: global routing leaves 144 tracks over the adjusted capacity on
+136 edges in the channel near the arbiter, with free physical tracks on every
+one, and detailed routing then finishes with no violation (`signoff-2`).
+
 ## Using the repository
 
 | Command | What it does |
