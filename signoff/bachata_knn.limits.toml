@@ -58,3 +58,11 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_lane_evals_per_cycle"
 min = 0.6
+
+# Outline: a 3:2 rectangle at 63% starting utilization. The frozen RTL
+# synthesizes to 9,446 um2 of standard cells, and the twelve SRAM macros take
+# 5,969 um2, so the core needs 24,468 um2. With the core margin and the row
+# grid this gives 194.4 x 129.6 um.
+[[goal]]
+figure = "die_area_um2"
+max = 25200
