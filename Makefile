@@ -24,7 +24,7 @@ export HANDOFF_DIR := $(BUILD)/handoff
 
 SETTINGS := flow/settings.tcl
 
-.PHONY: synth floorplan place groute cts route equiv gds picture handoff signoff early check-floorplan check-flow sources clean-flow cases ci FORCE
+.PHONY: synth floorplan place groute cts route equiv gds picture views pins clocks handoff signoff early check-floorplan check-flow sources clean-flow cases ci FORCE
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage's digest is rewritten only when the sum of its inputs differs.
@@ -117,37 +117,64 @@ picture: $(FINAL_DIR)/$(TOP).def
 	convert $(FINAL_DIR)/layout_full.png -resize 720x -colors 32 PNG8:doc/layout.png
 
 # Views for chip integration
+# The commit whose flow built the database, named in the generated tables
+BUILD_COMMIT ?= $(shell git log -1 --format=%h 2>/dev/null)
+VIEW_CORNERS := ss tt ff
+VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+
+# LEF and Liberty, which sign-off compares with the committed copies in views/
 # Each timing view is written in a session with its corner alone, from the
 # functional constraints without the driving cells, which would otherwise be
 # counted into every arc of the view.
-HANDOFF_CORNERS := slow typical fast
+views: $(VIEWS)
 
-handoff: $(FINAL_DIR)/$(TOP).gds
-	rm -rf $(HANDOFF_DIR)
+$(HANDOFF_DIR)/views.sum: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call digest,$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef flow/handoff.tcl flow/finish_views.py constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+
+$(VIEWS) &: $(HANDOFF_DIR)/views.sum
 	mkdir -p $(HANDOFF_DIR)/work
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/work/view.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_CORNER=$$corner $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$corner.log); \
+	for corner in $(VIEW_CORNERS); do \
+	    HANDOFF_CORNER=$${corner^^} $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/view_$$corner.log); \
+	    python3 flow/finish_views.py liberty $(HANDOFF_DIR)/work/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib; \
 	done
+	python3 flow/finish_views.py lef $(HANDOFF_DIR)/work/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
+
+# Pin table by edge
+pins: $(FINAL_DIR)/$(TOP).def
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/pin_table.py --def $< --csv $(HANDOFF_DIR)/$(TOP)_pins.csv --rst doc/pins.rst --commit "$(BUILD_COMMIT)"
+
+# Clock insertion delays and port register skew, one session a corner
+clocks: $(FINAL_DIR)/$(TOP).def
+	mkdir -p $(HANDOFF_DIR)/work
+	for corner in $(VIEW_CORNERS); do \
+	    HANDOFF_CORNER=$${corner^^} $(call layout,flow/clock_report.tcl,$(HANDOFF_DIR)/work/clocks_$$corner.log); \
+	    cp $(HANDOFF_DIR)/work/clocks_$$corner.csv $(HANDOFF_DIR)/$(TOP)_clocks_$$corner.csv; \
+	done
+	python3 scripts/clock_table.py --reports $(HANDOFF_DIR)/work --rst doc/clocks.rst --commit "$(BUILD_COMMIT)"
+
+# The rest of the hand-off. The power reports come from make own-checks,
+# which make signoff runs, on the same build.
+handoff: views pins clocks $(FINAL_DIR)/$(TOP).gds
 	for mode in func shift; do \
-	    HANDOFF_MODE=$$mode $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/work/$$mode.log); \
+	    HANDOFF_MODE=$$mode $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/work/sdc_$$mode.log); \
 	done
-	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
-	done
-	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
-	# The power reports come from make own-checks on the same build.
+	$(call layout,flow/handoff_netlist.tcl,$(HANDOFF_DIR)/work/netlist.log)
+	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/
 	for run in workload idle twolane; do \
 	    test -f $(BUILD)/power/$$run.rpt || { echo "no $(BUILD)/power/$$run.rpt: run make own-checks first"; exit 1; }; \
 	    cp $(BUILD)/power/$$run.rpt $(HANDOFF_DIR)/$(TOP)_power_$$run.rpt; \
 	done
+	cp $(BUILD)/power/summary.rpt $(HANDOFF_DIR)/$(TOP)_power_summary.rpt
+	python3 scripts/power_table.py --reports $(BUILD)/power --rst doc/power.rst --commit "$(BUILD_COMMIT)"
 	ls -l $(HANDOFF_DIR)
 
 # Sign-off
 # Both parts run whatever the first gives, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after the run.
 SIGNOFF_JOBS ?= 4
-signoff: $(FINAL_DIR)/$(TOP).gds
+signoff: $(FINAL_DIR)/$(TOP).gds views
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

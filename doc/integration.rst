@@ -1,60 +1,128 @@
 Integration notes
 =================
 
-Bachata-KNN is delivered as one hard macro, ``bachata_knn``, and the
-accelerator places four copies of it. Every copy is the same GDS, LEF and
-Liberty. This page lists what the parent level must provide and what it can
-rely on.
+Bachata-KNN is delivered as one hard macro, ``bachata_knn``, 194.4 um wide and
+129.6 um high, and the accelerator places four copies of it. Every copy uses
+the same GDS, LEF and Liberty. This page gives what the parent level must
+provide and what it can rely on.
+
+The figures below come from the build of commit 4bd1c05, which passed the
+second whole sign-off run (run records, Second whole sign-off run). The
+tables are generated from the routed database by ``make handoff`` and are
+written again whenever the layout changes.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``: the GDS, the LEF
-abstract, the signed-off netlist, the SPEF of each corner, Liberty timing
-views of the macro for the slow, typical and fast corners, and the SDC of
-each mode. Every figure that rests on the SRAM models is an estimate,
-because their Liberty has one view for all corners.
-
-Clocks and resets
------------------
+``make signoff`` first runs ``make views``, which writes the abstract and the
+timing views, and the sign-off run then checks that the copies committed in
+``views/`` equal them. ``make handoff``, run after ``make signoff``, writes
+the rest into ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Frequency
-     - Notes
-   * - ``clk``
-     - 1.35 GHz in functional mode, 200 MHz in scan shift
-     - Compute clock. Drives the query, result and load streams
-   * - ``hclk``
-     - 450 MHz in functional mode, 200 MHz in scan shift
-     - Fabric clock, asynchronous to ``clk``. Drives AHB-Lite
-   * - ``rst_n``
-     - asynchronous
-     - Low for at least 4 ``hclk`` periods and 8 ``clk`` periods
-   * - ``hresetn``
-     - synchronous to ``hclk``
-     - Released in step with ``hclk``, as AHB-Lite requires. Low for at
-       least 2 ``hclk`` periods
+   * - File
+     - Content
+   * - ``bachata_knn.gds``
+     - Layout with the filler and tap cells. The SRAMs are empty cells under
+       their LEF names, because the PDK has no layout for them. No metal fill
+       is inserted.
+   * - ``bachata_knn.lef``
+     - Abstract: size, every signal pin with its layer and shape, ``VDD`` and
+       ``VSS`` pins on the M9 straps, and blockages over the whole block on
+       M1 to M8. M9 carries only the supply pins.
+   * - ``bachata_knn_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing views of the functional mode at SS (0.63 V, 100 C), TT (0.7 V,
+       25 C) and FF (0.77 V, 0 C): setup and hold of the inputs, clock to
+       output, clock insertion delay, minimum period and pulse width, and pin
+       capacitance
+   * - ``bachata_knn.v``
+     - Signed-off netlist, without fill and taps
+   * - ``bachata_knn_physical.v``
+     - The same netlist with fill, taps and supply connections, for LVS at
+       the parent
+   * - ``bachata_knn.spef``
+     - Parasitics of the routed block. The PDK has one set of extraction
+       rules, so there is one extraction corner, and this file serves every
+       timing corner.
+   * - ``bachata_knn_func.sdc``, ``bachata_knn_shift.sdc``
+     - Constraints of the functional and scan shift modes, with the port
+       budgets resolved against their reference registers
+   * - ``bachata_knn_power_*.rpt``
+     - Power of the workload, idle and two-lane runs at TT, and their ratios
+       (``bachata_knn_power_summary.rpt``)
+   * - ``bachata_knn_pins.csv``, ``bachata_knn_clocks_*.csv``
+     - Every pin with its edge, layer and centre, and the clock arrivals of
+       each corner
 
-The two resets may be asserted in any order and at any time. What each does
-alone is given in the specification (Resets).
+Each timing view is written in a session with its corner alone, from the
+functional constraints without the driving cells. The arcs are therefore
+indexed by the slew that the parent actually drives. The views were written
+with the block's own derates in force (5% on cells and wires, 10% on the
+SRAMs), so the parent should not derate the block's arcs again. Every figure
+that rests on the SRAM models is an estimate, because their Liberty has one
+typical view for all corners.
+
+The timing views describe the functional mode only. Scan shift timing is in
+``bachata_knn_shift.sdc`` and the netlist. ``scan_en`` and ``test_mode`` are
+held low in the functional mode and have no arcs. ``rst_n`` has no arcs
+either, as described under `Reset and start-up`_. The timing model turns the
+bound on its assertion into setup checks against ``clk`` and ``hclk``, which
+would ask the parent to time an asynchronous input, so the make target
+removes them and leaves a note in the pin's group. ``clk`` and ``hclk`` are
+asynchronous to each other, and every crossing between them lies inside the
+block, so no arc relates the two clocks.
+
+Pins
+----
+
+Every output is driven by a flip-flop, through at most an inverter and the
+port buffer. Every input goes to a flip-flop through the port buffer and hold
+buffers, except the following, which feed next-state logic and clock gate
+enables directly and are therefore timed with logic inside the block:
+
+- ``result_tready``, which reaches the result collector's clock gates and
+  next-state logic
+- the AHB-Lite address phase (``ahb_hsel``, ``ahb_haddr[11:2]``,
+  ``ahb_htrans[1]``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``)
+- ``hresetn``, which resets the fabric registers synchronously
+
+``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:8]`` are not read,
+and ``ahb_hresp`` is constant 0. The table lists each port by edge, with its
+layers and the centre coordinates of its pins from the block's lower left
+corner. The per-bit list is ``bachata_knn_pins.csv``.
+
+.. include:: pins.rst
+
+Clocks
+------
+
+The parent balances its clock tree against the mean arrival at the block's
+registers, because the port budgets are counted from it (`Port timing`_).
+The table gives the arrival of the rising edge at the register clock pins and
+at the SRAM clock pins, from the clock port, at each corner. It is computed on
+the extracted wires with a BUFx4 driving the clock port and without
+on-chip-variation derates. The Liberty views give the same insertion delay as
+a function of the input slew (``min_clock_tree_path`` and
+``max_clock_tree_path``).
+
+.. include:: clocks.rst
 
 Port timing
 -----------
 
-Budgets are input and output delays on the port's clock, counted from the
-mean clock arrival at the macro's registers, so the parent must balance its
-own clock to that arrival (the Liberty view gives it). The macro assumes a
-BUFx4 of the LVT library driving each input and 4 fF on each output.
+The block assumes that every input is driven by ``BUFx4_ASAP7_75t_L`` and
+that every output sees 4 fF. Each interface has an input and output delay on
+its clock, counted from the mean clock arrival at the block's registers. The
+maximum is the budget below and the minimum is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input and output delay
+     - Budget
    * - ``query_*``
      - ``clk``
      - 300 ps
@@ -67,41 +135,138 @@ BUFx4 of the LVT library driving each input and 4 fF on each output.
    * - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 1,000 ps
+   * - ``scan_*`` (functional mode)
+     - ``clk``, ``hclk`` for chain 15
+     - 150 ps
+   * - every port in scan shift
+     - ``clk`` or ``hclk`` at 200 MHz
+     - 1,000 ps
 
-Pins
-----
-
-Query and result streams leave on the west edge (M4 and M6). The load
-stream enters on the north edge (M5 and M7). AHB-Lite, the clocks, the
-resets and the scan ports are on the south edge (M5 and M7), with the clocks
-and resets near its middle. Signals use M1 to M7. M8 and M9 carry only
-power.
+For an input, the parent's launch register, buffers and wires may take up to
+the budget after the clock edge at the block's mean register arrival, and the
+input must not change before that edge. For example, a query word launched
+at the parent has 300 ps from that edge to reach ``query_tdata``, and the
+block keeps the remaining 440.7 ps of the ``clk`` period, less the 22 ps of
+setup uncertainty. For an output, the parent's path from the pin to its
+capture register, setup included, may take up to the budget. Both clocks have
+22 ps of setup and 8 ps of hold uncertainty. The budgets are among the
+locked limits of the sign-off configuration.
 
 Power
 -----
 
-The macro has one supply, ``VDD``, and one ground, ``VSS``. Its mesh on M8
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its mesh on M8
 and M9 carries only supply, in 1.6 um straps at a 5.4 um pitch for each rail,
-and the parent connects it from its bumps or its own top metal. The static IR
-drop limit of 3% per rail is shared between the levels, because their drops
-add.
+and the M9 straps are the supply pins. The parent connects them from its
+bumps. The mesh was designed for a bump grid of 21.6 um pitch with VDD and
+VSS alternating as on a checkerboard, and 12 um pads. The bumps over an
+instance stand 10.8 um inside its edges, so the block carries 9 by 6 bumps,
+27 of each rail. Counting columns ``i`` from the west and rows ``j`` from the
+south, the bump at (10.8 + 21.6 ``i``, 10.8 + 21.6 ``j``) um is VDD where
+``i + j`` is even, so the block's lower left bump site must hold a VDD bump.
+The M9 straps run north to south, and under each pad lie four of them, one
+of each rail at 1.35 um and one at 4.05 um either side of the bump column.
+The parent joins only its own rail's two straps under each pad, and the IR
+drop check feeds each of those straps at three points along the pad.
 
-The drop is signed off with the parent's bumps as feed points. The bumps
-stand on a 21.6 um grid, with VDD and VSS alternating as on a checkerboard and
-the outer rows and columns 10.8 um inside the die edges, so each rail's bumps
-are 43.2 um apart along a row or a column. Each bump has a 12 um pad, which
-covers two M9 straps of its rail, because the mesh strap pairs are centred on
-the bump rows and columns. Each of those straps is fed at three points along
-the pad. ``scripts/bump_sources.py`` writes the points into the sign-off
-configuration as ``power.sources``. A parent with another bump plan must
-check the drop again. The SRAM power assumed for the drop is 3.0 mW for each
-point bank and 1.0 mW for each node bank.
+Static IR drop is limited to 3% per rail over both levels, because the drops
+of the block and the parent add. At the sign-off run's workload power
+(114.2 mW at TT), the block itself drops 1.40% on VDD (9.8 mV) and 1.48% on
+VSS (10.3 mV) from the pads to the cells. The parent may therefore use 1.60%
+of VDD and 1.52% of VSS (11.2 mV and 10.7 mV at 0.7 V) between its supply and
+the pads. A parent with another bump plan must run the block's drop check
+again. The SRAM power assumed there is 3.0 mW for each point bank and 1.0 mW
+for each node bank.
+
+The supply current of each power run is the total power at 0.7 V. The SRAM
+power rests on the typical-only SRAM models and is an estimate. It does not
+follow the activity, so the two-lane run shows the workload's SRAM power.
+
+.. include:: power.rst
+
+Placement of a copy
+-------------------
+
+Copies should be placed unrotated (R0). Rotation by 90 degrees is not
+possible, because the routing layers and the supply mesh have fixed
+directions. A mirrored copy works electrically, but half of the pins on one
+edge then fall half a track off the parent's routing grid.
+
+The pins lie on the block's own tracks: M4 and M5 at a 48 nm pitch from
+12 nm, M6 and M7 at a 64 nm pitch from 16 nm. Where the parent's tracks
+follow the same pattern from its own origin, an R0 copy keeps every pin on
+them when its origin lies on a multiple of 192 nm, the common period of both
+pitches. Because the bump pitch of 21.6 um is not a multiple of
+192 nm and 43.2 um is, copies on track and on the bump grid stand a multiple
+of 43.2 um apart in each direction. That spacing also keeps every copy's
+lower left bump site on a VDD bump. The block's width of 194.4 um is nine bump
+pitches, so copies cannot abut side by side. Copies also need a channel on
+the north and south edges to reach the load, AHB-Lite and clock pins. For
+example, four copies can stand in two columns at x = 0 and 216 um and two rows
+at y = 0 and 172.8 um, which leaves a 21.6 um channel between the columns and
+43.2 um between the rows.
+
+A mirrored copy changes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Pins
+     - Supply
+   * - MY (mirrored east to west)
+     - Query and result streams on the east edge. M5 pins on the north and
+       south edges lie 24 nm off the tracks that the M7 pins use.
+     - The checkerboard maps onto itself, so the copy's lower left bump site
+       still holds a VDD bump. Its pads cover mirrored strap pairs and the
+       drop is the same.
+   * - MX (mirrored north to south)
+     - Load stream on the south edge, AHB-Lite, clocks and scan on the north
+       edge. The west M4 and M6 pins cannot both lie on the parent's tracks.
+     - The six bump rows reverse, so the lower left bump site must hold a VSS
+       bump, an odd number of bump pitches away from an R0 copy's site.
+   * - R180
+     - Both of the above
+     - As MX
+
+Reset and start-up
+------------------
+
+Both clocks must run while a reset is asserted, because the reset lengths
+count the synchronizer, the root clock gates and the crossing handshakes on
+both clocks. The minimum lengths and what each reset does alone are given in
+the specification (Resets): ``rst_n`` at least 4 ``hclk`` periods and 8
+``clk`` periods, and ``hresetn`` at least 2 ``hclk`` periods. ``rst_n`` may
+be asserted at any time and is released through the block's own synchronizer
+on ``clk``, so the parent needs no timing between it and either clock.
+``hresetn`` is synchronous to ``hclk`` and is timed like the AHB-Lite inputs.
+
+After both resets the block starts as follows.
+
+1. On its release, the fabric side sends the configuration in its registers
+   (reset values, or ones written since) to the compute side. ``STATUS``
+   bit 4 reads 1 until it has landed.
+2. Configuration writes to ``LANE_ENABLE``, ``BACKTRACK`` and
+   ``DEFER_LIMIT`` may follow at any time. Each is sent to the compute side
+   by the handshake in the specification (Clock domain crossings).
+3. A tile is loaded on the load stream as 1,088 beats in the order that the
+   interface gives (Tile load): beats 0 to 63 carry the 255 tree nodes, four
+   to a beat, and beats 64 to 1087 carry the points, four beats to a bucket.
+   Beat 1087 carries ``load_tlast``. ``STATUS`` bit 0 (tile valid) or bit 2
+   (load error) then tells the outcome.
+4. ``query_tready`` rises once the tile is valid, a configuration has landed
+   and the lane enable mask is not zero.
+
+After ``rst_n`` alone, the tile is invalid and must be loaded again, and the
+registers are sent again without a write. After ``hresetn`` alone, the
+registers return to their reset values and are sent again, while queries and
+loads go on.
 
 Scan
 ----
 
-Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold
-``clk`` flops and chain 15 holds ``hclk`` flops. ASAP7's scan flop has only an
-inverted output, so each chain inverts an odd or even number of times, as the
-scan shift test reports. ``scan_en`` and ``test_mode`` are high in shift
-mode. ``test_mode`` bypasses the ``rst_n`` synchronizer.
+There are sixteen chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
+hold ``clk`` flops and chain 15 holds ``hclk`` flops. ASAP7's scan flop has
+only an inverted output, so each chain inverts an odd or even number of
+times, as the scan shift test reports. ``scan_en`` and ``test_mode`` are high
+in shift mode. ``test_mode`` bypasses the ``rst_n`` synchronizer.

@@ -2,8 +2,8 @@
 source flow/settings.tcl
 set top $::env(TOP)
 set out $::env(HANDOFF_DIR)
-set role $::env(HANDOFF_CORNER)
-set corner [dict get {slow SS typical TT fast FF} $role]
+set corner $::env(HANDOFF_CORNER)
+set name ${top}_[string tolower $corner]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -23,11 +23,11 @@ set ::clock_tree_built 1
 read_sdc $out/work/view.sdc
 read_spef $::env(FINAL_DIR)/$top.spef
 
-write_timing_model -library_name ${top}_$role $out/${top}_$role.lib
+write_timing_model -library_name $name $out/work/$name.lib
 
 # Abstract
-# Signals use every layer up to M7 across the block, so those layers are
-# blocked whole and only the pins and the M8 and M9 supply stay open.
-if {$role eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/$top.lef
+# Signals use every layer up to M7 across the block, so each layer in use is
+# blocked whole. The M9 blockage over the supply pins is taken off afterwards.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/work/$top.lef
 }
