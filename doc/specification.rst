@@ -233,6 +233,26 @@ loader is not idle. It is registered: busy in cycle ``c+1`` reflects cycle
 ``c+2``: queries accepted, results taken, points granted, reads elided,
 point and node deferrals, cycles with a query in flight, and load errors.
 
+Clock gating
+------------
+
+Each lane, the arbiter (with the crossbars and banks), the loader, the result
+collector and the counters run on a root-gated copy of ``clk``. A gate's
+enable is registered on the free clock from its unit's activity in cycle
+``c``, so the unit's clock has an edge at ``c+2`` only if the unit was active
+in ``c``. A lane is active from the cycle in which its hand-over is set until
+the cycle after the collector takes its result. The arbiter is active while
+any lane or the loader is active, the collector while any lane, its own queue
+or its output register holds a result, and the counters while the query port
+is open, a query is in flight, a result is offered, the loader is active or
+an event waits to be counted. While ``rst_n`` or its synchronized copy is
+asserted, every gate is held open (Resets).
+
+A point bank is enabled only in a cycle in which the arbiter grants it or the
+loader writes it. A lane's distance pipeline loads a stage only for a point
+granted to that lane, so the squarers' operands hold still while the lane is
+idle, disabled or waiting on a deferred read.
+
 Clock domain crossings
 ----------------------
 

@@ -36,6 +36,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan, and functional mode holds scan_en and test_mode low"
 
+# Power checks
+# A second bench runs the main bench's runs with probes on the clock gates,
+# banks, arbiter and lanes, which the main bench may not reach into. It checks
+# that gated clocks stop when their unit is idle, that a bank is enabled only
+# for a grant or a load, and that the squarers' operands hold still.
+[[extra_bench]]
+top = "bachata_knn_power_tb"
+files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_power_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload", "+test=idle", "+test=twolane", "+test=elision", "+test=empty", "+test=config", "+test=backpressure", "+test=loaderr", "+test=fourthbest", "+test=resets", "+test=resetsweep", "+test=regs"]
+
 # Port assumptions beyond the locked budgets
 # Every port is driven by a BUFx4 of the main Vt and sees 4 fF (Integration
 # notes, Port timing). hresetn is a synchronous input on hclk with the AHB-Lite
