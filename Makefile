@@ -76,6 +76,17 @@ $(GROUTE_DIR)/congestion.rpt: $(GROUTE_DIR)/inputs.sum
 	$(call layout,flow/groute.tcl,$(GROUTE_DIR)/groute.log)
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(GROUTE_DIR)/picture.log 2>&1
 
+# Congestion map of the route stage's first global route, or of any other
+# database given as CONGESTION_DB
+CONGESTION_DB ?= $(CTS_DIR)/cts.odb
+CONGESTION_DIR := $(BUILD)/congestion
+.PHONY: congestion
+
+congestion: $(CONGESTION_DB)
+	mkdir -p $(CONGESTION_DIR)
+	CONGESTION_DB=$< CONGESTION_DIR=$(CONGESTION_DIR) $(call layout,flow/congestion.tcl,$(CONGESTION_DIR)/congestion.log)
+	python3 scripts/congestion_map.py --folder $(CONGESTION_DIR)
+
 # Clock tree
 cts: $(CTS_DIR)/cts.odb
 

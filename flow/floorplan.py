@@ -289,6 +289,12 @@ def main():
     # channels get soft blockages, which keep the global placer out and still
     # let repair put the hold buffers of the bank inputs next to the pins.
     blockages = [{'box': channel, 'soft': True} for channel in pin_channels]
+    # The channel's west stretch, from the node stacks to the first pin
+    # channel, carries every wire between the lanes and the arbiter, the
+    # crossbars and the banks. Lane cells that spill into it take the tracks
+    # that those wires need, so the stretch gets a cap on its cell density.
+    neck = box(node_x, south_y + point_height, pin_channels[0][0], north_y)
+    blockages.append({'box': neck, 'max_density': settings['neck_density']})
 
     # Regions
     # The lanes hold most of the cells and take every row that the other
@@ -373,6 +379,7 @@ def main():
         'halo': halo, 'blockages': blockages, 'pin_channels': pin_channels,
         'regions': region_plan,
         'opening': {'x': [round(node_x, 3), round(west_edge, 3)], 'y': [round(south_y + point_height, 3), round(north_y, 3)]},
+        'neck': neck,
         'pin_groups': pin_groups, 'fixed_pins': fixed_pins,
         'west_pin_layers': settings['west_pin_layers'], 'edge_pin_layers': settings['edge_pin_layers'],
         'unit_area': {instance: round(unit_area[instance], 1) for instance in sorted(units) if unit_area[instance]},
@@ -422,7 +429,13 @@ def write_tcl(plan, path):
         out.write('}\n')
         out.write('set soft_blockages {\n')
         for blockage in plan['blockages']:
-            out.write(f'    {tcl_list(blockage["box"])}\n')
+            if blockage.get('soft'):
+                out.write(f'    {tcl_list(blockage["box"])}\n')
+        out.write('}\n')
+        out.write('set partial_blockages {\n')
+        for blockage in plan['blockages']:
+            if 'max_density' in blockage:
+                out.write(f'    {{{tcl_list(blockage["box"])} {blockage["max_density"]:g}}}\n')
         out.write('}\n')
         out.write('set regions {\n')
         for name, region in plan['regions'].items():

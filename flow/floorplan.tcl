@@ -52,6 +52,10 @@ if {$placed_macros != [llength $macro_slots]} {
 foreach rect $soft_blockages {
     create_blockage -region $rect -soft
 }
+foreach blockage $partial_blockages {
+    lassign $blockage rect density
+    create_blockage -region $rect -max_density $density
+}
 
 # Fences
 # The units at the west and south edges are held to their strips. Cells that

@@ -46,7 +46,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Timing-driven placement
-global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_route_target -density $place_density -skip_initial_place
+
+# Partial blockages
+# Their caps bind the global placer only. Taps stand inside them, which the
+# placement check refuses, so they go once the cells are spread.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # Electrical repair
 # scan_en is constant in functional mode, so we lift its case analysis while

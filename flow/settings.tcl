@@ -38,6 +38,8 @@ set core_margin 1.08
 set macro_halo 1.0
 set pin_channel_use 0.45
 set region_utilization 0.63
+# Highest cell density in percent in the channel's west stretch
+set neck_density 50
 
 # Pins
 set west_pin_layers {M4 M6}
@@ -63,6 +65,10 @@ set fabric_chain 15
 # Placement
 set layout_dont_use {DFFHQx4_* DFFL* DHL* DLL*}
 set place_density 0.70
+# The clock tree and the repairs after placement add cells, and the route
+# stage's global route saw three times the placer's overflow, so the placer
+# relieves congestion down to 90% use.
+set place_route_target 0.9
 set port_buffer BUFx2_ASAP7_75t_L
 set tie_low TIELOx1_ASAP7_75t_L/L
 set tie_high TIEHIx1_ASAP7_75t_L/H

@@ -131,6 +131,26 @@ and are estimates.
      - 0 (deck)
      - 12,009
      - 84,748
+   * - `congestion`_ (before)
+     - 297cb1b
+     - detailed route
+     - +23.6
+     - 0
+     - +11.7
+     - 243 / 144 (adjusted capacity)
+     - 0 (router)
+     - 12,009
+     - 84,748
+   * - `congestion`_ (after)
+     - 297cb1b with the fix
+     - detailed route
+     - +29.3
+     - 0
+     - +2.6
+     - 210 / 127 (adjusted capacity)
+     - 0 (router)
+     - 12,046
+     - 84,688
 
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
@@ -142,3 +162,4 @@ sign-off command's figure.
 .. _electrical-repair: electrical-repair.rst
 .. _power-grid: power-grid.rst
 .. _signoff-2: signoff-2.rst
+.. _congestion: congestion.rst

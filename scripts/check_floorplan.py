@@ -173,6 +173,8 @@ def main():
     parser.add_argument('--max-region-density', type=float, default=0.80)
     parser.add_argument('--max-channel-density', type=float, default=0.25,
                         help='cells in a pin channel, which is kept for the bank inputs\' hold buffers')
+    parser.add_argument('--neck-margin', type=float, default=0.08,
+                        help='density above the channel stretch\'s cap that repair may add')
     args = parser.parse_args()
 
     check = Check()
@@ -316,6 +318,20 @@ def main():
         check.note(f'pin channel {channel}: {len(held)} cells, density {held_area / channel_area:.1%}')
         check.expect(held_area <= args.max_channel_density * channel_area,
                      f'pin channel {channel} is {held_area / channel_area:.1%} full, above {args.max_channel_density:.0%}')
+
+    # The channel's west stretch keeps its tracks for the wires that cross it.
+    # Its partial blockage binds the global placer and is gone by now, so the
+    # density is held instead. Repair and legalisation may add a little.
+    if 'neck' in plan:
+        neck = plan['neck']
+        cap = float(settings['neck_density'])
+        held_area = sum(masters[cell['master']]['size'][0] * masters[cell['master']]['size'][1]
+                        for name, cell in components.items()
+                        if inside(centre[name], neck) and not cell['master'].startswith(PHYSICAL))
+        density = held_area / ((neck[2] - neck[0]) * (neck[3] - neck[1]))
+        check.note(f'channel stretch {neck}: density {density:.1%}')
+        check.expect(density <= cap / 100 + args.neck_margin,
+                     f'channel stretch is {density:.1%} full, above {cap:g}% and the margin')
 
     # Pins
     pins = design['pins']
