@@ -19,12 +19,13 @@ export PLACE_DIR := $(BUILD)/place
 export GROUTE_DIR := $(BUILD)/groute
 export CTS_DIR := $(BUILD)/cts
 export ROUTE_DIR := $(BUILD)/route
+export ECO_DIR := $(BUILD)/eco
 export FINAL_DIR := $(BUILD)/final
 export HANDOFF_DIR := $(BUILD)/handoff
 
 SETTINGS := flow/settings.tcl
 
-.PHONY: synth floorplan place groute cts route equiv gds picture views pins clocks handoff signoff early check-floorplan check-flow sources clean-flow cases ci FORCE
+.PHONY: synth floorplan place groute cts route eco equiv gds picture views pins clocks handoff signoff early check-floorplan check-flow sources clean-flow cases ci FORCE
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage's digest is rewritten only when the sum of its inputs differs.
@@ -97,14 +98,24 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
 
 # Routing
-route: $(FINAL_DIR)/$(TOP).def
+route: $(ROUTE_DIR)/routed.odb
 
 $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl $(WIRING_CHECK) constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
-$(FINAL_DIR)/$(TOP).def: $(ROUTE_DIR)/inputs.sum
-	mkdir -p $(FINAL_DIR)
+$(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+# Timing ECO on the extracted wires, and the final database
+eco: $(FINAL_DIR)/$(TOP).def
+
+$(ECO_DIR)/inputs.sum: $(ROUTE_DIR)/routed.odb FORCE
+	$(call digest,$< flow/eco.tcl scripts/eco_changes.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION))
+
+$(FINAL_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sum
+	mkdir -p $(FINAL_DIR)
+	rm -rf $(ECO_DIR)/round* $(ECO_DIR)/drc.rpt
+	$(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
 
 # Equivalence of the routed netlist with the RTL
 include tools/equiv.mk
@@ -207,7 +218,7 @@ sources: $(FINAL_DIR)/$(TOP).def
 	python3 scripts/bump_sources.py --def $< --config signoff/$(TOP).toml
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GROUTE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GROUTE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(HANDOFF_DIR)
 
 # Bench cases and landing checks
 cases:

@@ -3,8 +3,6 @@ source flow/settings.tcl
 source flow/reports.tcl
 source flow/electrical.tcl
 set out $::env(ROUTE_DIR)
-set final $::env(FINAL_DIR)
-set top $::env(TOP)
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -49,58 +47,16 @@ check_power_grid -net VSS
 
 # Outputs
 # The database and DEF are written before any extraction, which would drop
-# the router's patches. The netlist leaves out fill and taps.
-write_db $final/$top.odb
-write_def $final/$top.def
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $final/$top.v
-
-# Connectivity
-set block [ord::get_db_block]
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-set unconnected {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set use [[$iterm getMTerm] getSigType]
-        if {$use ni {POWER GROUND}} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne $use} {
-            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
-set report [open $out/connectivity.rpt w]
-puts $report "unrouted_nets [llength $unrouted]"
-foreach name $unrouted {
-    puts $report "  $name"
-}
-puts $report "unconnected_supply_pins [llength $unconnected]"
-foreach name $unconnected {
-    puts $report "  $name"
-}
-close $report
-
-# The layout tool's own wiring check, where the make include names one, adds
-# its count of opens and dead ends to the same report.
-if {[info exists ::env(WIRING_CHECK)] && $::env(WIRING_CHECK) ne ""} {
-    source $::env(WIRING_CHECK)
-}
+# the router's patches. The ECO stage goes on from them.
+write_db $out/routed.odb
+write_def $out/routed.def
 
 # Parasitics
 # The kit has one set of extraction rules, so both corners read one file.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final/$top.spef
+write_spef $out/routed.spef
 foreach corner {SS FF} {
-    read_spef -corner $corner $final/$top.spef
+    read_spef -corner $corner $out/routed.spef
 }
 
 # The budgets are read again on the extracted wires, so that the reference
@@ -108,7 +64,7 @@ foreach corner {SS FF} {
 # after the SPEF is timed wrongly until the SPEF is read again.
 read_sdc constraints/func.sdc
 foreach corner {SS FF} {
-    read_spef -corner $corner $final/$top.spef
+    read_spef -corner $corner $out/routed.spef
 }
 
 # Reports
@@ -119,13 +75,3 @@ report_checks -path_delay max -group_path_count 5 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $out/hold.rpt
 write_stage_reports $out {SS FF} {setup hold}
 report_check_types -max_slew -max_capacitance -violators
-
-# Clock skew and insertion delay
-foreach corner {SS FF} {
-    foreach clock {clk hclk} {
-        set file $out/clock_${clock}_$corner.rpt
-        report_clock_skew -setup -clock $clock -corner $corner -digits 2 > $file
-        report_clock_skew -hold -clock $clock -corner $corner -digits 2 >> $file
-        report_clock_latency -clock $clock -corner $corner -digits 2 >> $file
-    }
-}

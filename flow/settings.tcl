@@ -83,13 +83,22 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
-# Hold is repaired on estimated wires. After extraction the point banks' write
-# data and the fabric-side scan inputs read up to 11 ps faster at FF, so the
-# repair keeps 15 ps in hand.
-set hold_margin 15
+# Hold is repaired on estimated wires, and the ECO repairs what is left on
+# the extracted ones. The margin covers only what sign-off's extraction reads
+# short of the flow's own at FF, up to 6.6 ps on the banks' write data.
+set hold_margin 7
 
 # Global route
 set layer_adjustment 0.25
+
+# Timing ECO
+# Change lists are made on the flow's own extraction, so hold is aimed at the
+# same 7 ps as above. A delay cell before an endpoint must leave this much of
+# its setup slack in hand.
+set eco_rounds 3
+set eco_hold_target 7
+set eco_setup_keep 10
+set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Detailed route
 # Only fillers go in after routing, because decap cells can break the

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a routed build to the flow's gates: constraints, slack, router, wiring, supplies and macros.
 
-Also prints the clock skew and insertion delay at route, and the utilization of the routed core.
+Also prints the clock skew and insertion delay after the ECO, and the utilization of the routed core.
 """
 import argparse
 import fnmatch
@@ -11,19 +11,27 @@ import re
 import subprocess
 import sys
 
-# Stage folders, the checks of their slack reports, the corners, and whether
+# Stage folders, the checks of their slack reports, the scenes, and whether
 # negative slack fails there. The congestion run times the placed design on
 # global routes before the tree and any repair, so its slack is only printed.
+# The route stage's slack is what the ECO starts from, so it is only printed,
+# and the ECO's slack in both modes is the gate. A scene is a corner of the
+# functional mode, or MODE_CORNER.
 STAGES = {
     'place': (['setup'], ['SS'], True),
     'groute': (['setup'], ['SS'], False),
     'cts': (['setup', 'hold'], ['SS', 'FF'], True),
-    'route': (['setup', 'hold'], ['SS', 'FF'], True),
+    'route': (['setup', 'hold'], ['SS', 'FF'], False),
+    'eco': (['setup', 'hold'], ['SS', 'FF', 'shift_SS', 'shift_FF'], True),
 }
-LAYOUT_LOGS = ['floorplan/floorplan.log', 'place/place.log', 'groute/groute.log', 'cts/cts.log', 'route/route.log']
+LAYOUT_LOGS = ['floorplan/floorplan.log', 'place/place.log', 'groute/groute.log', 'cts/cts.log', 'route/route.log',
+               'eco/eco.log']
+FINAL_STAGE = 'eco'
 
 # The macros' Liberty is read once for each corner, which the timer notes.
-HARMLESS = {'STA-1140'}
+# The ECO times two modes of two scenes each, and the budgets' helper in the
+# SDC asks for clock arrivals without naming a scene, which the timer notes.
+HARMLESS = {'STA-1140', 'STA-1556'}
 
 TIMER_MESSAGE = re.compile(r'^\[(WARNING|ERROR) (STA-\d+)\] (.*)')
 ANY_ERROR = re.compile(r'^\[ERROR ([A-Z]+-\d+)\] (.*)')
@@ -191,12 +199,14 @@ def check_slack(check, build, stage, checks, corners, gate):
             if groups is None:
                 continue
             group, worst = min(groups.items(), key=lambda item: item[1])
+            mode, _, named = corner.rpartition('_')
+            mode = mode or 'func'
             summary = f'{stage} {kind} at {corner}: worst {worst:.2f} ps ({group})'
             if worst < 0 and not gate:
-                check.note(f'{summary}, not a gate before the tree')
+                check.note(f'{summary}, not a gate of this stage')
             elif worst < 0:
                 failing = ', '.join(f'{name} {slack:.2f}' for name, slack in sorted(groups.items()) if slack < 0)
-                check.miss(f'bachata_knn:slack:{kind}/func/{corner}', f'{summary}; negative in {failing}')
+                check.miss(f'bachata_knn:slack:{kind}/{mode}/{named}', f'{summary}; negative in {failing}')
             else:
                 check.note(summary)
 
@@ -255,7 +265,7 @@ def note_clocks(check, build):
     clocks, corners = CLOCK_REPORTS
     for corner in corners:
         for clock in clocks:
-            figures = read_clock_report(check, os.path.join(build, 'route', f'clock_{clock}_{corner}.rpt'), clock)
+            figures = read_clock_report(check, os.path.join(build, FINAL_STAGE, f'clock_{clock}_{corner}.rpt'), clock)
             if figures is None:
                 continue
             rise = figures['rise latency']
@@ -267,24 +277,40 @@ def note_clocks(check, build):
 
 # Routing
 
+def router_count(check, build, stage):
+    """Violations that the router left at the end of a stage's last detailed route, or None."""
+    log = read_lines(check, os.path.join(build, stage, f'{stage}.log'))
+    if log is None:
+        return None
+    counts = [int(match.group(1)) for match in (re.search(r'Number of violations = (\d+)', line) for line in log) if match]
+    return counts[-1] if counts else None
+
+
 def check_router(check, build):
-    lines = read_lines(check, os.path.join(build, 'route/drc.rpt'))
-    log = read_lines(check, os.path.join(build, 'route/route.log'))
-    if lines is None or log is None:
+    """The ECO's count where it routed again, which also repairs what the route stage left; else the route stage's."""
+    routed = router_count(check, build, 'route')
+    final = router_count(check, build, FINAL_STAGE)
+    if final is None:
+        stage, count = 'route', routed
+        if count is None:
+            check.broken('route/route.log: the router gave no count of violations')
+            return
+    else:
+        stage, count = FINAL_STAGE, final
+        if routed:
+            check.note(f'router: {routed} violations at route, routed again by the ECO')
+    lines = read_lines(check, os.path.join(build, stage, 'drc.rpt'))
+    if lines is None:
         return
     markers = sum(1 for line in lines if 'violation type' in line)
-    counts = [int(match.group(1)) for match in (re.search(r'Number of violations = (\d+)', line) for line in log) if match]
-    if not counts:
-        check.broken('route/route.log: the router gave no count of violations')
-        return
-    if markers or counts[-1]:
-        check.miss('flow/router_violations', f'the router left {counts[-1]} violations, {markers} in route/drc.rpt')
+    if markers or count:
+        check.miss('flow/router_violations', f'the router left {count} violations at {stage}, {markers} in {stage}/drc.rpt')
     else:
-        check.note('router: 0 violations')
+        check.note(f'router: 0 violations at {stage}')
 
 
 def check_connectivity(check, build):
-    lines = read_lines(check, os.path.join(build, 'route/connectivity.rpt'))
+    lines = read_lines(check, os.path.join(build, FINAL_STAGE, 'connectivity.rpt'))
     if lines is None:
         return
     figures = {}
@@ -299,13 +325,13 @@ def check_connectivity(check, build):
         elif line.startswith('  ') and current:
             names[current].append(line.strip())
         elif line.strip():
-            check.broken(f'route/connectivity.rpt: unread line "{line}"')
+            check.broken(f'{FINAL_STAGE}/connectivity.rpt: unread line "{line}"')
     wanted = {'wiring_faults': ('flow/wiring', 'opens, dead ends or rings of wire'),
               'unrouted_nets': ('flow/unrouted', 'signal nets without wires'),
               'unconnected_supply_pins': ('flow/supply', 'supply pins on no supply net of their kind')}
     for figure, (key, text) in wanted.items():
         if figure not in figures:
-            check.broken(f'route/connectivity.rpt has no {figure}')
+            check.broken(f'{FINAL_STAGE}/connectivity.rpt has no {figure}')
         elif figures[figure]:
             check.miss(key, f'{figures[figure]} {text}, first {names[figure][:5]}')
         else:

@@ -44,7 +44,7 @@ early_checks() {
 step cases python3 model/gen_cases.py --check
 step model-tests python3 -m pytest -q model/test_model.py
 step signoff-function function_checks
-step flow make BUILD="$build" route groute
+step flow make BUILD="$build" eco groute
 step signoff-early early_checks
 step floorplan-check make BUILD="$build" check-floorplan
 step flow-check make BUILD="$build" check-flow
