@@ -2,20 +2,32 @@ Bachata-KNN interface
 =====================
 
 This page gives everything that is seen at the ports and registers of
-``bachata_knn``. The cycle rules behind it are in the specification
-(specification.rst). Numbers are for ``LANES`` = 8 unless a formula is given.
+``bachata_knn``. The cycle rules behind it are in the Bachata-KNN
+specification. Numbers are for ``LANES`` = 8 unless a formula is given.
 
 Ports
 -----
 
-Every output is driven straight from a flip-flop. Every input goes straight
-into a flip-flop, except ``result_tready`` and the AHB-Lite address-phase
-inputs (``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
-``ahb_hsize``, ``ahb_hready``), which feed next-state logic directly. Those
-are needed in the cycle in which they are sampled: a registered
-``result_tready`` cannot tell whether the word on the stream was taken, and a
-registered address phase cannot produce read data in the data phase that
-follows it.
+Every output is driven by a flip-flop, through at most an inverter (the
+scan flip-flops of the library have only an inverted output) and a port
+buffer. ``ahb_hresp`` is tied low through a buffer. Every input goes straight
+into a flip-flop, except the following, which feed next-state logic directly:
+
+- ``result_tready`` and the AHB-Lite address-phase inputs (``ahb_hsel``,
+  ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+  ``ahb_hready``). They are needed in the cycle in which they are sampled,
+  because a registered ``result_tready`` cannot tell whether the word on the
+  stream was taken, and a registered address phase cannot produce read data
+  in the data phase that follows it.
+- ``hresetn``, a synchronous reset, which reaches the next-state logic and
+  the enables of the register block's clock gates on ``hclk``.
+- ``rst_n``, which clears the two flip-flops of the reset synchronizer
+  asynchronously.
+
+Some inputs are never read, because the registers are decoded on word
+addresses, hold at most eight bits, and only ``HTRANS[1]`` tells NONSEQ and
+SEQ from IDLE and BUSY: ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
+``ahb_hwdata[31:8]``.
 
 .. list-table::
    :header-rows: 1
@@ -121,13 +133,13 @@ follows it.
      - 12
      - ``hclk``
      - 1,000 ps
-     - Byte address, feeds next-state logic
+     - Byte address, feeds next-state logic, bits 1:0 unread
    * - ``ahb_htrans``
      - in
      - 2
      - ``hclk``
      - 1,000 ps
-     - Feeds next-state logic
+     - Bit 1 feeds next-state logic, bit 0 unread
    * - ``ahb_hwrite``
      - in
      - 1
@@ -145,7 +157,7 @@ follows it.
      - 32
      - ``hclk``
      - 1,000 ps
-     - Registered at the port
+     - Bits 7:0 registered at the port, bits 31:8 unread
    * - ``ahb_hready``
      - in
      - 1
@@ -185,20 +197,22 @@ follows it.
    * - ``scan_in``
      - in
      - 16
-     -
-     -
-     - Scan chain inputs, chain 15 on ``hclk``
+     - ``clk``, chain 15 ``hclk``
+     - 150 ps, 1,000 ps in shift
+     - Scan chain inputs
    * - ``scan_out``
      - out
      - 16
-     -
-     -
+     - ``clk``, chain 15 ``hclk``
+     - 150 ps, 1,000 ps in shift
      - Scan chain outputs, tied low in the RTL and connected when the chains are stitched
 
 The integration assumes that each input is driven by a BUFx4 of the LVT
 library (``BUFx4_ASAP7_75t_L``) and that each output sees 4 fF. Budgets are
 input and output delays counted from the mean clock arrival at the block's
-registers.
+registers. In scan shift mode every port gets 1,000 ps of the 5 ns shift
+period. In functional mode the scan ports carry no data and keep 150 ps so
+that they stay timed.
 
 Streams
 -------

@@ -9,9 +9,9 @@ scans buckets for the query before it, and all lanes share twelve SRAMs
 through one arbiter. The block is one hard macro in ASAP7, closed at
 1.35 GHz, and the same macro is placed four times in the accelerator.
 
-This page is the specification that the RTL and the reference model
-(``model/knn_model.py``) both follow. Ports, registers, the tile format and
-the result word are in interface.rst. The rules below are exact to the
+This page is the specification that the RTL and the cycle-accurate reference
+model both follow. Ports, registers, the tile format and the result word are
+in the Bachata-KNN interface document. The rules below are exact to the
 cycle wherever a result, its order or a counter can depend on them.
 
 Conventions
@@ -173,7 +173,7 @@ and moves at the edge after the first cycle in which the result register is
 empty. No point of a later query reaches a held list, because such a query
 cannot start (``U``).
 
-The result word (interface.rst) takes the query's ID, the list's entries
+The result word (Bachata-KNN interface, Result word) takes the query's ID, the list's entries
 and their count, the number of its reads that were elided, the number that
 were granted (points evaluated) and the number of buckets visited, home
 included.
