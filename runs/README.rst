@@ -151,6 +151,26 @@ and are estimates.
      - 0 (router)
      - 12,046
      - 84,688
+   * - `eco`_
+     - 297cb1b with the ECO stage
+     - ECO, sign-off timing
+     - +26.3
+     - 0
+     - +5.5
+     - 243 / 144 (adjusted capacity)
+     - 0 (router)
+     - 11,765
+     - 80,690
+   * - `signoff-3`_
+     - bb86d52
+     - whole sign-off, SIGNOFF PASS
+     - +35.9
+     - 0
+     - +6.7
+     - 208 / 128 (adjusted capacity)
+     - 0 (deck)
+     - 11,798
+     - 80,886
 
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
@@ -163,3 +183,5 @@ sign-off command's figure.
 .. _power-grid: power-grid.rst
 .. _signoff-2: signoff-2.rst
 .. _congestion: congestion.rst
+.. _eco: eco.rst
+.. _signoff-3: signoff-3.rst

@@ -18,40 +18,43 @@ it from the routed DEF.
 
 ## Status
 
-The block signs off. The whole sign-off run of commit 4bd1c05 (`signoff-2`
-in [runs/README.rst](runs/README.rst)), made by `make signoff` from a clean
-clone, ended with SIGNOFF PASS in both modes at every corner, and the
-project's own checks passed in the same target. Each figure below names its
-run. Timing and power that touch the SRAMs rest on their typical-only Liberty
-and are estimates, the DRC deck ran on 52 of the die's 260 windows that the
-command draws, and `signoff/pending` lists the mutants that no test can catch.
+The block signs off. The whole sign-off run of commit bb86d52 (`signoff-3`
+in [runs/README.rst](runs/README.rst)), made by `make signoff`, ended with
+SIGNOFF PASS in both modes at every corner, with the outline and throughput
+goals measured and the committed hand-off views equal to the ones built, and
+the project's own checks passed in the same target. Each figure below names
+its run. Timing and power that touch the SRAMs rest on their typical-only
+Liberty and are estimates, the DRC deck ran on 52 of the die's 260 windows
+that the command draws, and `signoff/pending` lists the two mutants that no
+test can catch.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +31.8 ps at SS, hold +11.7 ps at FF, both modes | signoff-2 |
-| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run | signoff-2 |
-| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-2 |
-| About 80,000 placed cells, `LANES` 4 to 10 | 84,748 standard cells at `LANES` = 8 | signoff-2 |
-| SLVT at most 35% of cells | 15.5% | signoff-2 |
-| Outline 3:2 at 63% starting utilization | 194.4 x 129.6 um, 62.9% at the start, 73.8% routed | first-layout, signoff-2 |
-| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check | signoff-2 |
-| Static IR drop at most 3% per rail | VDD 1.40%, VSS 1.48%, fed from the parent's bumps | signoff-2 |
-| Idle standard-cell power at most 15% of full load | 5.4% (2.4 of 44.2 mW, estimate) | signoff-2 |
-| Two lanes at a quarter rate at most 40% of full load | 31.6% (13.9 of 44.2 mW, estimate) | signoff-2 |
-| At least 90% of flops behind clock gates | 99.0% | signoff-2 |
-| DRC and LVS | 0 violations, LVS clean | signoff-2 |
-| Line and branch coverage at least 90% | 100% and 99.4% | signoff-2 |
-| Mutants | 29 of 30 caught, 20 of 20 control | signoff-2 |
+| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +35.9 ps at SS, hold +6.7 ps at FF, both modes | signoff-3 |
+| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run | signoff-3 |
+| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-3 |
+| About 80,000 placed cells, `LANES` 4 to 10 | 80,886 standard cells at `LANES` = 8 | signoff-3 |
+| SLVT at most 35% of cells | 16.5% | signoff-3 |
+| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 62.9% at the start, 72.9% routed | signoff-3 (goals check) |
+| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check | signoff-3 |
+| Static IR drop at most 3% per rail | VDD 1.40%, VSS 1.48%, fed from the parent's bumps | signoff-3 |
+| Idle standard-cell power at most 15% of full load | 5.1% (2.3 of 44.5 mW, estimate) | signoff-3 |
+| Two lanes at a quarter rate at most 40% of full load | 30.9% (13.7 of 44.5 mW, estimate) | signoff-3 |
+| At least 90% of flops behind clock gates | 99.0% | signoff-3 |
+| DRC and LVS | 0 violations, LVS clean | signoff-3 |
+| Line and branch coverage at least 90% | 100% and 99.4% | signoff-3 |
+| Mutants | 29 of 30 caught, 20 of 20 control | signoff-3 |
 
-Power at TT is 114.2 mW for the workload run by the sign-off command, of
+Power at TT is 114.5 mW for the workload run by the sign-off command, of
 which the SRAMs are estimated at about 74 mW.
 
 The RTL is frozen at commit d4ca3f3. Since then an RTL change needs a reason
 from a report, a review finding or a failing test, recorded in `runs/`.
 
-Still open: global routing leaves 144 tracks over the adjusted capacity on
-136 edges in the channel near the arbiter, with free physical tracks on every
-one, and detailed routing then finishes with no violation (`signoff-2`).
+Still open: the route stage's global route exceeds the adjusted capacity by
+208 tracks on 203 edges, and by 128 after repair, in the channel between the
+bank rows, with free physical tracks on every one, and detailed routing then
+finishes with no violation (`signoff-3`, cause in `congestion`).
 
 ## Using the repository
 
@@ -59,9 +62,11 @@ one, and detailed routing then finishes with no violation (`signoff-2`).
 |---|---|
 | `make ci` | The test command and the landing checks: case files against the model, the model's tests, the bench, coverage and mutants through sign-off, the flow through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
 | `make cases` | Writes the bench cases from the reference model |
-| `make synth`, `floorplan`, `place`, `groute`, `cts`, `route`, `gds` | Flow stages, each redone only when the content of its inputs changes |
-| `make signoff` | Builds to GDS and runs the whole sign-off and the project's own checks |
-| `make handoff` | Writes the hand-off views into `build/handoff/`: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, both modes' constraints and the three power reports of `make own-checks` |
+| `make synth`, `floorplan`, `place`, `groute`, `cts`, `route`, `eco`, `gds` | Flow stages, each redone only when the content of its inputs changes. `eco` repairs timing on the extracted wires of the routed database and routes the changed nets again |
+| `make signoff` | Builds to GDS, writes the LEF and Liberty views, and runs the whole sign-off and the project's own checks |
+| `make views` | Writes the abstract LEF and the Liberty at SS, TT and FF, which sign-off compares with the copies in `views/` |
+| `make handoff` | After `make signoff`, writes the hand-off into `build/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, both modes' constraints and the three power reports, and the pin, clock and power tables of the integration notes |
+| `make congestion` | Maps the route stage's first global route, with the overflowing edges and their nets by kind |
 | `make equiv` | Proves the routed netlist equal to the RTL, with scan held off |
 | `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs and their ratios, and the gating and SLVT shares |
 | `make picture` | Draws `doc/layout.png` from the routed DEF |
