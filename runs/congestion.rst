@@ -133,6 +133,34 @@ The retry loop after the clock tree went from +37.7 to +40.4 ps, and the
 descent loop from +37.4 to +39.7 ps. ``make check-floorplan`` passes on
 route-b.
 
+Strap pitch, tried after the fix
+--------------------------------
+
+To weigh the via stacks, the M5 straps of the core grid were drawn at twice
+and four times their pitch in scratch builds of 73f4295 (flow/pdn.tcl
+changed there only), and ``make congestion`` repeated the route stage's first
+global route on each clock tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 strap pitch
+     - First global route
+   * - 5.4 um (the build of bb86d52, third whole sign-off run)
+     - 203 edges, 208 tracks
+   * - 10.8 um
+     - 113 edges, 118 tracks
+   * - 21.6 um
+     - 131 edges, 140 tracks
+
+Fewer stacks take away about half of the overflow, but four times the pitch
+does worse than twice. Each grid also moves the placement, and the overflow
+moved with it (at 10.8 um, to the strap columns in the channel's middle and
+to the west edge beside the result collector). Neither grid was routed, and
+their IR drop and DRC were not checked, so neither has been taken into the
+flow. A grid change of this kind needs its own drop check at sign-off, since
+the rails then carry the cells' current twice as far.
+
 What is still open
 ------------------
 
@@ -146,5 +174,7 @@ fence. The remaining edges again lie on the strap columns, so the next
 step is the grid's via stacks over the channel (or M3 and M4 left free of
 them there) together with the channel's arrangement. We did not try a wider
 pin channel or a guide for the arbiter. Hold at FF fell from +11.65 to
-+2.55 ps on a point bank's write data, which still meets, and no sign-off run
-was made on route-b.
++2.55 ps on a point bank's write data in route-b. With the ECO stage added,
+the third whole sign-off run (commit bb86d52) read +6.7 ps of hold at FF and
++35.9 ps of setup at SS, and its route stage left 208 and 128 tracks of
+overflow.
