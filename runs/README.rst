@@ -171,6 +171,16 @@ and are estimates.
      - 0 (deck)
      - 11,798
      - 80,886
+   * - `release-1.0`_
+     - 73f4295
+     - whole sign-off and release run, SIGNOFF PASS, hand-off
+     - +35.9
+     - 0
+     - +6.7
+     - 208 / 128 (adjusted capacity)
+     - 0 (deck)
+     - 11,798
+     - 80,886
 
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
@@ -185,3 +195,4 @@ sign-off command's figure.
 .. _congestion: congestion.rst
 .. _eco: eco.rst
 .. _signoff-3: signoff-3.rst
+.. _release-1.0: release-1.0.rst

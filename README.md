@@ -16,45 +16,59 @@ two mirrored rows in the east with the node banks at their west ends, and the
 arbiter and crossbars in the channel between the rows. `make picture` draws
 it from the routed DEF.
 
-## Status
+## Release 1.0
 
-The block signs off. The whole sign-off run of commit bb86d52 (`signoff-3`
-in [runs/README.rst](runs/README.rst)), made by `make signoff`, ended with
-SIGNOFF PASS in both modes at every corner, with the outline and throughput
-goals measured and the committed hand-off views equal to the ones built, and
-the project's own checks passed in the same target. Each figure below names
-its run. Timing and power that touch the SRAMs rest on their typical-only
-Liberty and are estimates, the DRC deck ran on 52 of the die's 260 windows
-that the command draws, and `signoff/pending` lists the two mutants that no
-test can catch.
+Release 1.0 is commit 73f4295. A clean clone of it was built to GDS and gave
+SIGNOFF PASS in both modes at every corner, both in the whole sign-off run
+of `make signoff` and in the release run (`signoff run
+signoff/bachata_knn.toml --release`), with the outline and throughput goals
+measured, the committed LEF and Liberty equal to the ones built, and the
+project's own checks passing. `make handoff` then wrote every hand-off view.
+The runs are recorded in [runs/release-1.0.rst](runs/release-1.0.rst), and
+the release build is byte for byte the build of the third whole sign-off run
+(`signoff-3` in [runs/README.rst](runs/README.rst)), whose figures are given
+below.
+
+What stays open:
+
+- The route stage's global route exceeds the adjusted capacity by 208
+  tracks on 203 edges, and by 128 after repair, in the channel between the
+  bank rows, with free physical tracks on every one. Detailed routing then
+  finishes with no violation (`signoff-3`, cause and the strap pitch tried in
+  `congestion`).
+- `signoff/pending` lists two mutants that no test can catch. The term
+  `raw_level == 3'd7` in the descent unit is redundant, and a lost reset of
+  `level1_pending` is cleared by the second gated edge of any reset.
+- Timing and power through the SRAMs rest on their typical-only Liberty and
+  are estimates. The DRC deck ran on 52 of the die's 260 windows that the
+  command draws, with the SRAMs as black boxes.
+
+To rebuild the release, clone commit 73f4295 and run `make signoff`, then
+`make handoff`. The flow runs with a fixed thread count (`THREADS`, default
+8), so it gives the same database every time.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +35.9 ps at SS, hold +6.7 ps at FF, both modes | signoff-3 |
-| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run | signoff-3 |
-| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-3 |
-| About 80,000 placed cells, `LANES` 4 to 10 | 80,886 standard cells at `LANES` = 8 | signoff-3 |
-| SLVT at most 35% of cells | 16.5% | signoff-3 |
-| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 62.9% at the start, 72.9% routed | signoff-3 (goals check) |
-| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check | signoff-3 |
-| Static IR drop at most 3% per rail | VDD 1.40%, VSS 1.48%, fed from the parent's bumps | signoff-3 |
-| Idle standard-cell power at most 15% of full load | 5.1% (2.3 of 44.5 mW, estimate) | signoff-3 |
-| Two lanes at a quarter rate at most 40% of full load | 30.9% (13.7 of 44.5 mW, estimate) | signoff-3 |
-| At least 90% of flops behind clock gates | 99.0% | signoff-3 |
-| DRC and LVS | 0 violations, LVS clean | signoff-3 |
-| Line and branch coverage at least 90% | 100% and 99.4% | signoff-3 |
-| Mutants | 29 of 30 caught, 20 of 20 control | signoff-3 |
+| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +35.9 ps at SS, hold +6.7 ps at FF, both modes | signoff-3, release-1.0 |
+| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run | signoff-3, release-1.0 |
+| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-3, release-1.0 |
+| About 80,000 placed cells, `LANES` 4 to 10 | 80,886 standard cells at `LANES` = 8 | signoff-3, release-1.0 |
+| SLVT at most 35% of cells | 16.5% | signoff-3, release-1.0 |
+| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 62.9% at the start, 72.9% routed | signoff-3, release-1.0 (goals check) |
+| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check | signoff-3, release-1.0 |
+| Static IR drop at most 3% per rail | VDD 1.40%, VSS 1.48%, fed from the parent's bumps | signoff-3, release-1.0 |
+| Idle standard-cell power at most 15% of full load | 5.1% (2.3 of 44.5 mW, estimate) | signoff-3, release-1.0 |
+| Two lanes at a quarter rate at most 40% of full load | 30.9% (13.7 of 44.5 mW, estimate) | signoff-3, release-1.0 |
+| At least 90% of flops behind clock gates | 99.0% | signoff-3, release-1.0 |
+| DRC and LVS | 0 violations, LVS clean | signoff-3, release-1.0 |
+| Line and branch coverage at least 90% | 100% and 99.4% | signoff-3, release-1.0 |
+| Mutants | 29 of 30 caught, 20 of 20 control | signoff-3, release-1.0 |
 
 Power at TT is 114.5 mW for the workload run by the sign-off command, of
 which the SRAMs are estimated at about 74 mW.
 
 The RTL is frozen at commit d4ca3f3. Since then an RTL change needs a reason
 from a report, a review finding or a failing test, recorded in `runs/`.
-
-Still open: the route stage's global route exceeds the adjusted capacity by
-208 tracks on 203 edges, and by 128 after repair, in the channel between the
-bank rows, with free physical tracks on every one, and detailed routing then
-finishes with no violation (`signoff-3`, cause in `congestion`).
 
 ## Using the repository
 
