@@ -24,6 +24,8 @@ export FINAL_DIR := $(BUILD)/final
 export HANDOFF_DIR := $(BUILD)/handoff
 
 SETTINGS := flow/settings.tcl
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(addprefix $(LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x28.lef)
 
 .PHONY: synth floorplan place groute cts route eco equiv gds picture views pins clocks handoff signoff early check-floorplan check-flow sources clean-flow cases ci FORCE
 
@@ -92,7 +94,7 @@ congestion: $(CONGESTION_DB)
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
-	$(call digest,$< flow/cts.tcl flow/electrical.tcl flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/cts.tcl flow/electrical.tcl flow/margins.tcl flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
@@ -110,12 +112,15 @@ $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 eco: $(FINAL_DIR)/$(TOP).def
 
 $(ECO_DIR)/inputs.sum: $(ROUTE_DIR)/routed.odb FORCE
-	$(call digest,$< flow/eco.tcl scripts/eco_changes.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/eco.tcl flow/margins.tcl flow/reports.tcl scripts/eco_changes.py scripts/hold_buffers.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(FINAL_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sum
 	mkdir -p $(FINAL_DIR)
 	rm -rf $(ECO_DIR)/round* $(ECO_DIR)/drc.rpt
 	$(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
+	python3 scripts/hold_buffers.py --netlist $(FINAL_DIR)/$(TOP).v --lef $(LAYOUT_LEFS) \
+	    --stage cts=$(CTS_DIR)/hold_cells.txt eco=$(ECO_DIR)/hold_cells.txt \
+	    --out $(ECO_DIR)/hold_buffers.rpt
 
 # Equivalence of the routed netlist with the RTL
 include tools/equiv.mk

@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/electrical.tcl
+source flow/margins.tcl
 set out $::env(CTS_DIR)
 
 read_lef $tech_lef
@@ -42,7 +43,11 @@ repair_electrical
 # Timing repair
 estimate_parasitics -placement
 repair_timing -setup
+set before_hold [instance_names]
+add_bank_hold_margin constraints/func.sdc
 repair_timing -hold -hold_margin $hold_margin
+remove_bank_hold_margin
+write_added_cells $before_hold $out/hold_cells.txt
 detailed_placement
 check_placement
 

@@ -1,5 +1,7 @@
 # Timing ECO on the routed database, in both modes at SS and FF
 source flow/settings.tcl
+source flow/reports.tcl
+source flow/margins.tcl
 set out $::env(ECO_DIR)
 set final $::env(FINAL_DIR)
 set top $::env(TOP)
@@ -56,6 +58,11 @@ proc time_routed {spef} {
     foreach scene $::scenes {
         read_spef -corner $scene $spef
     }
+    foreach mode {func shift} {
+        set_mode $mode
+        add_bank_hold_margin constraints/$mode.sdc
+    }
+    set_mode func
 }
 
 # Violation tables for scripts/eco_changes.py, in ps
@@ -250,6 +257,7 @@ set slow_lib [lsearch -inline [dict get $corner_libs SS] *INVBUF_LVT*]
 # Violations that the route stage left are repaired first.
 file copy -force $::env(ROUTE_DIR)/drc.rpt $out/drc.rpt
 repair_router_violations $out/drc.rpt
+close [open $out/hold_cells.txt w]
 
 for {set round 1} {1} {incr round} {
     time_routed $out/round$round.spef
@@ -270,7 +278,9 @@ for {set round 1} {1} {incr round} {
     }
 
     global_route -start_incremental
+    set before_round [instance_names]
     lassign [apply_changes $folder/changes.txt $round] count touched moved
+    write_added_cells $before_round $out/hold_cells.txt a
 
     legalize $moved
 
@@ -345,6 +355,11 @@ if {[info exists ::env(WIRING_CHECK)] && $::env(WIRING_CHECK) ne ""} {
 }
 
 # Reports
+foreach mode {func shift} {
+    set_mode $mode
+    remove_bank_hold_margin
+}
+set_mode func
 check_setup -verbose > $out/check_setup.rpt
 report_checks -path_delay max -scenes $scenes -group_path_count 5 > $out/setup.rpt
 report_checks -path_delay min -scenes $scenes -group_path_count 5 > $out/hold.rpt

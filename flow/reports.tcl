@@ -11,3 +11,22 @@ proc write_stage_reports {folder corners checks} {
         }
     }
 }
+
+# Cells that a repair step adds, for scripts/hold_buffers.py
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc write_added_cells {before path {mode w}} {
+    set file [open $path $mode]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            puts $file "[$inst getName] [[$inst getMaster] getName]"
+        }
+    }
+    close $file
+}

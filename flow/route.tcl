@@ -28,11 +28,13 @@ global_route -congestion_report_file $out/overflow.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
 
-# Hold buffers are small and some drive the long write-data nets between two
-# point banks, so slew is repaired once more after them.
+# Hold is not repaired on global routes. A repair here added about 1,700
+# delay cells, and without it the ECO needed 22 on the extracted wires, so
+# the ECO repairs hold instead.
+
+# Setup repair resizes drivers, so slew is repaired once more after it.
 repair_electrical
 detailed_placement
 global_route -end_incremental

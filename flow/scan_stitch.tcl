@@ -1,7 +1,11 @@
-# Scan chains by location
+# Scan chains by clock gate and location
 # Chains 0 to 14 take the clk flops and the last chain the hclk flops, so no
-# chain crosses domains. Each domain's flops are ordered along a serpentine
-# of horizontal bands and cut into chains of nearly equal length.
+# chain crosses domains. A shift from a flop behind one clock gate into a flop
+# behind another sees the skew between the two gated branches, and such links
+# took three quarters of the hold buffers when chains followed location alone.
+# So the flops behind one gate stay together, the groups follow each other
+# along a serpentine of horizontal bands, and each domain's order is cut into
+# chains of nearly equal length.
 set chain_band 10.0
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -73,6 +77,64 @@ proc serpentine {insts band} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# Clock gate groups
+# Before the tree, each register's clock pin hangs on the net of its clock
+# gate, or on the root clock net for a register that no gate holds.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        error "scan flop [$inst getName] has no clock net"
+    }
+    return [$net getName]
+}
+
+proc centre {insts} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Groups go in serpentine order of their centres, each group's flops in
+# serpentine order, turned round where that brings its first flop nearer to
+# the last flop of the group before.
+proc gate_order {insts band} {
+    global units
+    set groups {}
+    foreach inst $insts {
+        dict lappend groups [clock_group $inst] $inst
+    }
+    set keyed {}
+    dict for {name members} $groups {
+        lassign [centre $members] x y
+        set row [expr {int($y / ($band * $units))}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $name]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+        set members [serpentine [dict get $groups [lindex $entry 2]] $band]
+        if {[llength $ordered]} {
+            set last [lindex $ordered end]
+            if {[distance $last [lindex $members end]] < [distance $last [lindex $members 0]]} {
+                set members [lreverse $members]
+            }
+        }
+        lappend ordered {*}$members
+    }
+    return $ordered
+}
+
 proc order_chain {chain} {
     global second_stage
     set placed {}
@@ -111,13 +173,13 @@ foreach inst $scan_flops {
 }
 
 set chains {}
-set compute_order [serpentine $compute_flops $chain_band]
+set compute_order [gate_order $compute_flops $chain_band]
 set compute_chains [expr {$scan_chains - 1}]
 set length [expr {int(ceil([llength $compute_order] / double($compute_chains)))}]
 for {set chain 0} {$chain < $compute_chains} {incr chain} {
     lappend chains [order_chain [lrange $compute_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
 }
-lappend chains [order_chain [serpentine $fabric_flops $chain_band]]
+lappend chains [order_chain [gate_order $fabric_flops $chain_band]]
 
 # Stitching
 proc output_net {inst} {

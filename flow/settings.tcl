@@ -84,19 +84,27 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
 # Hold is repaired on estimated wires, and the ECO repairs what is left on
-# the extracted ones. The margin covers only what sign-off's extraction reads
-# short of the flow's own at FF, up to 6.6 ps on the banks' write data.
-set hold_margin 7
+# the extracted ones. The margins cover only what sign-off's extraction reads
+# short of the flow's own at FF: up to 6.4 ps on the banks' write data and
+# 1.9 ps on the scan inputs, 0.7 ps at the median.
+set hold_margin 2
+set bank_hold_margin 7
+# Most hold buffers that the final netlist may hold
+set hold_buffer_limit 2500
 
 # Global route
 set layer_adjustment 0.25
+# Setup is repaired on global routes with 20 ps in hand. The ECO mends only
+# setup misses, and without the margin the routed block kept 11 ps at SS,
+# short of the 30 ps that release 1.0 held.
+set route_setup_margin 20
 
 # Timing ECO
 # Change lists are made on the flow's own extraction, so hold is aimed at the
-# same 7 ps as above. A delay cell before an endpoint must leave this much of
+# same margins as above. A delay cell before an endpoint must leave this much of
 # its setup slack in hand.
 set eco_rounds 3
-set eco_hold_target 7
+set eco_hold_target 2
 set eco_setup_keep 10
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

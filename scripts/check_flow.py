@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a routed build to the flow's gates: constraints, slack, router, wiring, supplies and macros.
+"""Holds a routed build to the flow's gates: constraints, slack, router, wiring, supplies, macros and hold buffers.
 
 Also prints the clock skew and insertion delay after the ECO, and the utilization of the routed core.
 """
@@ -546,12 +546,40 @@ def note_scan_enable(check, instances):
     check.note(f'scan_en: {count} buffers in {level} levels, at most {largest} loads on a net')
 
 
+# Hold buffers
+def check_hold_buffers(check, build, settings_path):
+    limit = None
+    with open(settings_path) as text:
+        for line in text:
+            match = re.match(r'^set hold_buffer_limit (\d+)\s*$', line)
+            if match:
+                limit = int(match.group(1))
+    if limit is None:
+        check.broken(f'{settings_path} sets no hold_buffer_limit')
+        return
+    path = os.path.join(build, 'eco', 'hold_buffers.rpt')
+    if not os.path.exists(path):
+        check.broken(f'{path} is missing')
+        return
+    with open(path) as text:
+        counts = re.findall(r'^HOLD_BUFFERS (\d+)$', text.read(), re.M)
+    if len(counts) != 1:
+        check.broken(f'{path} gives no single HOLD_BUFFERS line')
+        return
+    count = int(counts[0])
+    if count > limit:
+        check.miss('bachata_knn:flow:hold_buffers', f'{count} hold buffers in the final netlist, limit {limit}')
+    else:
+        check.note(f'hold buffers: {count} in the final netlist, limit {limit}')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--build', default='build')
     parser.add_argument('--top', default='bachata_knn')
     parser.add_argument('--sdc', default='constraints/func.sdc')
     parser.add_argument('--pending', default='signoff/pending')
+    parser.add_argument('--settings', default='flow/settings.tcl')
     args = parser.parse_args()
 
     check = Check(read_pending(args.pending))
@@ -570,6 +598,7 @@ def main():
         check_constraints(check, args.build, stage, unread, bounded)
         check_slack(check, args.build, stage, checks, corners, gate)
     check_router(check, args.build)
+    check_hold_buffers(check, args.build, args.settings)
     check_connectivity(check, args.build)
     note_clocks(check, args.build)
     layout = read_layout(check, args.build, args.top)

@@ -1,0 +1,26 @@
+# Hold margin at the banks
+# Sign-off's extraction reads the banks' write data up to 6.4 ps shorter than
+# the flow's own, and every other endpoint at most 1.9 ps shorter. While hold
+# is repaired, the bank clock pins get the SDC's hold uncertainty plus the
+# difference between the two margins, and the common margin covers the rest.
+proc bank_clock_pins {} {
+    set pins [get_pins -quiet {g_point_bank*/clk g_node_bank*/clk}]
+    if {[llength $pins] != 12} {
+        error "found [llength $pins] bank clock pins, expected 12"
+    }
+    return $pins
+}
+
+proc add_bank_hold_margin {sdc} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $text -> uncertainty]} {
+        error "no hold uncertainty in $sdc"
+    }
+    set_clock_uncertainty -hold [expr {$uncertainty + $::bank_hold_margin - $::hold_margin}] [bank_clock_pins]
+}
+
+proc remove_bank_hold_margin {} {
+    unset_clock_uncertainty -hold [bank_clock_pins]
+}
