@@ -214,3 +214,39 @@ sources.VSS = [
     ["M9", 182.25, 70.4], ["M9", 182.25, 75.6], ["M9", 182.25, 80.8], ["M9", 187.65, 70.4], ["M9", 187.65, 75.6], ["M9", 187.65, 80.8],
     ["M9", 182.25, 113.6], ["M9", 182.25, 118.8], ["M9", 182.25, 124], ["M9", 187.65, 113.6], ["M9", 187.65, 118.8], ["M9", 187.65, 124],
 ]
+
+# Bounds from release 1.0
+# A later layout must keep the outline, the setup margin at SS in both modes,
+# the cell area and the standard-cell power of the sign-off workload. The
+# power figure is the sign-off run's total less its macros, which was
+# 40.63 mW in the third whole sign-off run.
+[[goal]]
+figure = "die_width_um"
+min = 194.39
+max = 194.41
+
+[[goal]]
+figure = "die_height_um"
+min = 129.59
+max = 129.61
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11797.8
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 40.64
