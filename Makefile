@@ -24,6 +24,8 @@ export FINAL_DIR := $(BUILD)/final
 export HANDOFF_DIR := $(BUILD)/handoff
 
 SETTINGS := flow/settings.tcl
+# Names that timing repair gives its hold buffers, and the ECO its delay cells
+HOLD_CELL_NAMES := hold[0-9]+|eco[0-9]+_hold[0-9]*
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(addprefix $(LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x28.lef)
 
@@ -119,7 +121,8 @@ $(FINAL_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sum
 	rm -rf $(ECO_DIR)/round* $(ECO_DIR)/drc.rpt
 	$(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
 	python3 scripts/hold_buffers.py --netlist $(FINAL_DIR)/$(TOP).v --lef $(LAYOUT_LEFS) \
-	    --stage cts=$(CTS_DIR)/hold_cells.txt eco=$(ECO_DIR)/hold_cells.txt \
+	    --stage place=$(PLACE_DIR)/added_cells.txt cts=$(CTS_DIR)/added_cells.txt route=$(ROUTE_DIR)/added_cells.txt \
+	        eco=$(ECO_DIR)/added_cells.txt --hold-names '$(HOLD_CELL_NAMES)' \
 	    --out $(ECO_DIR)/hold_buffers.rpt
 
 # Equivalence of the routed netlist with the RTL

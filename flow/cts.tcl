@@ -16,6 +16,7 @@ foreach corner {SS FF} {
     }
 }
 read_db $::env(PLACE_DIR)/placed.odb
+set stage_cells [instance_names]
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -43,11 +44,9 @@ repair_electrical
 # Timing repair
 estimate_parasitics -placement
 repair_timing -setup
-set before_hold [instance_names]
 add_bank_hold_margin constraints/func.sdc
 repair_timing -hold -hold_margin $hold_margin
 remove_bank_hold_margin
-write_added_cells $before_hold $out/hold_cells.txt
 detailed_placement
 check_placement
 
@@ -62,4 +61,5 @@ report_checks -path_delay min -group_path_count 5 > $out/hold.rpt
 write_stage_reports $out {SS FF} {setup hold}
 source flow/loops.tcl
 
+write_added_cells $stage_cells $out/added_cells.txt
 write_db $out/cts.odb

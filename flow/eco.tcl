@@ -17,6 +17,7 @@ foreach corner {SS FF} {
     }
 }
 read_db $::env(ROUTE_DIR)/routed.odb
+set stage_cells [instance_names]
 set ::clock_tree_built 1
 
 # Fill goes back in once the changes are routed.
@@ -257,7 +258,6 @@ set slow_lib [lsearch -inline [dict get $corner_libs SS] *INVBUF_LVT*]
 # Violations that the route stage left are repaired first.
 file copy -force $::env(ROUTE_DIR)/drc.rpt $out/drc.rpt
 repair_router_violations $out/drc.rpt
-close [open $out/hold_cells.txt w]
 
 for {set round 1} {1} {incr round} {
     time_routed $out/round$round.spef
@@ -278,9 +278,7 @@ for {set round 1} {1} {incr round} {
     }
 
     global_route -start_incremental
-    set before_round [instance_names]
     lassign [apply_changes $folder/changes.txt $round] count touched moved
-    write_added_cells $before_round $out/hold_cells.txt a
 
     legalize $moved
 
@@ -308,6 +306,7 @@ check_power_grid -net VSS
 
 # Outputs
 # The netlist leaves out fill and taps.
+write_added_cells $stage_cells $out/added_cells.txt
 write_db $final/$top.odb
 write_def $final/$top.def
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $final/$top.v

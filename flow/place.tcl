@@ -13,6 +13,7 @@ foreach lib [dict get $corner_libs SS] {
     read_liberty -corner SS $lib
 }
 read_db $::env(FLOORPLAN_DIR)/floorplan.odb
+set stage_cells [instance_names]
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
@@ -84,5 +85,6 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fano
 write_stage_reports $out SS setup
 source flow/loops.tcl
 
+write_added_cells $stage_cells $out/added_cells.txt
 write_db $out/placed.odb
 write_def $out/placed.def

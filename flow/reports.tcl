@@ -12,7 +12,7 @@ proc write_stage_reports {folder corners checks} {
     }
 }
 
-# Cells that a repair step adds, for scripts/hold_buffers.py
+# Cells that a stage adds, for scripts/hold_buffers.py
 proc instance_names {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -21,8 +21,8 @@ proc instance_names {} {
     return $names
 }
 
-proc write_added_cells {before path {mode w}} {
-    set file [open $path $mode]
+proc write_added_cells {before path} {
+    set file [open $path w]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $before [$inst getName]]} {
             puts $file "[$inst getName] [[$inst getMaster] getName]"

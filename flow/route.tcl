@@ -15,6 +15,7 @@ foreach corner {SS FF} {
     }
 }
 read_db $::env(CTS_DIR)/cts.odb
+set stage_cells [instance_names]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -50,6 +51,7 @@ check_power_grid -net VSS
 # Outputs
 # The database and DEF are written before any extraction, which would drop
 # the router's patches. The ECO stage goes on from them.
+write_added_cells $stage_cells $out/added_cells.txt
 write_db $out/routed.odb
 write_def $out/routed.def
 

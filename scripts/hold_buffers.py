@@ -52,7 +52,7 @@ def read_netlist(path):
 
 
 def read_stage(path):
-    """Cells that a stage's hold repair added, one 'NAME MASTER' line each."""
+    """Cells that a stage added, one 'NAME MASTER' line each."""
     added = []
     with open(path) as text:
         for number, line in enumerate(text, 1):
@@ -80,7 +80,9 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--stage', nargs='+', required=True, metavar='NAME=CELLS',
-                        help='each stage in flow order, with the list of cells its hold repair added')
+                        help='each stage in flow order, with the list of cells that it added')
+    parser.add_argument('--hold-names', required=True,
+                        help='regular expression that the names of cells added by hold repair match')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -112,8 +114,13 @@ def main():
             else:
                 loads[net].append((name, pin))
 
-    hold = {name for name in instances if name in stage_of}
-    removed = collections.Counter(stage_of[name] for name in stage_of if name not in instances)
+    hold_name = re.compile(args.hold_names)
+    hold = {name for name in instances if hold_name.fullmatch(name)}
+    unplaced = sorted(name for name in hold if name not in stage_of)
+    if unplaced:
+        raise SystemExit(f'{len(unplaced)} hold cells were added by no listed stage, first {unplaced[0]}')
+    removed = collections.Counter(stage_of[name] for name in stage_of
+                                  if hold_name.fullmatch(name) and name not in instances)
 
     # Each hold buffer is followed through further hold buffers to the pins
     # that its chain feeds.
@@ -193,7 +200,7 @@ def main():
                  + f'{sum(totals.values()):>8}')
     lines.append('')
     lines.append(f'buffers whose chain feeds pins of several kinds, counted as other: {mixed}')
-    lines.append('cells added by hold repair and gone from the final netlist: '
+    lines.append('hold cells added by a stage and gone from the final netlist: '
                  + (', '.join(f'{stage} {removed[stage]}' for stage in stages) if removed else 'none'))
     lines.append('')
     lines.append(f'{"scan links (SI pins)":<36}{"direct":>8}{"behind buffers":>16}')
