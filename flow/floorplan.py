@@ -16,10 +16,6 @@ REGION_UNITS = {
     'south': ['knn_regs', 'knn_cdc_handshake', 'knn_sync', 'knn_counters'],
     'lanes': ['knn_lane'],
 }
-# Only the units at the west and south edges are fenced. A fence keeps all
-# other cells out, and one around the channel would take its spare rows from
-# the lanes.
-FENCED = ('west', 'south')
 POINT_BANK = 'fakeram_256x64'
 NODE_BANK = 'fakeram7_64x28'
 CLOCK_AND_RESET_PORTS = ['clk', 'hclk', 'rst_n', 'hresetn']
@@ -297,8 +293,9 @@ def main():
     blockages.append({'box': neck, 'max_density': settings['neck_density']})
 
     # Regions
-    # The lanes hold most of the cells and take every row that the other
-    # regions leave, so they get no box of their own.
+    # A fence holds its own units, and the placer keeps all other cells out of
+    # it. The channel and the lanes are not fenced, since the top level's
+    # cells, the clock tree and the repairs need rows outside every fence.
     region_utilization = settings['region_utilization']
     by_module = collections.defaultdict(list)
     for instance, module in units.items():
@@ -312,33 +309,58 @@ def main():
     south_width = lanes_east - (core[0] + west_width)
     south_height = snap(region_scan_area['south'] / region_utilization / south_width, row_height, up=True)
     regions = {
-        'west': box(core[0], core[1], core[0] + west_width, core[3]),
-        'south': box(core[0] + west_width, core[1], lanes_east, core[1] + south_height),
-        'channel': box(node_x, south_y + point_height + halo, core[2], north_y - halo),
+        'west': [box(core[0], core[1], core[0] + west_width, core[3])],
+        'south': [box(core[0] + west_width, core[1], lanes_east, core[1] + south_height)],
+        'channel': [box(node_x, south_y + point_height + halo, core[2], north_y - halo)],
     }
+    members = {name: sorted(instance for module in modules for instance in by_module.get(module, []))
+               for name, modules in REGION_UNITS.items() if name != 'lanes'}
 
-    macro_boxes = []
-    for slot in slots:
-        width, height = masters[slot['master']]['size']
-        macro_boxes.append(box(slot['x'] - halo, slot['y'] - halo, slot['x'] + width + halo, slot['y'] + height + halo))
+    # Lanes
+    # The lanes get no fence of their own. The west part holds them only at
+    # 72% of its rows by synthesized area, so about a quarter of the lanes'
+    # logic must use the channel's spare rows. Fences around whole lanes or
+    # parts of them, in two columns of four, pushed a worse quarter out, whose
+    # wires then crossed the channel's opening, so the placer arranges them.
+    lanes = sorted(by_module['knn_lane'], key=first_index)
+    members['lanes'] = lanes
+    region_area['lanes'] = sum(unit_area[lane] for lane in lanes)
+    regions['lanes'] = []
+
+    # Arbiter
+    # The arbiter and the node crossbar are fenced into the channel's opening
+    # between the node stacks, at the node banks' pin faces and nearest the
+    # lanes. The fence keeps every other cell out, so the opening's tracks
+    # are left to the wires that cross it.
+    opening_units = ('knn_arbiter', 'knn_node_xbar')
+    regions['arbiter'] = [box(node_x, south_y + point_height + halo, west_edge - halo, north_y - halo)]
+    members['arbiter'] = sorted(instance for module in opening_units for instance in by_module[module])
+    region_area['arbiter'] = sum(unit_area[instance] for instance in members['arbiter'])
+    regions['channel'] = [box(west_edge - halo, south_y + point_height + halo, core[2], north_y - halo)]
+    members['channel'] = [instance for instance in members['channel'] if units[instance] not in opening_units]
+    region_area['channel'] -= region_area['arbiter']
+
+    # Thinned grid
+    # The power grid keeps fewer via stacks in the central channel, the pin
+    # channels and the strip where the result words enter the result
+    # collector.
+    west_strip = regions['west'][0][2] + settings['thinned_west_columns'] * settings['strap_pitch']
+    thinned = [box(node_x, south_y + point_height + halo, core[2], north_y - halo)] + pin_channels
+    thinned.append(box(core[0], core[1], west_strip, core[3]))
+
+    # The lanes take every row that the others leave.
+    macro_boxes = [box(slot['x'] - halo, slot['y'] - halo, slot['x'] + masters[slot['master']]['size'][0] + halo,
+                       slot['y'] + masters[slot['master']]['size'][1] + halo) for slot in slots]
     row_area = area(core) - sum(overlap_area(core, rect) for rect in macro_boxes + pin_channels)
-    channel_rows = area(regions['channel'])
-    region_plan = {}
-    for name, modules in REGION_UNITS.items():
-        instances_here = sorted(instance for module in modules for instance in by_module.get(module, []))
-        region_plan[name] = {'box': regions.get(name), 'modules': modules, 'instances': instances_here,
-                             'cell_area': round(region_area[name], 1), 'scan_area': round(region_scan_area[name], 1),
-                             'fence': name in FENCED}
-        if name in regions:
-            region_plan[name]['utilization'] = round(region_area[name] / area(regions[name]), 3)
-            region_plan[name]['scan_utilization'] = round(region_scan_area[name] / area(regions[name]), 3)
-
-    # Lanes' share of the rows
-    lanes_rows = (row_area - area(regions['west']) - area(regions['south'])
+    lanes_rows = (row_area - sum(area(rect) for name in ('west', 'south', 'arbiter') for rect in regions[name])
                   - region_area['channel'] / region_utilization)
-    region_plan['lanes']['rows'] = round(lanes_rows, 1)
-    region_plan['lanes']['utilization'] = round(region_area['lanes'] / lanes_rows, 3)
-    region_plan['lanes']['scan_utilization'] = round(region_scan_area['lanes'] / lanes_rows, 3)
+    region_plan = {}
+    for name, boxes in regions.items():
+        region_box_area = sum(area(rect) for rect in boxes) or lanes_rows
+        region_plan[name] = {'boxes': boxes, 'instances': members[name], 'cell_area': round(region_area[name], 1),
+                             'utilization': round(region_area[name] / region_box_area, 3),
+                             'fence': name in ('west', 'south', 'arbiter')}
+    lanes_area = region_area['lanes']
 
     # Pins
     names = [name for name, _ in ports]
@@ -360,9 +382,9 @@ def main():
         {'edge': 'top', **split_range(load_control, node_x, west_edge)},
     ]
     middle_x = (die[0] + die[2]) / 2
-    south_end = regions['south'][2]
-    ahb_end = regions['south'][0] + 0.75 * (south_end - regions['south'][0])
-    pin_groups.append({'edge': 'bottom', **split_range(ahb, regions['south'][0], ahb_end)})
+    south_start, south_end = regions['south'][0][0], regions['south'][0][2]
+    ahb_end = south_start + 0.75 * (south_end - south_start)
+    pin_groups.append({'edge': 'bottom', **split_range(ahb, south_start, ahb_end)})
     pin_groups.append({'edge': 'bottom', **split_range(scan, ahb_end, min(south_end, middle_x - 4))})
     fixed_pins = []
     for index, name in enumerate(CLOCK_AND_RESET_PORTS):
@@ -380,6 +402,7 @@ def main():
         'regions': region_plan,
         'opening': {'x': [round(node_x, 3), round(west_edge, 3)], 'y': [round(south_y + point_height, 3), round(north_y, 3)]},
         'neck': neck,
+        'thinned': thinned,
         'pin_groups': pin_groups, 'fixed_pins': fixed_pins,
         'west_pin_layers': settings['west_pin_layers'], 'edge_pin_layers': settings['edge_pin_layers'],
         'unit_area': {instance: round(unit_area[instance], 1) for instance in sorted(units) if unit_area[instance]},
@@ -394,10 +417,11 @@ def main():
     print(f'die {die[2]:.3f} x {die[3]:.3f} um, core {core_width:.3f} x {core_height:.3f} um, '
           f'utilization {plan["utilization"]:.1%}')
     print(f'pin channel {channel_width:.3f} um, macro block {block_width:.2f} um, central channel '
-          f'{regions["channel"][3] - regions["channel"][1]:.2f} um high')
+          f'{regions["channel"][0][3] - regions["channel"][0][1]:.2f} um high')
     for name, region in region_plan.items():
-        print(f'region {name} {region["box"] or "rest"} cells {region["cell_area"]} um2 '
-              f'utilization {region["utilization"]:.1%}, with scan flops {region["scan_utilization"]:.1%}')
+        print(f'region {name} {" ".join(str(rect) for rect in region["boxes"])} cells {region["cell_area"]} um2 '
+              f'utilization {region["utilization"]:.1%}')
+    print(f'lanes {lanes_area:.0f} um2 in {lanes_rows:.0f} um2 of rows left to them, utilization {lanes_area / lanes_rows:.1%}')
 
 
 def overlap_area(first, second):
@@ -423,6 +447,8 @@ def write_tcl(plan, path):
         out.write(f'set macro_halo {plan["halo"]}\n')
         out.write(f'set opening_x {tcl_list(plan["opening"]["x"])}\n')
         out.write(f'set opening_y {tcl_list(plan["opening"]["y"])}\n')
+        out.write(f'set row_height {plan["row_height"]}\n')
+        out.write(f'set thinned_areas {tcl_list(plan["thinned"])}\n')
         out.write('set macro_slots {\n')
         for slot in plan['slots']:
             out.write(f'    {{{slot["master"]} {slot["bank"]} {slot["x"]} {slot["y"]} {slot["orient"]}}}\n')
@@ -439,9 +465,8 @@ def write_tcl(plan, path):
         out.write('}\n')
         out.write('set regions {\n')
         for name, region in plan['regions'].items():
-            if not region['fence']:
-                continue
-            out.write(f'    {name} {{{tcl_list(region["box"])} {tcl_list(region["instances"])}}}\n')
+            if region['fence']:
+                out.write(f'    {name} {{{tcl_list(region["boxes"])} {tcl_list(region["instances"])}}}\n')
         out.write('}\n')
         out.write('set pin_groups {\n')
         for group in plan['pin_groups']:

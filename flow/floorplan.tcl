@@ -58,27 +58,37 @@ foreach blockage $partial_blockages {
 }
 
 # Fences
-# The units at the west and south edges are held to their strips. Cells that
-# layout adds later belong to no fence.
+# Each fence holds its own units and keeps all other cells out. Cells that
+# layout adds later belong to none.
+set region_of {}
 foreach {name spec} $regions {
-    lassign $spec rect prefixes
+    lassign $spec boxes prefixes
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    lassign $rect x1 y1 x2 y2
-    odb::dbBox_create $region [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
-        [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
-    set members 0
-    foreach inst [$block getInsts] {
-        set path [string map {\\ {}} [$inst getName]]
-        foreach prefix $prefixes {
-            if {[string first "$prefix." $path] == 0} {
-                $region addInst $inst
-                incr members
-                break
-            }
+    foreach rect $boxes {
+        lassign [lmap value $rect {expr {round($value * $units)}}] x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+    }
+    foreach prefix $prefixes {
+        dict set region_of $prefix $region
+    }
+}
+set members {}
+foreach inst [$block getInsts] {
+    set path [string map {\\ {}} [$inst getName]]
+    set end [string length $path]
+    while {[set end [string last . $path [expr {$end - 1}]]] > 0} {
+        set prefix [string range $path 0 [expr {$end - 1}]]
+        if {[dict exists $region_of $prefix]} {
+            set region [dict get $region_of $prefix]
+            $region addInst $inst
+            dict incr members [$region getName]
+            break
         }
     }
-    puts "region $name: $members cells"
+}
+dict for {name count} $members {
+    puts "region $name: $count cells"
 }
 
 # Pins

@@ -59,5 +59,60 @@ define_pdn_grid -name point_banks -voltage_domains CORE -macro -default -halo $m
 add_pdn_connect -grid point_banks -layers {M4 M5}
 
 pdngen
+
+# Thinned via stacks
+# Each stack from a rail up to an M5 strap blocks M3 and M4 tracks. In the
+# central channel, the pin channels and the strip beside the result
+# collector, where the wires between lanes, banks and collector run, a strap
+# keeps its stacks only to every thinned_rail_step-th rail of its net. The
+# kept stacks are staggered from strap to strap, so that a rail is fed every
+# thinned_rail_step straps, and at least once in a pin channel, whose rails
+# meet only two.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set pitch [expr {round($strap_pitch * $units)}]
+set rail_pitch [expr {round($row_height * $units)}]
+set removed_shapes 0
+foreach area $thinned_areas {
+    lassign [lmap value $area {expr {round($value * $units)}}] area_x1 area_y1 area_x2 area_y2
+    foreach net {VDD VSS} {
+        set stacks {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getBlockVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$sbox getTechLayer] getName]
+                }
+                # The rails on M2 stay.
+                if {$layer ni {M2 M3 M4} || (![$sbox isVia] && $layer eq "M2")} {
+                    continue
+                }
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                if {$x > $area_x1 && $x < $area_x2 && $y > $area_y1 && $y < $area_y2} {
+                    dict lappend stacks [list [expr {$x / $pitch}] [expr {round(double($y) / $rail_pitch) / 2}]] $sbox
+                }
+            }
+        }
+        set straps [lsort -unique [lmap place [dict keys $stacks] {lindex $place 0}]]
+        set step [expr {min($thinned_rail_step, [llength $straps])}]
+        dict for {place shapes} $stacks {
+            lassign $place strap rail
+            if {($strap + $rail) % $step} {
+                foreach sbox $shapes {
+                    odb::dbSBox_destroy $sbox
+                    incr removed_shapes
+                }
+            }
+        }
+    }
+}
+puts "thinned grid: removed $removed_shapes shapes of the rail stacks"
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

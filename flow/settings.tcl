@@ -52,6 +52,12 @@ set edge_pin_layers {M5 M7}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set strap_pitch 5.4
+# Where wires crowd, each strap keeps the via stacks down to every second
+# rail of its net only. Every fourth rail left a 3.3% drop at the channel's
+# east end, where the rails end one-sided. The strip east of the result
+# collector's fence is thinned over this many strap pitches.
+set thinned_rail_step 2
+set thinned_west_columns 3
 set riser_pitch 10.8
 set riser_width 0.544
 set mesh_pitch 5.4

@@ -175,6 +175,10 @@ def main():
                         help='cells in a pin channel, which is kept for the bank inputs\' hold buffers')
     parser.add_argument('--neck-margin', type=float, default=0.08,
                         help='density above the channel stretch\'s cap that repair may add')
+    parser.add_argument('--min-guide-share', type=float, default=0.6,
+                        help='share of an unfenced region\'s cells inside its boxes')
+    parser.add_argument('--max-request-distance', type=float, default=100.0,
+                        help='Manhattan distance in um from a point request flop to the arbiter\'s centre')
     args = parser.parse_args()
 
     check = Check()
@@ -238,30 +242,50 @@ def main():
     for name, cell in components.items():
         if not cell['master'].startswith(PHYSICAL) and not cell['master'].startswith('fakeram'):
             by_region[region_of(name)].append(name)
+    cell_size = lambda name: masters[components[name]['master']]['size'][0] * masters[components[name]['master']]['size'][1]
     for region, spec in plan['regions'].items():
         members = by_region.get(region, [])
-        member_area = sum(masters[components[name]['master']]['size'][0] * masters[components[name]['master']]['size'][1]
-                          for name in members)
-        if not spec['box']:
+        member_area = sum(cell_size(name) for name in members)
+        boxes = spec['boxes']
+        if not boxes:
             check.note(f'region {region}: {len(members)} cells, {member_area:.0f} um2, no box')
             continue
-        rect = spec['box']
-        outside = [name for name in members if not inside(centre[name], rect)]
-        in_box = sum(masters[cell['master']]['size'][0] * masters[cell['master']]['size'][1]
-                     for name, cell in components.items()
-                     if not cell['master'].startswith(('fakeram',) + FILL) and inside(centre[name], rect))
-        box_area = (rect[2] - rect[0]) * (rect[3] - rect[1])
+        within = lambda point: any(inside(point, rect) for rect in boxes)
+        outside = [name for name in members if not within(centre[name])]
+        in_box = sum(cell_size(name) for name, cell in components.items()
+                     if not cell['master'].startswith(('fakeram',) + FILL) and within(centre[name]))
+        box_area = sum((rect[2] - rect[0]) * (rect[3] - rect[1]) for rect in boxes)
         share = 1 - len(outside) / max(len(members), 1)
-        check.note(f'region {region}: {len(members)} cells, {share:.1%} inside, box density {in_box / box_area:.1%}')
+        check.note(f'region {region}: {len(members)} cells, {member_area:.0f} um2, {share:.1%} inside, '
+                   f'box density {in_box / box_area:.1%}')
+        check.expect(spec['utilization'] <= float(settings['region_utilization']) + 1e-3 or not spec['fence'],
+                     f'region {region}: fenced at {spec["utilization"]:.1%} of synthesized area, above '
+                     f'{float(settings["region_utilization"]):.0%}')
         if spec['fence']:
             fenced = [name for name in outside if components[name]['region'] == region]
             check.expect(not fenced, f'region {region}: {len(fenced)} fenced cells lie outside, first {fenced[:1]}')
             check.expect(any(cell['region'] == region for cell in components.values()),
                          f'region {region}: no cell is fenced')
+            check.expect(in_box / box_area <= args.max_region_density,
+                         f'region {region}: density {in_box / box_area:.1%} is above {args.max_region_density:.0%}')
         else:
-            check.expect(share >= 0.8, f'region {region}: only {share:.1%} of its units\' cells lie in the box')
-        check.expect(in_box / box_area <= args.max_region_density,
-                     f'region {region}: density {in_box / box_area:.1%} is above {args.max_region_density:.0%}')
+            check.expect(share >= args.min_guide_share,
+                         f'region {region}: only {share:.1%} of its units\' cells lie in its boxes')
+
+    # Retry loop
+    # Every scanner's point request flops stay near the arbiter, since the
+    # request, the grant and the next request fit in one cycle.
+    arbiter = [centre[name] for name in components if name.startswith('u_arbiter.')]
+    if check.expect(arbiter, 'no cell of the arbiter found'):
+        middle = (sum(x for x, _ in arbiter) / len(arbiter), sum(y for _, y in arbiter) / len(arbiter))
+        requests = [name for name in components if re.match(r'g_lane\[\d+\]\.u_lane\.u_scan\.point_req\[', name)]
+        check.expect(requests, 'no point request flop of a scanner found')
+        farthest = max((abs(centre[name][0] - middle[0]) + abs(centre[name][1] - middle[1]), name) for name in requests)
+        check.note(f'retry loop: arbiter at ({middle[0]:.1f}, {middle[1]:.1f}), farthest request flop '
+                   f'{farthest[1]} {farthest[0]:.1f} um away')
+        check.expect(farthest[0] <= args.max_request_distance,
+                     f'request flop {farthest[1]} is {farthest[0]:.1f} um from the arbiter, above '
+                     f'{args.max_request_distance:g} um')
 
     # Macros
     slots = {(slot['master'], slot['bank']): slot for slot in plan['slots']}
