@@ -182,6 +182,27 @@ and are estimates.
      - 11,798
      - 80,886
 
+   * - `hold-buffers`_ (hold-d)
+     - 39a04a3
+     - ECO, sign-off slack check
+     - +43.9
+     - 0
+     - +3.9
+     - 312 / 127 (adjusted capacity)
+     - 0 (router)
+     - n/a
+     - 76,599
+   * - `congestion`_ (cong-t)
+     - b6d2233 with the floorplan of 85ad811
+     - ECO, sign-off power and drop
+     - +15.6 (flow)
+     - 0
+     - +7.1 (flow)
+     - 10 / 7 (adjusted capacity)
+     - 0 (router)
+     - 11,645
+     - 79,268
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -196,3 +217,4 @@ sign-off command's figure.
 .. _eco: eco.rst
 .. _signoff-3: signoff-3.rst
 .. _release-1.0: release-1.0.rst
+.. _hold-buffers: hold-buffers.rst

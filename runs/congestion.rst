@@ -178,3 +178,98 @@ pin channel or a guide for the arbiter. Hold at FF fell from +11.65 to
 the third whole sign-off run (commit bb86d52) read +6.7 ps of hold at FF and
 +35.9 ps of setup at SS, and its route stage left 208 and 128 tracks of
 overflow.
+
+Arbiter fence and thinned stacks
+--------------------------------
+
+The next round started from b6d2233 (release 1.0, 208 and 128 tracks) and
+tried the arrangement of the plan first: the lanes in two columns of four in
+the west part, with each scanner and its request flops on the side that
+faces the channel. The west part and the rows beside the node stacks give
+10,787 um2 of rows, and the lanes synthesize to 7,779 um2, so they fill them
+to 72% (81% with scan flops), above the 63% that a region may hold. About a
+quarter of the lane logic must therefore use the channel's spare rows, and
+every fence decides which quarter that is. Each one tried pushed out logic
+whose wires then crossed the channel's opening. The figures are the route
+stage's first global route and the one after repair, from scratch builds of
+b6d2233 with the change named (folders ``/var/cache/bachata/cong-*``, four
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Arrangement
+     - First global route
+     - After repair
+   * - cong-c
+     - whole lanes fenced, two columns of four
+     - 44,001
+     - not routed
+   * - cong-e, cong-f
+     - lane fronts (descent units and scanners) fenced
+     - 680, 422
+     - not routed
+   * - cong-i
+     - lane backs fenced at 63%
+     - 10,086
+     - not routed
+   * - cong-l
+     - scanner strips fenced, and the arbiter
+     - 219
+     - not routed
+   * - cong-k
+     - no lane fence, half the M5 straps and rail stacks
+     - 86
+     - 55
+   * - cong-n
+     - arbiter fenced into the opening
+     - 27
+     - 4
+   * - cong-r
+     - arbiter and node crossbar fenced, stacks to every fourth rail
+     - 6
+     - 3
+   * - cong-t
+     - as cong-r, stacks to every second rail
+     - 10
+     - 7
+
+The fence that worked holds the arbiter and the node crossbar in the opening
+between the node stacks, at the node banks' pin faces and nearest the lanes.
+A fence keeps every other cell out, so the opening's tracks are left to the
+wires that cross it. The farthest point-request flop lies 73.9 um from the
+arbiter (cong-t), inside the plan's 100 um, and ``make check-floorplan``
+now holds that distance. Every edge that still overflowed lay on an M5 strap
+column, where the stacks down to the rails left 12 to 15 horizontal tracks of
+about 21. flow/pdn.tcl therefore removes, after the grid is built, the
+stacks of each strap to all but every second rail of its net in the central
+channel, the pin channels and a strip of three strap pitches beside the
+result collector's fence. The kept stacks are staggered from strap to strap,
+so every rail is still fed. Stacks to every fourth rail (build cong, rebuilt
+as cong-r) passed the DRC deck, the grid and routing checks but left 3.25% of
+VDD drop at the channel's east end, where the rails are fed from one side,
+and every eighth rail gave 12.9% (cong-q). Every second rail read 1.43% and
+1.47% (cong-t, sign-off's ``ir`` check).
+
+With the hold-buffer changes of runs/hold-buffers.rst added, the build of
+85ad811 at eight threads gives 35 tracks on 34 edges at the first global
+route and 17 after repair. The map (build ``/var/cache/bachata/m2``):
+
+.. image:: congestion-1.1.png
+
+and release 1.0 for comparison (build of b6d2233, 208 tracks):
+
+.. image:: congestion-1.0.png
+
+The remaining edges carry one track each. They lie beside the result
+collector's fence at the west edge (x 6 to 12 um, where the eight lanes'
+result words enter it), at the lanes' east edge beside the opening, and in
+the channel at the first pin channel, among the point crossbar's cells. A
+routability target of 0.85 and a thinned strip twice as wide at the west edge
+each gave 15 after repair in one scratch build, which is within what any
+change of placement moves, so neither was taken. What limits the figure is
+the lanes' area against the west part's rows: about a quarter of the lane
+logic spills into the channel, and the wires of whatever spills cross the
+same opening as the arbiter's. Meeting the regions' 63% would need about
+1,500 um2 more rows in the west part, which the fixed outline does not give.
