@@ -6,11 +6,12 @@ Bachata-KNN is delivered as one hard macro, ``bachata_knn``, 194.4 um wide and
 the same GDS, LEF and Liberty. This page gives what the parent level must
 provide and what it can rely on.
 
-The figures below come from the build of commit bb86d52, which passed the
-third whole sign-off run (run records, Third whole sign-off run), and
-release 1.0 was rebuilt from the same flow (run records, Release 1.0). The
-tables are generated from the routed database by ``make handoff`` and are
-written again whenever the layout changes.
+The figures below come from the build of commit 85ad811, which passed the
+fourth whole sign-off run but for the views, then still those of release 1.0
+(run records, Fourth whole sign-off run), and release 1.1 was rebuilt from
+the same flow (run records, Release 1.1). The tables are generated from the
+routed database by ``make handoff`` and are written again whenever the
+layout changes.
 
 Views
 -----
@@ -172,9 +173,9 @@ drop check feeds each of those straps at three points along the pad.
 
 Static IR drop is limited to 3% per rail over both levels, because the drops
 of the block and the parent add. At the sign-off run's workload power
-(114.5 mW at TT), the block itself drops 1.40% on VDD (9.8 mV) and 1.48% on
-VSS (10.4 mV) from the pads to the cells. The parent may therefore use 1.60%
-of VDD and 1.52% of VSS (11.2 mV and 10.6 mV at 0.7 V) between its supply and
+(112.3 mW at TT), the block itself drops 1.40% on VDD (9.8 mV) and 1.47% on
+VSS (10.3 mV) from the pads to the cells. The parent may therefore use 1.60%
+of VDD and 1.53% of VSS (11.2 mV and 10.7 mV at 0.7 V) between its supply and
 the pads. A parent with another bump plan must run the block's drop check
 again. The SRAM power assumed there is 3.0 mW for each point bank and 1.0 mW
 for each node bank.

@@ -203,6 +203,17 @@ and are estimates.
      - 11,645
      - 79,268
 
+   * - `signoff-4`_
+     - 85ad811
+     - whole sign-off, all but the views passed
+     - +36.7
+     - 0
+     - +3.2
+     - 35 / 17 (adjusted capacity)
+     - 0 (deck)
+     - 11,313
+     - 74,526
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -218,3 +229,4 @@ sign-off command's figure.
 .. _signoff-3: signoff-3.rst
 .. _release-1.0: release-1.0.rst
 .. _hold-buffers: hold-buffers.rst
+.. _signoff-4: signoff-4.rst
