@@ -214,6 +214,17 @@ and are estimates.
      - 11,313
      - 74,526
 
+   * - `release-1.1`_
+     - a520a25
+     - whole sign-off and release run, SIGNOFF PASS, hand-off
+     - +36.7
+     - 0
+     - +3.2
+     - 35 / 17 (adjusted capacity)
+     - 0 (deck)
+     - 11,313
+     - 74,526
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -230,3 +241,4 @@ sign-off command's figure.
 .. _release-1.0: release-1.0.rst
 .. _hold-buffers: hold-buffers.rst
 .. _signoff-4: signoff-4.rst
+.. _release-1.1: release-1.1.rst

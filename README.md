@@ -12,59 +12,89 @@ places four copies of it.
 
 The picture shows the routed block (194.4 x 129.6 um) with its clock nets,
 and with signal and supply wiring hidden: lanes in the west, point banks in
-two mirrored rows in the east with the node banks at their west ends, and the
-arbiter and crossbars in the channel between the rows. `make picture` draws
+two mirrored rows in the east with the node banks at their west ends, the
+arbiter and node crossbar in the opening between the node banks, and the
+point crossbar and loader in the channel between the rows. `make picture` draws
 it from the routed DEF.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 73f4295. A clean clone of it was built to GDS and gave
+Release 1.1 is commit a520a25. A clean clone of it was built to GDS and gave
 SIGNOFF PASS in both modes at every corner, both in the whole sign-off run
 of `make signoff` and in the release run (`signoff run
-signoff/bachata_knn.toml --release`), with the outline and throughput goals
-measured, the committed LEF and Liberty equal to the ones built, and the
-project's own checks passing. `make handoff` then wrote every hand-off view.
-The runs are recorded in [runs/release-1.0.rst](runs/release-1.0.rst), and
-the release build is byte for byte the build of the third whole sign-off run
-(`signoff-3` in [runs/README.rst](runs/README.rst)), whose figures are given
-below.
+signoff/bachata_knn.toml --release`), with the goals below measured, the
+committed LEF and Liberty equal to the ones built, and the project's own
+checks passing. `make handoff` then wrote every hand-off view. The runs are
+recorded in [runs/release-1.1.rst](runs/release-1.1.rst), and the release
+build is byte for byte the build of the fourth whole sign-off run
+(`signoff-4` in [runs/README.rst](runs/README.rst)), whose figures are given
+below. The block's function is unchanged since release 1.0: the RTL, the
+model, the case files and the testbench are the same.
+
+What changed since 1.0:
+
+- The scan chains keep the flops behind one clock gate together, so far
+  fewer shifts cross between gated branches. Hold is repaired with 2 ps in
+  hand, 7 ps at the bank clock pins where sign-off's extraction differs
+  most, and only at the clock tree stage and on the extracted wires, no
+  longer on global routes. Hold buffers fell from 6,868 to 1,271, and
+  `make eco` now writes a report of them by endpoint kind and stage
+  ([runs/hold-buffers.rst](runs/hold-buffers.rst)).
+- The arbiter and the node crossbar are fenced into the channel's opening
+  between the node banks, and the power grid keeps fewer via stacks down to
+  the rails where the wires crowd. The route stage's overflow fell from 208
+  to 35 tracks at its first global route and from 128 to 17 when detailed
+  routing starts ([runs/congestion.rst](runs/congestion.rst)).
+- Setup is repaired on global routes to 20 ps. `signoff/bachata_knn.toml`
+  holds every layout to release 1.0's outline, setup margin, cell area and
+  standard-cell power as goals.
+
+Release 1.0 still builds from commit 73f4295 (clone it and run `make
+signoff`).
 
 What stays open:
 
-- The route stage's global route exceeds the adjusted capacity by 208
-  tracks on 203 edges, and by 128 after repair, in the channel between the
-  bank rows, with free physical tracks on every one. Detailed routing then
-  finishes with no violation (`signoff-3`, cause and the strap pitch tried in
-  `congestion`).
+- The route stage's global route still exceeds the adjusted capacity by 17
+  tracks on 17 edges when detailed routing starts, one track on each, with
+  free physical tracks on every one. Detailed routing then finishes with no
+  violation. The lanes fill the west part's rows to 72%, so a quarter of
+  their logic spills into the channel, and its wires cross the same opening
+  as the arbiter's (`congestion`).
 - `signoff/pending` lists two mutants that no test can catch. The term
   `raw_level == 3'd7` in the descent unit is redundant, and a lost reset of
   `level1_pending` is cleared by the second gated edge of any reset.
 - Timing and power through the SRAMs rest on their typical-only Liberty and
   are estimates. The DRC deck ran on 52 of the die's 260 windows that the
   command draws, with the SRAMs as black boxes.
+- The GDS has no metal fill. The flow's DRC deck for this kit holds no
+  density rule and the platform has no fill setup, so nothing in the flow
+  or in sign-off asks for fill. The technology LEF does give density bounds
+  for M5 (15% to 90% in 20 um windows) and for the pad layer (20% to 80% in
+  100 um windows), and nothing has checked them on this layout. A parent
+  that needs fill must add it and check those bounds.
 
-To rebuild the release, clone commit 73f4295 and run `make signoff`, then
+To rebuild the release, clone commit a520a25 and run `make signoff`, then
 `make handoff`. The flow runs with a fixed thread count (`THREADS`, default
 8), so it gives the same database every time.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +35.9 ps at SS, hold +6.7 ps at FF, both modes | signoff-3, release-1.0 |
-| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run | signoff-3, release-1.0 |
-| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-3, release-1.0 |
-| About 80,000 placed cells, `LANES` 4 to 10 | 80,886 standard cells at `LANES` = 8 | signoff-3, release-1.0 |
-| SLVT at most 35% of cells | 16.5% | signoff-3, release-1.0 |
-| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 62.9% at the start, 72.9% routed | signoff-3, release-1.0 (goals check) |
-| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check | signoff-3, release-1.0 |
-| Static IR drop at most 3% per rail | VDD 1.40%, VSS 1.48%, fed from the parent's bumps | signoff-3, release-1.0 |
-| Idle standard-cell power at most 15% of full load | 5.1% (2.3 of 44.5 mW, estimate) | signoff-3, release-1.0 |
-| Two lanes at a quarter rate at most 40% of full load | 30.9% (13.7 of 44.5 mW, estimate) | signoff-3, release-1.0 |
-| At least 90% of flops behind clock gates | 99.0% | signoff-3, release-1.0 |
-| DRC and LVS | 0 violations, LVS clean | signoff-3, release-1.0 |
-| Line and branch coverage at least 90% | 100% and 99.4% | signoff-3, release-1.0 |
-| Mutants | 29 of 30 caught, 20 of 20 control | signoff-3, release-1.0 |
+| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +36.7 ps at SS, hold +3.2 ps at FF, both modes | signoff-4, release-1.1 |
+| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run | signoff-4, release-1.1 |
+| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-4, release-1.1 |
+| About 80,000 placed cells, `LANES` 4 to 10 | 74,526 standard cells at `LANES` = 8, 1,271 of them hold buffers | signoff-4, release-1.1 |
+| SLVT at most 35% of cells | 16.7% | signoff-4, release-1.1 |
+| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 62.9% at the start, 70.9% routed | signoff-4, release-1.1 (goals check) |
+| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check | signoff-4, release-1.1 |
+| Static IR drop at most 3% per rail | VDD 1.40%, VSS 1.47%, fed from the parent's bumps | signoff-4, release-1.1 |
+| Idle standard-cell power at most 15% of full load | 5.3% (2.2 of 42.0 mW, estimate) | signoff-4, release-1.1 |
+| Two lanes at a quarter rate at most 40% of full load | 31.1% (13.1 of 42.0 mW, estimate) | signoff-4, release-1.1 |
+| At least 90% of flops behind clock gates | 99.0% | signoff-4, release-1.1 |
+| DRC and LVS | 0 violations, LVS clean | signoff-4, release-1.1 |
+| Line and branch coverage at least 90% | 100% and 99.4% | signoff-4, release-1.1 |
+| Mutants | 29 of 30 caught, 20 of 20 control | signoff-4, release-1.1 |
 
-Power at TT is 114.5 mW for the workload run by the sign-off command, of
+Power at TT is 112.3 mW for the workload run by the sign-off command, of
 which the SRAMs are estimated at about 74 mW.
 
 The RTL is frozen at commit d4ca3f3. Since then an RTL change needs a reason
