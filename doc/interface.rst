@@ -333,7 +333,10 @@ One result word is sent for every accepted query, in completion order
      - Zero
    * - 41:40
      - Buckets visited, 1 to 3
-   * - 47:42
+   * - 45:42
+     - Lane that served the query, 0 to ``LANES`` - 1 (from revision 1.2;
+       zero before)
+   * - 47:46
      - Zero
    * - 52i+63:52i+48
      - Neighbour ``i`` (``i`` = 0 to 3): host point ID
@@ -391,8 +394,10 @@ writes to them have no effect.
    * - 0x014
      - ``INFO``
      - RO
-     - ``LANES``
-     - Bits 7:0, the number of lanes
+     - 0x1208
+     - Bits 7:0, the number of lanes (8). Bits 15:8, the block's revision:
+       major in 15:12 and minor in 11:8, 0x12 for revision 1.2 (zero up to
+       revision 1.1). Bits 31:16 read zero
    * - 0x020
      - ``QUERIES``
      - RO

@@ -188,6 +188,15 @@ its word is taken in ``c`` (``result_tvalid`` and ``result_tready``), the
 head lane's result moves into the output register at edge ``c+1``, and that
 lane's result register is empty from ``c+1``.
 
+Each lane writes its own index, 0 to ``LANES`` - 1, into bits 45:42 of every
+result that it loads, so the host can tell which lane served each query.
+Bits 39:37 and 47:46 stay zero.
+
+The block's revision reads in ``INFO`` bits 15:8, major in 15:12 and minor in
+11:8: 0x12 for revision 1.2, zero up to revision 1.1. Each of the eight bits
+comes from a tie cell of its own, so that a later metal-only change can set
+or clear it.
+
 Arbiter
 -------
 
@@ -362,3 +371,7 @@ The RTL is frozen at commit d4ca3f3, after the first whole sign-off run and
 the review cases. From the freeze on, coverage runs on every landing, and an
 RTL change needs a reason from a sign-off report, a review finding or a
 failing test, recorded in the run records.
+
+Revision 1.2 changes the RTL once, for a change request from the host's
+side: the lane field of the result word and the revision in ``INFO``
+(Result collector). The run records give the request and the commit.
