@@ -29,6 +29,7 @@ DEFER_LIMIT = 0x008
 STATUS = 0x00C
 SNAPSHOT = 0x010
 INFO = 0x014
+REVISION = 0x12  # INFO bits 15:8, major in 15:12 and minor in 11:8
 COUNTER_BASE = 0x020
 
 # Counter order, as in the register map
@@ -77,8 +78,8 @@ def squared_distance(a, b):
     return (a[0] - b[0]) ** 2 + (a[1] - b[1]) ** 2 + (a[2] - b[2]) ** 2
 
 
-def pack_result(ident, entries, elided, granted, visited):
-    word = (ident & 0xFFFF) | len(entries) << 16 | elided << 24 | granted << 32 | visited << 40
+def pack_result(ident, entries, elided, granted, visited, lane):
+    word = (ident & 0xFFFF) | len(entries) << 16 | elided << 24 | granted << 32 | visited << 40 | lane << 42
     for index, (distance, _address, point_id) in enumerate(entries):
         word |= point_id << (48 + 52 * index) | distance << (64 + 52 * index)
     return word
@@ -97,6 +98,7 @@ def unpack_result(word):
         "elided": (word >> 24) & 31,
         "points": (word >> 32) & 31,
         "visited": (word >> 40) & 3,
+        "lane": (word >> 42) & 15,
         "neighbours": neighbours,
     }
 
@@ -382,7 +384,7 @@ class Lane:
                 self.held = handled[2]
         if self.held is not None and result_empty:
             ident, elided, granted, visited = self.held
-            self.result = pack_result(ident, self.top, elided, granted, visited)
+            self.result = pack_result(ident, self.top, elided, granted, visited, self.index)
             self.moves.append((cycle, self.index, ident))
             self.top = []
             self.held = None
@@ -734,7 +736,7 @@ class FabricDomain:
         if register == SNAPSHOT:
             return self.snapshot_pending | (data & 1 if forward else 0)
         if register == INFO:
-            return self.lane_count
+            return REVISION << 8 | self.lane_count
         if COUNTER_BASE <= register < COUNTER_BASE + 4 * COUNTERS:
             return self.snapshots[(register - COUNTER_BASE) >> 2]
         return 0

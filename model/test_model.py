@@ -192,6 +192,15 @@ def test_results_leave_in_completion_order(mixed_run):
     assert [ident for _cycle, _lane, ident in moves] == idents
 
 
+def test_results_carry_the_serving_lane(mixed_run):
+    moves = sorted(move for lane in mixed_run["bench"].compute.lanes for move in lane.moves)
+    words = [unpack_result(word) for _cycle, word in mixed_run["results"]]
+    assert [lane for _cycle, lane, _ident in moves] == [word["lane"] for word in words]
+    assert {word["lane"] for word in words} == set(range(8))
+    for _cycle, word in mixed_run["results"]:
+        assert (word >> 37) & 7 == 0 and (word >> 46) & 3 == 0
+
+
 def heavy_traffic(lanes, limit, cycles=2600):
     _nodes, _buckets, beats, rng = make_tile(11, mixed=False)
     queries = [(0, random_query(rng, index)) for index in range(2000)]
@@ -408,6 +417,16 @@ def test_read_after_write_waits_one_cycle():
     assert trace[1][0] == 0
     assert trace[2] == (1, 6)
     assert trace[4] == (1, 6)
+
+
+def test_info_reads_lanes_and_revision():
+    fabric = FabricDomain(8)
+    compute = {"config_ack": 0, "snapshot_ack": 0, "snapshot_held": [0] * 8,
+               "tile_valid": 0, "busy": 0, "load_error": 0, "in_reset": 0}
+    idle = {"hsel": 0, "htrans": 0, "hwrite": 0, "hsize": 2, "haddr": 0, "hwdata": 0}
+    read = dict(idle, hsel=1, htrans=2, haddr=0x014)
+    fabric.clock(read, 1, compute)
+    assert (fabric.hreadyout, fabric.hrdata) == (1, 0x1208)
 
 
 def test_load_errors():
