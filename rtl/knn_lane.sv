@@ -211,6 +211,7 @@ module knn_lane #(
     result_next[28:24] = elided_count[move_context];
     result_next[36:32] = granted_count[move_context];
     result_next[41:40] = visited_count[move_context];
+    result_next[45:42] = 4'(LANE);
     for (int entry = 0; entry < 4; entry++) begin
       result_next[52*entry+48 +: 16] = move_id[entry];
       result_next[52*entry+64 +: 36] = {2'd0, move_distance[entry]};

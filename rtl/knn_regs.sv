@@ -47,6 +47,7 @@ module knn_regs #(
   localparam logic [9:0] INFO        = 10'h005;
   localparam logic [9:0] COUNTERS    = 10'h008;
   localparam int         DATA_WIDTH  = LANES > 4 ? LANES : 4;
+  localparam logic [7:0] REVISION    = 8'h12;
 
   // Every transfer is answered OKAY
   assign ahb_hresp = 1'b0;
@@ -195,6 +196,23 @@ module knn_regs #(
     end
   end
 
+  // Revision
+  // Each bit of the revision comes from a tie cell of its own, so that a later
+  // metal-only change can set or clear it by reconnecting that bit's net.
+  logic [7:0] revision;
+
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    if (REVISION[b]) begin : g_high
+      TIEHIx1_ASAP7_75t_L u_tie (
+        .H (revision[b])
+      );
+    end else begin : g_low
+      TIELOx1_ASAP7_75t_L u_tie (
+        .L (revision[b])
+      );
+    end
+  end
+
   // Read data
   function automatic logic [31:0] read_value(input logic [9:0] address);
     logic [31:0] value;
@@ -216,7 +234,7 @@ module knn_regs #(
       value[0] = (commit && commit_address == SNAPSHOT) ? snapshot_written : snapshot_pending;
     end
     if (address == INFO) begin
-      value[7:0] = 8'(LANES);
+      value[15:0] = {revision, 8'(LANES)};
     end
     if (address[9:3] == COUNTERS[9:3] && snapshot_taken) begin
       value = snapshot[address[2:0]];
