@@ -110,19 +110,77 @@ $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
 $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
 
+# Release 1.1 database
+# Release 1.2 is a change on the released 1.1 layout. The 1.1 sources are
+# taken from their commit and built by their own flow in a folder of their
+# own, and the result must equal the release build byte for byte
+# (eco/base.sha256). The sub-make gets none of this make's variables.
+BASE_COMMIT := a520a25
+BASE_DIR := $(BUILD)/base
+BASE_BUILD := $(BASE_DIR)/src/build
+BASE_DB := $(BASE_BUILD)/final/$(TOP).odb
+.PHONY: base change
+
+base: $(BASE_DB)
+
+$(BASE_DIR)/src/Makefile:
+	@git cat-file -e '$(BASE_COMMIT)^{commit}' 2>/dev/null || { echo "base: commit $(BASE_COMMIT) is not in this repository's history"; exit 1; }
+	rm -rf $(BASE_DIR)/src
+	mkdir -p $(BASE_DIR)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+
+$(BASE_DB): $(BASE_DIR)/src/Makefile FORCE
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u TOP -u BUILD -u RTL -u THREADS \
+	    make -C $(BASE_DIR)/src THREADS=$(THREADS) BUILD=build eco > $(BASE_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
+	cd $(BASE_BUILD)/final && sha256sum --check --strict $(CURDIR)/eco/base.sha256
+
+# Functional change and spare cells on the 1.1 database
+CHANGE_DIR := $(BUILD)/change
+CHANGE_LIST := eco/release_1_2.tcl
+CHANGE_SPARES := eco/spares.tcl
+export CHANGE_DIR
+
+change: $(CHANGE_DIR)/changed.odb
+
+SPARE_GROUP := eco/spare_group.txt
+FILLER_CELLS := $(shell echo 'source flow/settings.tcl; puts $$filler_cells' | tclsh)
+
+$(CHANGE_DIR)/inputs.sum: $(BASE_DB) FORCE
+	$(call digest,$< $(CHANGE_LIST) $(CHANGE_SPARES) $(SPARE_GROUP) scripts/spare_sites.py flow/change.tcl flow/eco_procs.tcl flow/reports.tcl $(SETTINGS),$(LAYOUT_VERSION))
+
+$(CHANGE_DIR)/changed.odb: $(CHANGE_DIR)/inputs.sum
+	python3 scripts/spare_sites.py --def $(BASE_BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS) --columns 9 --rows 6 \
+	    --group $(SPARE_GROUP) --fillers $(FILLER_CELLS) --margin 100 --out $(CHANGE_DIR)/spare_sites.txt
+	CHANGE_BASE=$(BASE_DB) CHANGE_LIST=$(CHANGE_LIST) CHANGE_SPARES=$(CHANGE_SPARES) SPARE_SITES=$(CHANGE_DIR)/spare_sites.txt \
+	    $(call layout,flow/change.tcl,$(CHANGE_DIR)/change.log)
+
 # Timing ECO on the extracted wires, and the final database
+# The final layout is the change on the 1.1 database, or with LAYOUT=rtl the
+# routed database of the whole flow from the RTL, as a respin would build it.
+LAYOUT ?= change
+ifeq ($(LAYOUT),rtl)
+export ECO_START := $(ROUTE_DIR)/routed.odb
+HOLD_STAGES := place=$(PLACE_DIR)/added_cells.txt cts=$(CTS_DIR)/added_cells.txt route=$(ROUTE_DIR)/added_cells.txt
+else ifeq ($(LAYOUT),change)
+export ECO_START := $(CHANGE_DIR)/changed.odb
+HOLD_STAGES := place=$(BASE_BUILD)/place/added_cells.txt cts=$(BASE_BUILD)/cts/added_cells.txt \
+    route=$(BASE_BUILD)/route/added_cells.txt eco-1.1=$(BASE_BUILD)/eco/added_cells.txt change=$(CHANGE_DIR)/added_cells.txt
+else
+$(error LAYOUT is rtl or change, not $(LAYOUT))
+endif
+
 eco: $(FINAL_DIR)/$(TOP).def
 
-$(ECO_DIR)/inputs.sum: $(ROUTE_DIR)/routed.odb FORCE
-	$(call digest,$< flow/eco.tcl flow/margins.tcl flow/reports.tcl scripts/eco_changes.py scripts/hold_buffers.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION))
+$(ECO_DIR)/inputs.sum: $(ECO_START) FORCE
+	$(call digest,$< flow/eco.tcl flow/eco_procs.tcl flow/margins.tcl flow/reports.tcl scripts/eco_changes.py scripts/hold_buffers.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(FINAL_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sum
 	mkdir -p $(FINAL_DIR)
 	rm -rf $(ECO_DIR)/round* $(ECO_DIR)/drc.rpt
 	$(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
 	python3 scripts/hold_buffers.py --netlist $(FINAL_DIR)/$(TOP).v --lef $(LAYOUT_LEFS) \
-	    --stage place=$(PLACE_DIR)/added_cells.txt cts=$(CTS_DIR)/added_cells.txt route=$(ROUTE_DIR)/added_cells.txt \
-	        eco=$(ECO_DIR)/added_cells.txt --hold-names '$(HOLD_CELL_NAMES)' \
+	    --stage $(HOLD_STAGES) eco=$(ECO_DIR)/added_cells.txt --hold-names '$(HOLD_CELL_NAMES)' \
 	    --out $(ECO_DIR)/hold_buffers.rpt
 
 # Equivalence of the routed netlist with the RTL
@@ -204,7 +262,7 @@ handoff: views pins clocks $(FINAL_DIR)/$(TOP).gds
 # Both parts run whatever the first gives, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after the run.
 SIGNOFF_JOBS ?= 4
-signoff: $(FINAL_DIR)/$(TOP).gds views
+signoff: $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

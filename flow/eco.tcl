@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/margins.tcl
+source flow/eco_procs.tcl
 set out $::env(ECO_DIR)
 set final $::env(FINAL_DIR)
 set top $::env(TOP)
@@ -16,7 +17,7 @@ foreach corner {SS FF} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $::env(ROUTE_DIR)/routed.odb
+read_db $::env(ECO_START)
 set stage_cells [instance_names]
 set ::clock_tree_built 1
 
@@ -122,18 +123,6 @@ proc write_violations {folder} {
     close $table
 }
 
-# Signal nets on an instance's pins
-proc instance_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
 # Change list of one round
 # Each line is "hold PIN CELL ..." for a delay cell before a load pin, or
 # "size INSTANCE CELL ..." for a new size of a cell.
@@ -178,77 +167,6 @@ proc apply_changes {path round} {
     return [list $count [lsort -unique $touched] $moved]
 }
 
-# Legalizing
-# Only the given cells are legalized, so that no routed neighbour moves
-# under its wires.
-proc legalize {movable} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movable} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Router violations
-# The router can stop with a few violations at a pin that it cannot leave
-# cleanly (an end-of-line keep-out beside a flop's own pin, say). The nets
-# named first lose their wires and are routed again. If that is not enough,
-# the cells named are moved one site over and their nets routed anew.
-proc repair_router_violations {report} {
-    set block [ord::get_db_block]
-    set site [[lindex [$block getRows] 0] getSite]
-    set moved {}
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![file exists $report]} {
-            return
-        }
-        set handle [open $report]
-        set text [read $handle]
-        close $handle
-        set nets {}
-        foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-            set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
-            if {$net ne "NULL"} {
-                lappend nets $net
-            }
-        }
-        if {![llength $nets]} {
-            return
-        }
-        if {$attempt > 1} {
-            global_route -start_incremental
-            foreach name [lsort -unique [regexp -all -inline {inst:\S+} $text]] {
-                set inst [$block findInst [string map {\\ {}} [string range $name 5 end]]]
-                if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-                    continue
-                }
-                lassign [$inst getLocation] x y
-                $inst setLocation [expr {$x + [$site getWidth]}] $y
-                lappend moved $inst
-                lappend nets {*}[instance_nets $inst]
-                puts "eco: [$inst getName] moved one site for the router"
-            }
-            legalize $moved
-        }
-        foreach net [lsort -unique $nets] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        if {$attempt > 1} {
-            global_route -end_incremental
-        }
-        puts "eco: [llength [lsort -unique $nets]] nets with router violations are routed again"
-        detailed_route -output_drc $report
-    }
-}
-
 # Rounds
 # Each round times the extracted wires, has scripts/eco_changes.py write its
 # change list, applies it and routes the changed nets again. A round without
@@ -256,7 +174,7 @@ proc repair_router_violations {report} {
 set fast_lib [lsearch -inline [dict get $corner_libs FF] *INVBUF_LVT*]
 set slow_lib [lsearch -inline [dict get $corner_libs SS] *INVBUF_LVT*]
 # Violations that the route stage left are repaired first.
-file copy -force $::env(ROUTE_DIR)/drc.rpt $out/drc.rpt
+file copy -force [file dirname $::env(ECO_START)]/drc.rpt $out/drc.rpt
 repair_router_violations $out/drc.rpt
 
 for {set round 1} {1} {incr round} {
