@@ -379,15 +379,27 @@ def trace(netlist):
         if not members and not entry["faults"]:
             entry["faults"].append("no scan flop between %s and scan_out[%d]" % (start, chain))
 
-    unchained = sorted(name for name, (cell, _) in netlist.instances.items()
-                       if is_scan_flop(cell) and name not in owner)
-    return chains, unchained
+    outside = [name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell) and name not in owner]
+    spares = sorted(name for name in outside if is_tied_spare(netlist, name))
+    unchained = sorted(name for name in outside if name not in spares)
+    return chains, unchained, spares
 
 
-def write_trace(chains, unchained, out):
+def is_tied_spare(netlist, name):
+    """A spare flop stays out of the chains while its data and scan inputs are tied low."""
+    if not name.startswith("spare_"):
+        return False
+    for pin in ("D", "SI", "SE"):
+        driver = netlist.driver.get(netlist.net_of(name, pin))
+        if driver is None or not base_cell(netlist.instances[driver[0]][0]).startswith("TIELO"):
+            return False
+    return True
+
+
+def write_trace(chains, unchained, spares, out):
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "chains.json"), "w") as handle:
-        json.dump({"chains": chains, "unchained": unchained}, handle, indent=1)
+        json.dump({"chains": chains, "unchained": unchained, "spares": len(spares)}, handle, indent=1)
 
     # Harness word: domain in bit 17, parity in bit 16, length below
     with open(os.path.join(out, "chains.hex"), "w") as handle:
@@ -464,6 +476,8 @@ def check(args):
     total = sum(entry["length"] for entry in traced["chains"])
     lines.append("")
     lines.append("scan flops in chains: %d" % total)
+    if traced.get("spares"):
+        lines.append("spare scan flops outside the chains, inputs tied low: %d" % traced["spares"])
     if traced["unchained"]:
         faults += 1
         lines.append("scan flops outside every chain: %d (first %s)" % (len(traced["unchained"]),
@@ -505,8 +519,8 @@ def main():
             for port in ("scan_in", "scan_out", "scan_en", "test_mode") + CLOCK_PORTS:
                 if port not in netlist.ports:
                     raise NetlistError("%s has no port %s" % (args.netlist, port))
-            chains, unchained = trace(netlist)
-            write_trace(chains, unchained, args.out)
+            chains, unchained, spares = trace(netlist)
+            write_trace(chains, unchained, spares, args.out)
             for entry in chains:
                 state = "; ".join(entry["faults"]) or "traced"
                 print("chain %2d: %5d flops, %s, %s parity, %s" % (entry["chain"], entry["length"],
