@@ -47,6 +47,13 @@ files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_power_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=workload", "+test=idle", "+test=twolane", "+test=elision", "+test=empty", "+test=config", "+test=backpressure", "+test=loaderr", "+test=fourthbest", "+test=resets", "+test=resetsweep", "+test=regs"]
 
+# A third bench checks the serving lane in every result word, with lanes masked,
+# reset and held back, and the INFO word with its revision, all at the ports.
+[[extra_bench]]
+top = "bachata_knn_lane_tb"
+files = ["tb/bachata_knn_lane_tb.sv"]
+plusargs = ["+test=info", "+test=single_lane", "+test=reenable", "+test=backpressure", "+test=compute_reset", "+test=fabric_reset", "+test=both_resets"]
+
 # Port assumptions beyond the locked budgets
 # Every port is driven by a BUFx4 of the main Vt and sees 4 fF (Integration
 # notes, Port timing). hresetn is a synchronous input on hclk with the AHB-Lite
