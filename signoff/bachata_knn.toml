@@ -257,3 +257,28 @@ max = 11797.8
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 40.64
+
+# Faults in the revision 1.2 logic
+[[fault]]
+patch = "tests/faults/lane_six_index_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_field_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_field_moved.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_order_reversed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_bit_flipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_wrong_bits.patch"
+fails = "bench"
