@@ -128,15 +128,15 @@ module bachata_knn_lane_tb;
   end
 
   // Clocks
-  function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
-  endfunction
+  // Each process keeps its own time in whole picoseconds, because $realtime
+  // can come back rounded to the time unit inside an expression.
+  longint hclk_fall_time = 0;
+  longint clk_rise_time = 0;
 
-  task automatic pause_until(input longint target);
-    longint now;
-    now = now_ps();
+  task automatic pause(inout longint now, input longint target);
     if (target > now)
       #((target - now) * 1ps);
+    now = target;
   endtask
 
   function automatic longint clk_rise(input longint n);
@@ -155,23 +155,29 @@ module bachata_knn_lane_tb;
   endfunction
 
   initial begin
+    longint now;
     clk = 1'b0;
     wait (clocks_on);
+    now = 0;
     for (longint n = 0; ; n++) begin
-      pause_until(clk_rise(n));
+      pause(now, clk_rise(n));
+      clk_rise_time = now;
       clk = 1'b1;
-      pause_until(clk_rise(n) + clk_period_ps / 2);
+      pause(now, clk_rise(n) + clk_period_ps / 2);
       clk = 1'b0;
     end
   end
 
   initial begin
+    longint now;
     hclk = 1'b0;
     wait (clocks_on);
+    now = 0;
     for (longint n = 0; ; n++) begin
-      pause_until(HCLK_FIRST + n * hclk_period_ps);
+      pause(now, HCLK_FIRST + n * hclk_period_ps);
       hclk = 1'b1;
-      pause_until(HCLK_FIRST + n * hclk_period_ps + hclk_period_ps / 2);
+      pause(now, HCLK_FIRST + n * hclk_period_ps + hclk_period_ps / 2);
+      hclk_fall_time = now;
       hclk = 1'b0;
     end
   end
@@ -191,10 +197,17 @@ module bachata_knn_lane_tb;
     #1ps;
   endtask
 
-  // Moves off any clock edge, since a reset must not change on one
-  task automatic quiet_moment();
-    while (on_clock_edge(now_ps()))
-      #3ps;
+  // A falling edge of hclk, moved off any rising edge of clk, since a reset
+  // must not change on a clock edge
+  task automatic quiet_moment(inout longint now);
+    while (on_clock_edge(now))
+      pause(now, now + 3);
+  endtask
+
+  task automatic reset_moment(output longint now);
+    @(negedge hclk);
+    now = hclk_fall_time;
+    quiet_moment(now);
   endtask
 
   // Tile, taken from the workload case
@@ -550,52 +563,47 @@ module bachata_knn_lane_tb;
   endfunction
 
   task automatic compute_reset_pulse();
-    longint release_time;
-    @(negedge hclk);
-    quiet_moment();
+    longint now;
+    reset_moment(now);
     rst_n = 1'b0;
     query_queue.delete();
     allowed_lanes.delete();
     result_order.delete();
-    release_time = now_ps() + compute_reset_ps();
-    pause_until(release_time);
-    quiet_moment();
+    pause(now, now + compute_reset_ps());
+    quiet_moment(now);
     rst_n = 1'b1;
   endtask
 
   // hresetn is low at exactly two rising edges of hclk
   task automatic fabric_reset_pulse();
-    @(negedge hclk);
-    quiet_moment();
+    longint now;
+    reset_moment(now);
     hresetn = 1'b0;
-    @(posedge hclk);
-    @(posedge hclk);
-    @(negedge hclk);
-    quiet_moment();
+    pause(now, now + 2 * hclk_period_ps);
+    quiet_moment(now);
     hresetn = 1'b1;
   endtask
 
   task automatic both_reset_pulse();
-    longint release_time;
-    @(negedge hclk);
-    quiet_moment();
+    longint now;
+    reset_moment(now);
     rst_n = 1'b0;
     hresetn = 1'b0;
     query_queue.delete();
     allowed_lanes.delete();
     result_order.delete();
-    release_time = now_ps() + compute_reset_ps();
-    pause_until(release_time);
-    quiet_moment();
+    pause(now, now + compute_reset_ps());
+    quiet_moment(now);
     rst_n = 1'b1;
     hresetn = 1'b1;
   endtask
 
-  // Start of every run: both resets from time zero, a reset length apart
+  // Both resets are low from time zero for the length of rst_n
   task automatic start_run();
-    pause_until(CLK_FIRST + compute_reset_ps());
-    @(negedge hclk);
-    quiet_moment();
+    longint now;
+    do
+      reset_moment(now);
+    while (now < CLK_FIRST + compute_reset_ps());
     rst_n = 1'b1;
     hresetn = 1'b1;
   endtask
@@ -844,7 +852,8 @@ module bachata_knn_lane_tb;
     // Every run ends with a read of INFO
     hclk_step();
     bus_read(INFO, INFO_VALUE);
-    $display("Test %s: %0d results in %0d clk cycles", test_name, results_taken, cycle);
+    $display("Test %s: %0d results in %0d clk cycles, the last rising edge at %0d ps", test_name, results_taken, cycle,
+             clk_rise_time);
     end_run();
   end
 
