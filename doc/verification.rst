@@ -256,3 +256,156 @@ three mutants that change power alone: point bank 5's chip enable stuck at 1
 (``rtl/knn_point_ram.sv:11``), the arbiter gate's test enable stuck at 1
 (``rtl/knn_clock_gate.sv:9``) and ``|point_req`` stuck at 1 in the arbiter's
 wake term (``rtl/knn_arbiter.sv:181``).
+
+Lane field and revision
+-----------------------
+
+Revision 1.2 puts the index of the serving lane into bits 45:42 of every
+result word and the revision 0x12 into ``INFO`` bits 15:8 (Bachata-KNN
+interface, Result word and AHB-Lite registers). The top-level testbench
+compares these fields with the model's words. A third testbench,
+``tb/bachata_knn_lane_tb.sv`` (top ``bachata_knn_lane_tb``), checks them
+against values that it works out from the specification alone, so that a
+mistake shared by the model and the RTL would still show. It drives only the
+ports, loads the tile of the workload case, and takes each query's
+coordinates from a point of that tile.
+
+The expected lane follows from the dispatch rule (Bachata-KNN specification,
+Query port and dispatcher). On an idle engine, queries handed out in
+consecutive cycles go to the enabled lanes in ascending order, one each,
+because a lane's descent stage stays full for at least 16 cycles and the
+lane served in the cycle before is left out. For example, with
+``LANE_ENABLE`` at 0xA5 a run of four queries goes to lanes 0, 2, 5 and 7. The
+testbench therefore sends at most one query per enabled lane at a time, or
+enables one lane alone, and knows the lane of every query ID. Every result
+must come from a query in flight, carry its lane in bits 45:42 and have zeros
+in bits 39:37 and 47:46. A mask takes effect once the compute side has taken
+it, which the testbench waits for by reading ``STATUS`` from the third
+``hclk`` cycle after the write until bit 4 is clear. While ``result_tready``
+is low a word on the stream must not change, and from the third ``clk`` edge
+of a compute reset ``query_tready``, ``load_tready`` and ``result_tvalid``
+must be low. Every run ends with a read of ``INFO``, which must return
+0x00001208. A mismatch prints a ``BENCH FAIL`` line, and the run stops after
+five.
+
+Resets are applied at their minimum lengths and change away from clock
+edges. ``rst_n`` is held for four ``hclk`` periods (8.89 ns), which also
+covers eight ``clk`` periods, and ``hresetn`` is low at exactly two rising
+edges of ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``test=info``
+     - ``INFO`` read in the first ``hclk`` cycle after ``hresetn``, in
+       back-to-back reads, directly after a word write and a byte write to it
+       (with the one wait state), at byte address 0x017, and after each reset
+       alone. Addresses 0x018, 0x114 and 0x814 read zero
+   * - ``test=single_lane``
+     - Each lane enabled alone in turn, with five queries on it
+   * - ``test=reenable``
+     - All lanes, then masks 0xA5 and 0x5A. A mask of zero written while
+       two queries wait for lane 1, which still serves them, then a query
+       left untaken for 40 cycles with ``query_tready`` low. Mask 0x81 then
+       sends it to lane 0 and the next one to lane 7, and all lanes follow
+   * - ``test=backpressure``
+     - ``result_tready`` held low while lanes 6, 1, 4, 7, 0, 3, 5 and 2 each
+       finish one query in turn, then high one cycle in three: the words
+       must leave in that order. Then all eight lanes at once, held until
+       every lane has finished
+   * - ``test=compute_reset``
+     - ``rst_n`` alone while lane 5 serves three queries, which must never
+       return. The tile is loaded again from the first cycle after the
+       release with ``query_tready`` low throughout, the kept mask sends the
+       next four queries to lane 5, and all lanes follow
+   * - ``test=fabric_reset``
+     - ``hresetn`` alone while lanes 2 to 5 serve four queries. ``INFO`` and
+       ``LANE_ENABLE`` (0xFF) are read from the first cycle after it and
+       ``STATUS`` bit 4 reads 1. The four results still carry lanes 2 to 5,
+       and the reset mask then sends eight queries to all lanes
+   * - ``test=both_resets``
+     - Both resets together while lanes 3 and 4 serve, at the length of
+       ``rst_n``. ``INFO`` is read and the tile loaded from the first cycle
+       after them, and the reset mask sends eight queries to all lanes
+
+The seven runs simulate 10.5 µs together (about 14,000 ``clk`` cycles) and
+take well under a second in the simulator. Sign-off runs this testbench for coverage and mutants as an extra
+bench.
+
+Which lanes finish in the same cycle cannot be told at the ports without the
+model, so the ascending lane order of simultaneous completions is left to the
+top-level testbench. The same holds for the other fields of the result word.
+
+Faults
+~~~~~~
+
+Each fault below is a patch in ``tests/faults/`` that breaks one part of the
+revision 1.2 logic, and ``signoff/bachata_knn.toml`` lists it as a
+``[[fault]]`` that the top-level testbench must catch. Sign-off gives an
+extra bench no item of its own that a fault can name, so the lane testbench
+was run on each patched copy separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Top-level testbench
+     - Lane testbench
+   * - ``lane_six_index_bit``
+     - Lane 6 sets bit 42, so its results name lane 7
+     - ``test=workload``
+     - every run but ``test=info``
+   * - ``lane_field_zero``
+     - Every lane writes zero into bits 45:42
+     - ``test=workload``
+     - every run but ``test=info``
+   * - ``lane_field_moved``
+     - The lane index is written into bits 47:44
+     - ``test=workload``
+     - every run but ``test=info``, also by the zero check of bits 47:46
+   * - ``lane_order_reversed``
+     - Lane ``i`` writes ``7 - i``
+     - ``test=workload``
+     - every run but ``test=info``
+   * - ``revision_bit_flipped``
+     - Revision bit 0 tied high, so ``INFO`` reads 0x00001308
+     - ``test=regs``
+     - all seven runs
+   * - ``revision_wrong_bits``
+     - The revision is read in ``INFO`` bits 23:16 (0x00120008)
+     - ``test=regs``
+     - all seven runs
+
+The top-level testbench column names the run through which the fault check
+saw each fault.
+
+The other checks of the lane testbench were each seen to fail once on an
+altered copy of the RTL, built outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - Message
+   * - Collector takes the lowest queued lane instead of the oldest
+     - ``test=backpressure``
+     - result of query 0x0104 taken where query 0x0102 was due
+   * - Output register loaded whenever a result is queued
+     - ``test=backpressure``
+     - result word changed while result_tready was low
+   * - Mask of zero left out of ``query_tready``
+     - ``test=reenable``
+     - query_tready 1 while the lane enable mask is zero
+   * - No wait state for a read after a write
+     - ``test=info``
+     - read of 0x014 took 0 wait states, expected 1
+   * - Dispatch queue count kept through ``rst_n``
+     - ``test=compute_reset``
+     - result for query 0x0100, which is not in flight
+   * - ``query_tready`` kept through ``rst_n``
+     - ``test=compute_reset``, ``test=both_resets``
+     - rst_n low, yet query_tready 1
