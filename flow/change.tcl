@@ -155,7 +155,7 @@ proc cut {name pin} {
     log_change cut $name/$pin [$net getName]
 }
 
-puts $change_log "# Change list applied to [file tail $::env(CHANGE_BASE)] by flow/change.tcl"
+puts $change_log "# Edits of $::env(CHANGE_LIST) and $::env(CHANGE_SPARES) on the release 1.1 database, as flow/change.tcl made them"
 source $::env(CHANGE_LIST)
 source $::env(CHANGE_SPARES)
 close $change_log
@@ -166,6 +166,7 @@ legalize $added
 
 # Spare table
 set table [open $out/spare_cells.csv w]
+puts $table "# Spare cells on the release 1.1 database, written by flow/change.tcl; inputs on the group's _low net"
 puts $table "instance,cell,x_um,y_um,clock"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
     if {![string match spare_* [$inst getName]]} {
