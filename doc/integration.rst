@@ -6,12 +6,32 @@ Bachata-KNN is delivered as one hard macro, ``bachata_knn``, 194.4 um wide and
 the same GDS, LEF and Liberty. This page gives what the parent level must
 provide and what it can rely on.
 
-The figures below come from the build of commit 85ad811, which passed the
-fourth whole sign-off run but for the views, then still those of release 1.0
-(run records, Fourth whole sign-off run), and release 1.1 was rebuilt from
-the same flow (run records, Release 1.1). The tables are generated from the
-routed database by ``make handoff`` and are written again whenever the
-layout changes.
+Release 1.2 is the released 1.1 layout with a functional change made as an
+ECO, so the outline, the pins, their order and every released cell's place
+are those of release 1.1, and the LEF is unchanged. The figures below come
+from the release 1.2 layout (run records, Release 1.2). The tables are
+generated from the routed database by ``make handoff`` and are written again
+whenever the layout changes.
+
+Revision 1.2
+------------
+
+Two things change for the host and one for a later fix.
+
+- ``result_tdata[45:42]`` carry the index of the lane that served the query.
+  They come from the result collector's output register, like every other
+  result bit, and keep its clock-to-output timing. With eight lanes
+  ``result_tdata[45]`` stays low.
+- ``INFO`` reads 0x1208: the number of lanes in bits 7:0 and the revision in
+  bits 15:8, major in 15:12 and minor in 11:8. Each revision bit comes from a
+  tie cell of its own (``u_regs.g_revision[b]``), so that a metal-only change
+  can move it to a tie of the other value.
+- 36 groups of spare cells stand on a 9 x 6 grid over the standard-cell area,
+  each with two NAND2, two NOR2, two inverters, an AOI22, a buffer, a scan
+  flop and a high and a low tie. Their inputs are on the group's low tie and
+  their outputs are open, and each spare flop is clocked by the nearest leaf
+  clock behind a clock gate. ``eco/spare_cells.csv`` gives every spare cell
+  with its place, for a metal-only fix at the parent's stage.
 
 Views
 -----

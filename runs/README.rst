@@ -225,6 +225,28 @@ and are estimates.
      - 11,313
      - 74,526
 
+   * - `change-1.2`_
+     - 416bcbd
+     - change request, specification to RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - `respin-1.2`_
+     - 74d24d2
+     - whole flow from the 1.2 RTL through detailed routing
+     - +1.5 (flow)
+     - 0
+     - +2.2 (flow)
+     - 442 / 389 (adjusted capacity)
+     - 0 (router)
+     - n/a
+     - 77,418
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -242,3 +264,5 @@ sign-off command's figure.
 .. _hold-buffers: hold-buffers.rst
 .. _signoff-4: signoff-4.rst
 .. _release-1.1: release-1.1.rst
+.. _change-1.2: change-1.2.rst
+.. _respin-1.2: respin-1.2.rst
