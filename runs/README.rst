@@ -247,6 +247,17 @@ and are estimates.
      - n/a
      - 77,418
 
+   * - `signoff-5`_
+     - 23f3126
+     - release 1.2 layout (change on 1.1), whole sign-off, SIGNOFF PASS
+     - +34.8
+     - 0
+     - +2.7
+     - 35 / 17 (release 1.1's)
+     - 0 (deck)
+     - 11,349
+     - 74,949
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -266,3 +277,4 @@ sign-off command's figure.
 .. _release-1.1: release-1.1.rst
 .. _change-1.2: change-1.2.rst
 .. _respin-1.2: respin-1.2.rst
+.. _signoff-5: signoff-5.rst
