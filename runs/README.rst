@@ -258,6 +258,17 @@ and are estimates.
      - 11,349
      - 74,949
 
+   * - `release-1.2`_
+     - 1b5078c
+     - whole sign-off and release run, SIGNOFF PASS, hand-off
+     - +34.8
+     - 0
+     - +2.7
+     - 35 / 17 (release 1.1's)
+     - 0 (deck)
+     - 11,349
+     - 74,949
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -278,3 +289,4 @@ sign-off command's figure.
 .. _change-1.2: change-1.2.rst
 .. _respin-1.2: respin-1.2.rst
 .. _signoff-5: signoff-5.rst
+.. _release-1.2: release-1.2.rst

@@ -17,49 +17,67 @@ arbiter and node crossbar in the opening between the node banks, and the
 point crossbar and loader in the channel between the rows. `make picture` draws
 it from the routed DEF.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit a520a25. A clean clone of it was built to GDS and gave
-SIGNOFF PASS in both modes at every corner, both in the whole sign-off run
-of `make signoff` and in the release run (`signoff run
-signoff/bachata_knn.toml --release`), with the goals below measured, the
-committed LEF and Liberty equal to the ones built, and the project's own
-checks passing. `make handoff` then wrote every hand-off view. The runs are
-recorded in [runs/release-1.1.rst](runs/release-1.1.rst), and the release
-build is byte for byte the build of the fourth whole sign-off run
-(`signoff-4` in [runs/README.rst](runs/README.rst)), whose figures are given
-below. The block's function is unchanged since release 1.0: the RTL, the
-model, the case files and the testbench are the same.
+Release 1.2 is commit 1b5078c. It is the released 1.1 layout with a
+functional change made as an ECO, so a parent that already uses release 1.1
+keeps its floorplan: the outline, the pins, their order and the place of
+every released cell are unchanged, and the LEF is byte for byte the same. A
+clean clone of it gave SIGNOFF PASS in both modes at every corner, in the
+whole sign-off run of `make signoff` and in the release run, and `make
+handoff` wrote every view. A first release run, made side by side with the
+whole run, failed its equivalence check, and the same check passed in every
+other run on that build. The runs are recorded in
+[runs/release-1.2.rst](runs/release-1.2.rst), and the figures below come
+from the fifth whole sign-off run (`signoff-5` in
+[runs/README.rst](runs/README.rst)) and the release run.
 
-What changed since 1.0:
+What changed for the host (interface document, Result word and AHB-Lite
+registers):
 
-- The scan chains keep the flops behind one clock gate together, so far
-  fewer shifts cross between gated branches. Hold is repaired with 2 ps in
-  hand, 7 ps at the bank clock pins where sign-off's extraction differs
-  most, and only at the clock tree stage and on the extracted wires, no
-  longer on global routes. Hold buffers fell from 6,868 to 1,271, and
-  `make eco` now writes a report of them by endpoint kind and stage
-  ([runs/hold-buffers.rst](runs/hold-buffers.rst)).
-- The arbiter and the node crossbar are fenced into the channel's opening
-  between the node banks, and the power grid keeps fewer via stacks down to
-  the rails where the wires crowd. The route stage's overflow fell from 208
-  to 35 tracks at its first global route and from 128 to 17 when detailed
-  routing starts ([runs/congestion.rst](runs/congestion.rst)).
-- Setup is repaired on global routes to 20 ps. `signoff/bachata_knn.toml`
-  holds every layout to release 1.0's outline, setup margin, cell area and
-  standard-cell power as goals.
+- Result word bits 45:42 carry the index of the lane that served the query,
+  so the host can attribute long searches and elisions to lanes.
+- `INFO` reads 0x1208: the revision 0x12 in bits 15:8 beside the eight
+  lanes. Each revision bit comes from a tie cell of its own.
 
-Release 1.0 still builds from commit 73f4295 (clone it and run `make
-signoff`).
+What changed in the layout ([eco/README.rst](eco/README.rst)):
+
+- `make signoff` rebuilds release 1.1 from its commit, checks the database,
+  DEF and netlist against the release hashes, and applies the change list
+  `eco/release_1_2.tcl`. Twelve low ties of the lanes' result registers
+  give way to high ties on their sites, and 27 cells add the revision to
+  `INFO`. The nets that the change touched are routed again, and the
+  router also moved short pieces of five other nets to make way.
+- 36 groups of spare cells (396 cells, 0.53% of the cells) stand on a 9 x 6
+  grid over the standard-cell area for later metal-only fixes, listed with
+  their places in `eco/spare_cells.csv`.
+- Sign-off holds the layout to the 1.1 database with `[frozen]`. The ports,
+  the pins, their order, the outline and the placement are unchanged, no
+  released cell moved, the twelve removed ties are listed with their
+  reason, and 143 nets were routed again.
+- The RTL changed once since the freeze, for this change request
+  ([runs/change-1.2.rst](runs/change-1.2.rst)). The same RTL still goes
+  through the whole flow in CI, as a respin would, and that flow's figures
+  are recorded once in [runs/respin-1.2.rst](runs/respin-1.2.rst).
+
+Release 1.1 still builds from commit a520a25 and release 1.0 from commit
+73f4295 (clone the commit and run `make signoff`). Their changes are
+recorded in [runs/release-1.1.rst](runs/release-1.1.rst) and
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 What stays open:
 
-- The route stage's global route still exceeds the adjusted capacity by 17
-  tracks on 17 edges when detailed routing starts, one track on each, with
-  free physical tracks on every one. Detailed routing then finishes with no
-  violation. The lanes fill the west part's rows to 72%, so a quarter of
-  their logic spills into the channel, and its wires cross the same opening
-  as the arbiter's (`congestion`).
+- The equivalence check failed once for no reason found (see the release
+  record), so a release run should be made alone.
+- Five nets that the change did not touch were routed again in short
+  pieces beside spare flops, and the spare cells have not been used in a
+  trial fix.
+- The layout is release 1.1's, so its route stage's global route was 17
+  tracks over the adjusted capacity when detailed routing started, and 35 at
+  its first global route. The lanes fill the west part's rows to 72%, so a
+  quarter of their logic spills into the channel, and its wires cross the
+  same opening as the arbiter's. A respin of the 1.2 RTL raises these to
+  389 and 442 tracks.
 - `signoff/pending` lists two mutants that no test can catch. The term
   `raw_level == 3'd7` in the descent unit is redundant, and a lost reset of
   `level1_pending` is cleared by the second gated edge of any reset.
@@ -73,45 +91,50 @@ What stays open:
   100 um windows), and nothing has checked them on this layout. A parent
   that needs fill must add it and check those bounds.
 
-To rebuild the release, clone commit a520a25 and run `make signoff`, then
-`make handoff`. The flow runs with a fixed thread count (`THREADS`, default
-8), so it gives the same database every time.
+To rebuild the release, clone commit 1b5078c and run `make signoff`, then
+`make handoff`. The clone must hold the repository's history, because the
+base is built from commit a520a25. The flow runs with a fixed thread count
+(`THREADS`, default 8), so it gives the same database every time.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +36.7 ps at SS, hold +3.2 ps at FF, both modes | signoff-4, release-1.1 |
-| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run | signoff-4, release-1.1 |
-| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-4, release-1.1 |
-| About 80,000 placed cells, `LANES` 4 to 10 | 74,526 standard cells at `LANES` = 8, 1,271 of them hold buffers | signoff-4, release-1.1 |
-| SLVT at most 35% of cells | 16.7% | signoff-4, release-1.1 |
-| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 62.9% at the start, 70.9% routed | signoff-4, release-1.1 (goals check) |
-| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check | signoff-4, release-1.1 |
-| Static IR drop at most 3% per rail | VDD 1.40%, VSS 1.47%, fed from the parent's bumps | signoff-4, release-1.1 |
-| Idle standard-cell power at most 15% of full load | 5.3% (2.2 of 42.0 mW, estimate) | signoff-4, release-1.1 |
-| Two lanes at a quarter rate at most 40% of full load | 31.1% (13.1 of 42.0 mW, estimate) | signoff-4, release-1.1 |
-| At least 90% of flops behind clock gates | 99.0% | signoff-4, release-1.1 |
-| DRC and LVS | 0 violations, LVS clean | signoff-4, release-1.1 |
-| Line and branch coverage at least 90% | 100% and 99.4% | signoff-4, release-1.1 |
-| Mutants | 29 of 30 caught, 20 of 20 control | signoff-4, release-1.1 |
+| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +34.8 ps at SS, hold +2.7 ps at FF, both modes | signoff-5, release-1.2 |
+| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run | signoff-5, release-1.2 |
+| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-5, release-1.2 |
+| About 80,000 placed cells, `LANES` 4 to 10 | 74,949 standard cells at `LANES` = 8, 1,271 of them hold buffers and 396 spare cells | signoff-5, release-1.2 |
+| SLVT at most 35% of cells | 16.6% | signoff-5, release-1.2 |
+| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 62.9% at the start, 71.1% routed | signoff-5, release-1.2 (goals check) |
+| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check, and unchanged since 1.1 (frozen check) | signoff-5, release-1.2 |
+| Static IR drop at most 3% per rail | VDD 1.40%, VSS 1.47%, fed from the parent's bumps | signoff-5, release-1.2 |
+| Idle standard-cell power at most 15% of full load | 5.3% (2.2 of 42.1 mW, estimate) | signoff-5, release-1.2 |
+| Two lanes at a quarter rate at most 40% of full load | 31.1% (13.1 of 42.1 mW, estimate) | signoff-5, release-1.2 |
+| At least 90% of flops behind clock gates | 99.0% | signoff-5, release-1.2 |
+| DRC and LVS | 0 violations, LVS clean | signoff-5, release-1.2 |
+| Line and branch coverage at least 90% | 100% and 99.4% | signoff-5, release-1.2 |
+| Mutants | 29 of 30 caught, 20 of 20 control, and 6 of 6 faults in the revision 1.2 logic | signoff-5, release-1.2 |
 
-Power at TT is 112.3 mW for the workload run by the sign-off command, of
+Power at TT is 112.4 mW for the workload run by the sign-off command, of
 which the SRAMs are estimated at about 74 mW.
 
 The RTL is frozen at commit d4ca3f3. Since then an RTL change needs a reason
-from a report, a review finding or a failing test, recorded in `runs/`.
+from a report, a review finding or a failing test, recorded in `runs/`. The
+one change since, for revision 1.2, is recorded in
+[runs/change-1.2.rst](runs/change-1.2.rst).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the bench, coverage and mutants through sign-off, the flow through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
+| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the benches, coverage and mutants through sign-off, the whole flow from the RTL through detailed routing (`LAYOUT=rtl`), the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
 | `make cases` | Writes the bench cases from the reference model |
-| `make synth`, `floorplan`, `place`, `groute`, `cts`, `route`, `eco`, `gds` | Flow stages, each redone only when the content of its inputs changes. `eco` repairs timing on the extracted wires of the routed database and routes the changed nets again |
-| `make signoff` | Builds to GDS, writes the LEF and Liberty views, and runs the whole sign-off and the project's own checks |
+| `make base`, `change` | Rebuild the release 1.1 database from commit a520a25 and check it against the release hashes, then apply the release 1.2 change list and spare cells to it |
+| `make synth`, `floorplan`, `place`, `groute`, `cts`, `route` | Flow stages from the RTL, each redone only when the content of its inputs changes |
+| `make eco`, `gds` | Repair timing on the extracted wires and route the changed nets again, then stream the layout. They start from the change stage's database, or with `LAYOUT=rtl` from the route stage's, as a respin would |
+| `make signoff` | Builds the release layout to GDS, synthesizes the RTL for the equivalence check, writes the LEF and Liberty views, and runs the whole sign-off and the project's own checks |
 | `make views` | Writes the abstract LEF and the Liberty at SS, TT and FF, which sign-off compares with the copies in `views/` |
 | `make handoff` | After `make signoff`, writes the hand-off into `build/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, both modes' constraints and the three power reports, and the pin, clock and power tables of the integration notes |
 | `make congestion` | Maps the route stage's first global route, with the overflowing edges and their nets by kind |
-| `make equiv` | Proves the routed netlist equal to the RTL, with scan held off |
+| `make equiv` | Proves the routed netlist equal to the RTL, with scan held off. CI runs it on the whole flow from the RTL (`LAYOUT=rtl`), and the sign-off run proves the release layout |
 | `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs and their ratios, and the gating and SLVT shares |
 | `make picture` | Draws `doc/layout.png` from the routed DEF |
 
