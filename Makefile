@@ -53,13 +53,17 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sum
 	python3 flow/cell_mix.py $(SYNTH_DIR)/$(TOP).v | tee $(SYNTH_DIR)/cell_mix.rpt
 
 # Floorplan, taps, power grid and scan flops
+# The die and the pins are those of the released LEF view, which the parent
+# already holds.
+OUTLINE := views/$(TOP).lef
+
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
 $(FLOORPLAN_DIR)/inputs.sum: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call digest,$< $(SYNTH_DIR)/units.tsv flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< $(SYNTH_DIR)/units.tsv $(OUTLINE) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sum
-	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --units $(SYNTH_DIR)/units.tsv --out $(FLOORPLAN_DIR)
+	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --units $(SYNTH_DIR)/units.tsv --outline $(OUTLINE) --out $(FLOORPLAN_DIR)
 	$(call layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 
 # Placement and scan stitching
@@ -273,7 +277,8 @@ early: $(PLACE_DIR)/placed.def
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/early -j $(THREADS)
 
 check-floorplan: $(PLACE_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $< --plan $(FLOORPLAN_DIR)/plan.json --settings $(SETTINGS)
+	python3 scripts/check_floorplan.py --def $< --plan $(FLOORPLAN_DIR)/plan.json --settings $(SETTINGS) \
+	    --retry-report $(PLACE_DIR)/retry_loop.rpt
 
 # Checks on the routed design
 check-flow: $(FINAL_DIR)/$(TOP).def $(GROUTE_DIR)/congestion.rpt

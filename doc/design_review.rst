@@ -141,3 +141,86 @@ Verification).
      - ``query_tready`` falls at once, the queued queries still go to lanes
        of the last non-zero mask, and queued queries count as in flight.
      - ``test=config``
+
+Floorplan of release 1.3
+------------------------
+
+The floorplan of release 1.3 (specification, Floorplan) changes the macro
+arrangement, so it was read in the same way before its first layout run,
+against the requirements and the measurements of the 1.2 respin (run records,
+floorplan of release 1.3). The reading covered routability, timing and the
+grid's IR drop. Rows 17 to 22 are its findings, and every fix went into the
+plan before the first run. The runs then changed the plan further, and the
+record gives each arrangement with its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The arbiter gap was sized from the node banks' 260 pins alone
+       (9.018 um). Its fence of 98.4 um2 then holds 65.0 um2 of arbiter and
+       node crossbar with scan flops, 66% before the endcaps of its 52 short
+       rows and about 80% after the respin's growth in layout.
+     - medium
+     - Every region's utilization counts scan flops, and no fence is sized
+       above 63%. The arbiter later left the gap for a square fence of its
+       own (62%), and the gap holds the node crossbar and the node banks'
+       wrappers (26%), as the runs of the floorplan record show.
+     - ``make check-floorplan`` (fence density after placement)
+   * - 18
+     - The plan counted the open rows 594 um2 short, because overlapping
+       halos of abutting banks and of the pin channels were taken off twice,
+       and quoted their use without scan flops. The corner north-west of the
+       row (472 um2) lies more than 100 um from the arbiter, so lane cells
+       there would break the retry-loop rule.
+     - medium
+     - Rows are counted as the union of what takes them, with scan flops.
+       The north-west corner is the dispatcher's fence, beside the query
+       pins.
+     - Floorplan printout; ``make check-floorplan``
+   * - 19
+     - The bank band of 8 um gives about 207 tracks on M4 and M6 after the
+       layer adjustment, for about 408 nets that run along the row to every
+       channel (128 loader write data, 74 shared bank inputs, 122 node bank
+       writes, 84 root nodes). Channels 2 and 3 also take 64 load data pins
+       each, 342 nets against about 574 free tracks (80% after adjustment).
+       In the 1.2 respin, 245 of the 442 overflowing tracks lay in and around
+       the channel under those pins.
+     - medium-high
+     - The band's height is derived from its nets at 70% of the M4 and M6
+       tracks (16.2 um). Each channel is sized for its banks' pins and the
+       north pins over its pair (9.666, 9.666, 11.988 and 11.880 um).
+     - First global route of the route stage (``make congestion``) and the
+       cut-line report at the row's lower edge
+   * - 20
+     - Lanes now sit on both sides of the arbiter, so a request from a west
+       lane can decide an east lane's next request. The 100 um rule then
+       admits about 200 um of wire in the loop, which at about 0.8 ps/um
+       takes the respin's +63 ps to about -9 ps.
+     - medium
+     - The retry loop is judged by its timing. The floorplan check fails
+       below 20 ps of slack at placement and reports the farthest request
+       flop, which is 112 um away in the 1.2 build, so the 100 um rule no
+       longer stands.
+     - ``retry_loop.rpt`` of the place and tree stages; ``make
+       check-floorplan``
+   * - 21
+     - Thinning the via stacks in the band removed about half of the node
+       banks' own M4-to-M5 supply vias, and the west area reached over bank
+       0, at the 1.2 layout's IR hot spot.
+     - low
+     - Thinning leaves every via inside a macro's box and halo.
+     - Sign-off IR drop
+   * - 22
+     - The plan's text put the row one track below the core edge (it is half
+       an M4 track, 0.024 um), placed the load control pins over a channel
+       (they lie over bank 4), and gave no derivation of the band.
+     - low
+     - Text corrected.
+     - Specification, Floorplan

@@ -364,6 +364,151 @@ flip-flop and one gated edge (3 ``clk`` periods), and the fabric side's
 synchronizer and the edge on which it drops a configuration request (3
 ``hclk`` periods), with one period of margin on each clock.
 
+Floorplan
+---------
+
+The block keeps the outline and pins of release 1.2, because the parent
+already holds its LEF view: a die of 194.4 x 129.6 um, a core 1.08 um inside
+it, queries and results on the west edge, loads on the north edge, and the
+AHB, scan, clock and reset pins on the south edge. flow/floorplan.py reads
+the die and every pin from that view and derives the rest from the macro LEFs
+and the synthesized area. The coordinates below are those it gives for the
+1.2 RTL, in um from the die's lower left corner.
+
+Data flows from north to south. The point banks form one row along the north
+edge, the arbiter stands under the middle of that row, and the lanes fill the
+core below it, with the node banks among them. Queries enter in the
+north-west corner, where the dispatcher sits, and reach every lane. The
+lanes' point requests go north to the arbiter, and the grants and point words
+come back south through the point crossbar. Results go west to the output
+register beside the result pins. Loads enter on the north, over the pin
+channels of banks 4 to 7, and the loader writes the banks from just under
+the row.
+
+.. list-table:: Macros (point banks are ``fakeram_256x64``, node banks
+   ``fakeram7_64x28``)
+   :header-rows: 1
+
+   * - Macro
+     - Lower left corner
+     - Orientation
+     - Pin edge faces
+   * - Point banks 0, 2, 4, 6
+     - (16.360, 86.496), (59.466, 86.496), (102.572, 86.496),
+       (148.000, 86.496)
+     - MY
+     - east, into the pair's channel
+   * - Point banks 1, 3, 5, 7
+     - (42.746, 86.496), (85.852, 86.496), (131.280, 86.496),
+       (176.600, 86.496)
+     - R0
+     - west, into the pair's channel
+   * - Node banks 0, 1
+     - (83.743, 31.584), (83.743, 23.568)
+     - MY
+     - east, into the node gap
+   * - Node banks 2, 3
+     - (109.067, 31.584), (109.067, 23.568)
+     - R0
+     - west, into the node gap
+
+A point bank has its 139 signal pins on one long edge, on M4. Two banks share
+a pin channel, and neighbouring pairs abut at their edges without pins. The
+row is 176.96 um wide and flush with the core's east edge. Its top edge sits
+0.024 um (half an M4 track) below the core edge, so that every macro pin
+lands on a track. Every macro has a 1 um halo. The load control pins lie
+over bank 4.
+
+.. list-table:: Channels
+   :header-rows: 1
+
+   * - Channel
+     - Place
+     - Width
+     - Why
+   * - Pin channels 0 and 1
+     - x 33.080 and 76.186, y 86.5 to 128.5
+     - 9.666 um
+     - 278 bank pins leave on M3, M5 and M7 at 45% of their tracks
+   * - Pin channels 2 and 3
+     - x 119.292 and 164.720, y 86.5 to 128.5
+     - 11.988 and 11.880 um
+     - the same, with the 67 and 64 load pins over the pair
+   * - Bank band
+     - under the row, y 69.3 to 85.5
+     - 16.2 um
+     - 408 buses that run along the row to every channel (128 loader
+       write data, 74 inputs shared by the bank wrappers, 122 node bank
+       writes and 84 root nodes) at 70% of the M4 and M6 tracks
+   * - Node gap
+     - x 99.37 to 108.07, y 23.6 to 37.6
+     - 10.694 um with halos
+     - 250 nets through each mouth (node words of the eight lanes and the
+       banks' controls) at 45% of the vertical tracks
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Box
+     - Use
+   * - West corner
+     - dispatcher
+     - x 1.08 to 15.36, y 85.5 to 128.5
+     - fence at 30%, beside the query pins
+   * - South strip
+     - registers, counters, crossings, synchronizers, reset synchronizer
+     - x 1.08 to 90.50, y 1.08 to 9.45
+     - fence at 63%, under the AHB and scan pins
+   * - Arbiter
+     - arbiter
+     - x 99.18 to 108.26, y 60.1 to 69.3
+     - square fence at 62%, under the middle of the four pin channels and
+       just below the bank band, open on every side
+   * - Node gap
+     - node crossbar, node bank wrappers
+     - x 99.37 to 108.07, y 23.6 to 37.6
+     - fence at 26%, so that the banks' pins end inside it
+   * - Open rows
+     - lanes, point crossbar, loader, result collector, top-level cells
+     - the rest of the core below the row
+     - no fence, 67% by synthesized area with scan flops
+
+Utilizations count the scan flops that replace the synthesized ones. The
+node stacks stand half way between the arbiter and the south edge, among the
+lanes' descent units, and not beside the arbiter. There, the arbiter, the
+node banks and the point crossbar's wires met in one column under the middle
+of the row that overflowed. The lanes, the point crossbar, the loader and
+the result collector are not fenced. The point crossbar and the result
+collector are AND-OR trees over the eight lanes, and the placer draws each
+lane's gates toward that lane. With the collector fenced in a strip along the
+west edge, its 2,048 input wires crossed the whole lane field. The lanes have
+14,800 um2 of open rows to share with the other unfenced units. In the
+floorplan of releases 1.1 and 1.2 the lanes alone filled the west part's rows
+to 78% by synthesized area, and a quarter of their cells spilled into the
+channel between the macro rows.
+
+The retry loop (a scanner's request, the arbiter, the grant and the next
+request, in one cycle) was held in releases 1.1 and 1.2 by keeping every
+scanner's request flops within 100 um of the arbiter. The lanes now stand on
+every side of the arbiter, so a request from one lane can decide the next
+request of a lane on the far side, and that distance no longer bounds the
+loop. The floorplan check holds the loop's slack at placement to at least
+20 ps instead, and reports the farthest request flop.
+
+Signals use M2 to M7, and M8 and M9 carry only power. The macros block M1 to
+M4 only, so wires may cross the row on M5 to M7. The long buses take the
+router's choice of layer. The grid keeps its rails on M1 and M2, straps on
+M5 and M6 at a 5.4 um pitch, M7 risers and the M8 and M9 mesh of release
+1.2, so that the supply pins of the LEF view do not move. Two things changed
+in it. Every M5 strap keeps its via stacks to every second rail of its net
+only, all over the core but at the macros, staggered so that every rail is
+fed, because each stack blocks M2 to M4 tracks. The VDD and VSS straps on M5
+stand half a pitch apart, so that the two nets' stacks fall in different
+columns of the global route's grid. Each node bank keeps its own finer
+straps on M5 to M7.
+
 RTL freeze
 ----------
 

@@ -11,14 +11,15 @@ import re
 # The counters sit with the register block, because their 256-bit snapshot
 # goes there and only a few event wires come from the lanes.
 REGION_UNITS = {
-    'channel': ['knn_arbiter', 'knn_point_xbar', 'knn_node_xbar', 'knn_loader'],
-    'west': ['knn_dispatch', 'knn_results'],
-    'south': ['knn_regs', 'knn_cdc_handshake', 'knn_sync', 'knn_counters'],
+    'west': ['knn_dispatch'],
+    'south': ['knn_regs', 'knn_cdc_handshake', 'knn_sync', 'knn_reset_sync', 'knn_counters'],
+    'arbiter': ['knn_arbiter'],
+    'nodes': ['knn_node_xbar', 'knn_node_ram'],
+    'channel': ['knn_point_xbar', 'knn_loader', 'knn_results'],
     'lanes': ['knn_lane'],
 }
 POINT_BANK = 'fakeram_256x64'
 NODE_BANK = 'fakeram7_64x28'
-CLOCK_AND_RESET_PORTS = ['clk', 'hclk', 'rst_n', 'hresetn']
 
 INSTANCE = re.compile(r'^\s+([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(')
 PORT = re.compile(r'^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;')
@@ -158,14 +159,44 @@ def area(rect):
     return max(0.0, rect[2] - rect[0]) * max(0.0, rect[3] - rect[1])
 
 
-def split_range(names, low, high):
-    return {'pins': names, 'range': [round(low, 3), round(high, 3)]}
+def read_outline(path):
+    """Die size and signal pins of the block's released LEF view."""
+    die = None
+    pins = []
+    name = layer = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'SIZE' and die is None:
+                die = box(0, 0, float(words[1]), float(words[3]))
+            elif words[0] == 'PIN':
+                name, layer = words[1], None
+            elif name and words[0] == 'LAYER':
+                layer = words[1]
+            elif name and words[0] == 'RECT' and name not in ('VDD', 'VSS'):
+                pins.append({'pin': name, 'layer': layer, 'rect': [float(word) for word in words[1:5]]})
+            elif name and words[0] == 'END' and len(words) > 1 and words[1] == name:
+                name = None
+    if die is None or not pins:
+        raise SystemExit(f'no outline or pins in {path}')
+    return die, pins
+
+
+def edge_of(rect, die):
+    if rect[0] <= die[0] + 1e-6:
+        return 'left'
+    if rect[2] >= die[2] - 1e-6:
+        return 'right'
+    return 'bottom' if rect[1] <= die[1] + 1e-6 else 'top'
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--units', required=True)
+    parser.add_argument('--outline', required=True, help='released LEF view, whose size and pins stay')
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
@@ -208,202 +239,227 @@ def main():
         raise SystemExit(f'expected 8 point banks and 4 node banks, found {len(macros[POINT_BANK])} and {len(macros[NODE_BANK])}')
 
     # Outline
-    utilization = settings['target_utilization']
-    aspect = settings['aspect_ratio']
+    # The parent holds the block's LEF view, so the die and every pin come
+    # from the released view and only the inside of the block is planned.
+    die, lef_pins = read_outline(args.outline)
     margin = settings['core_margin']
-    core_target = (cell_area + macro_area) / utilization
-    # (aspect * h - 2m) * (h - 2m) = core_target, solved for the die height h
-    a, b, c = aspect, -2 * margin * (aspect + 1), 4 * margin * margin - core_target
-    die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_height = snap(die_height - 2 * margin, row_height, up=True)
-    die_height = core_height + 2 * margin
-    core_width = snap(aspect * die_height - 2 * margin, site_width, up=True)
-    die_width = core_width + 2 * margin
-    core = box(margin, margin, margin + core_width, margin + core_height)
-    die = box(0, 0, die_width, die_height)
+    core = box(die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    lef_ports = {pin['pin'] for pin in lef_pins}
+    netlist_ports = {name for name, _ in ports}
+    if lef_ports != netlist_ports:
+        raise SystemExit(f'ports differ from the outline view: {sorted(lef_ports ^ netlist_ports)[:5]}')
 
     # Pin channels
     # Both banks of a pair bring their signal pins into one channel, and the
     # wires leave it on the vertical signal layers.
-    signal_pins = sum(1 for pin in masters[POINT_BANK]['pins'].values() if pin['use'] == 'SIGNAL')
+    def signal_pins(master):
+        return sum(1 for pin in masters[master]['pins'].values() if pin['use'] == 'SIGNAL')
+
     vertical = [name for name, layer in layers.items()
                 if layer.get('direction') == 'VERTICAL' and 'pitch' in layer
                 and int(settings['min_signal_layer'][1:]) <= int(name[1:]) <= int(settings['max_signal_layer'][1:])]
     tracks_per_um = sum(1 / layers[name]['pitch'] for name in vertical)
-    channel_width = snap(2 * signal_pins / tracks_per_um / settings['pin_channel_use'], site_width, up=True)
-    block_width = 4 * point_width + 2 * channel_width
+
+    def channel_for(pins):
+        return snap(pins / tracks_per_um / settings['pin_channel_use'], site_width, up=True)
+
+    # A channel under load pins also takes their wires down to the loader.
+    # The pins stand where release 1.1 put them, so the channels are sized
+    # from the pins over their pair, first at the bare width and then at the
+    # widths that this gives.
+    north_pins = [(pin['rect'][0] + pin['rect'][2]) / 2 for pin in lef_pins if edge_of(pin['rect'], die) == 'top']
+    bank_pins = 2 * signal_pins(POINT_BANK)
+    channel_widths = [channel_for(bank_pins)] * 4
+    for _ in range(2):
+        spans = []
+        east = core[2]
+        for pair in reversed(range(4)):
+            spans.insert(0, (east - 2 * point_width - channel_widths[pair], east))
+            east = spans[0][0]
+        channel_widths = [channel_for(bank_pins + sum(1 for x in north_pins if west <= x < east))
+                          for west, east in spans]
+    pair_widths = [2 * point_width + width for width in channel_widths]
+    row_width = sum(pair_widths)
 
     # Point banks
-    # The south row is flipped, so that the read data pins of both rows lie
-    # nearest the central channel.
+    # All eight banks stand in one row along the north edge, where the loads
+    # enter, in four mirrored pairs. A pair's pin edges face its shared
+    # channel, and neighbouring pairs abut at their pinless edges. The row is
+    # flush with the east edge, which leaves the north-west corner to the
+    # query port. The macros' pins must land on the M4 tracks, so the row may
+    # sit up to one track below the core's top edge.
     halo = settings['macro_halo']
-    east = core[2]
-    west = east - block_width
-    columns = [west,
-               west + point_width + channel_width,
-               west + 2 * point_width + channel_width,
-               west + 3 * point_width + 2 * channel_width]
-    # The macros' pins must land on the M4 tracks, so the north row may sit up
-    # to one track below the core's top edge, which leaves no row.
-    north_y = core[3] - point_height
-    while not on_track(north_y, 'R0', masters[POINT_BANK], tracks):
-        north_y = round(north_y - 0.001, 3)
-    south_y = core[1]
+    row_west = core[2] - row_width
+    row_y = core[3] - point_height
+    while not on_track(row_y, 'R0', masters[POINT_BANK], tracks):
+        row_y = round(row_y - 0.001, 3)
     slots = []
-    for bank in range(8):
-        column = bank % 4
-        north = bank < 4
-        mirrored = column in (0, 2)
-        if north:
-            orient = 'MY' if mirrored else 'R0'
-        else:
-            orient = 'R180' if mirrored else 'MX'
-        slots.append({'master': POINT_BANK, 'bank': bank, 'orient': orient,
-                      'x': round(columns[column], 4), 'y': round(north_y if north else south_y, 4)})
-    west_edge = west
-    pin_channels = [box(columns[0] + point_width, north_y, columns[1], core[3]),
-                    box(columns[2] + point_width, north_y, columns[3], core[3]),
-                    box(columns[0] + point_width, core[1], columns[1], south_y + point_height),
-                    box(columns[2] + point_width, core[1], columns[3], south_y + point_height)]
+    pin_channels = []
+    x = row_west
+    for pair, channel_width in enumerate(channel_widths):
+        slots.append({'master': POINT_BANK, 'bank': 2 * pair, 'orient': 'MY', 'x': round(x, 4), 'y': round(row_y, 4)})
+        slots.append({'master': POINT_BANK, 'bank': 2 * pair + 1, 'orient': 'R0',
+                      'x': round(x + point_width + channel_width, 4), 'y': round(row_y, 4)})
+        pin_channels.append(box(x + point_width, row_y, x + point_width + channel_width, core[3]))
+        x += pair_widths[pair]
 
-    # Node banks
-    node_x = west_edge - halo - node_width
-    # The south pair is flipped like its row, which keeps its pins on the M4
-    # tracks, and the gap inside a stack is a whole number of tracks.
-    node_gap = snap(2 * halo, tracks['pitch'], up=True)
-    node_y = {0: north_y + node_height + node_gap, 1: north_y,
-              2: south_y + point_height - node_height, 3: south_y + point_height - 2 * node_height - node_gap}
-    for bank in range(4):
-        slots.append({'master': NODE_BANK, 'bank': bank, 'orient': 'R0' if bank < 2 else 'MX',
-                      'x': round(node_x, 4), 'y': round(node_y[bank], 4)})
-    for slot in slots:
-        if not on_track(slot['y'], slot['orient'], masters[slot['master']], tracks):
-            raise SystemExit(f'{slot["master"]} {slot["bank"]} has pins off the M4 tracks')
-
-    # Keep-outs
-    # The macro halo already covers the gaps at the node stacks. The pin
-    # channels get soft blockages, which keep the global placer out and still
-    # let repair put the hold buffers of the bank inputs next to the pins.
-    blockages = [{'box': channel, 'soft': True} for channel in pin_channels]
-    # The channel's west stretch, from the node stacks to the first pin
-    # channel, carries every wire between the lanes and the arbiter, the
-    # crossbars and the banks. Lane cells that spill into it take the tracks
-    # that those wires need, so the stretch gets a cap on its cell density.
-    neck = box(node_x, south_y + point_height, pin_channels[0][0], north_y)
-    blockages.append({'box': neck, 'max_density': settings['neck_density']})
-
-    # Regions
-    # A fence holds its own units, and the placer keeps all other cells out of
-    # it. The channel and the lanes are not fenced, since the top level's
-    # cells, the clock tree and the repairs need rows outside every fence.
-    region_utilization = settings['region_utilization']
+    # Arbiter and node banks
+    # The arbiter is the hub between the lanes and the banks. It takes a
+    # square fence under the middle of the four pin channels, just below the
+    # bank band, with open rows all round it. The node banks stand lower, in
+    # two stacks of two whose pin edges face a gap that holds the banks'
+    # wrappers and the node crossbar, so that the banks' pins end inside it.
+    # The stacks stand half way between the arbiter and the south edge among
+    # the lanes' descent units. With the stacks right under the band, the
+    # arbiter in their gap and the point crossbar's wires around them met in
+    # one column that overflowed. A single stack facing one way was tried
+    # too, and its 30 um height blocked the lanes' horizontal wires.
     by_module = collections.defaultdict(list)
     for instance, module in units.items():
         by_module[module].append(instance)
-    region_area = {name: sum(unit_area[instance] for module in modules for instance in by_module.get(module, []))
-                   for name, modules in REGION_UNITS.items()}
     region_scan_area = {name: sum(scan_area[instance] for module in modules for instance in by_module.get(module, []))
                         for name, modules in REGION_UNITS.items()}
-    west_width = snap(region_scan_area['west'] / region_utilization / core_height, site_width, up=True)
-    lanes_east = node_x - halo
-    south_width = lanes_east - (core[0] + west_width)
-    south_height = snap(region_scan_area['south'] / region_utilization / south_width, row_height, up=True)
-    regions = {
-        'west': [box(core[0], core[1], core[0] + west_width, core[3])],
-        'south': [box(core[0] + west_width, core[1], lanes_east, core[1] + south_height)],
-        'channel': [box(node_x, south_y + point_height + halo, core[2], north_y - halo)],
-    }
+    node_stack_gap = snap(2 * halo, tracks['pitch'], up=True)
+    stack_height = 2 * node_height + node_stack_gap
+    node_gap = max(channel_for(4 * signal_pins(NODE_BANK)),
+                   channel_for(settings['node_mouth_nets']) + 2 * halo,
+                   snap(region_scan_area['nodes'] / settings['region_utilization'] / stack_height + 2 * halo,
+                        site_width, up=True))
+    arbiter_rows = region_scan_area['arbiter'] / settings['region_utilization']
+    arbiter_width = snap(math.sqrt(arbiter_rows), site_width, up=True)
+    arbiter_height = snap(arbiter_rows / arbiter_width, row_height, up=True)
+    middle_x = sum((channel[0] + channel[2]) / 2 for channel in pin_channels) / len(pin_channels)
+
+    # A band under the row stays free of macros for the buses that run along
+    # the row to every channel: the loader's write data, the inputs that all
+    # bank wrappers share, the node bank writes and the root nodes. They take
+    # the horizontal layers above M2 at the band's use.
+    horizontal = [name for name, layer in layers.items()
+                  if layer.get('direction') == 'HORIZONTAL' and 'pitch' in layer
+                  and re.fullmatch(r'M\d', name) and 2 < int(name[1:]) <= int(settings['max_signal_layer'][1:])]
+    bank_band = snap(settings['bank_band_nets'] / sum(1 / layers[name]['pitch'] for name in horizontal)
+                     / settings['bank_band_use'], row_height, up=True)
+    band_bottom = row_y - halo - bank_band
+    arbiter_box = box(middle_x - arbiter_width / 2, band_bottom - arbiter_height,
+                      middle_x + arbiter_width / 2, band_bottom)
+    node_top = (core[1] + arbiter_box[1]) / 2 + stack_height / 2
+    west_stack = middle_x - node_gap / 2 - node_width
+    east_stack = middle_x + node_gap / 2
+    node_rows = []
+    y = node_top - node_height
+    for level in range(2):
+        while not on_track(y, 'R0', masters[NODE_BANK], tracks):
+            y = round(y - 0.001, 3)
+        node_rows.append(y)
+        y = y - node_stack_gap - node_height
+    for bank in range(4):
+        stack, level = divmod(bank, 2)
+        slots.append({'master': NODE_BANK, 'bank': bank, 'orient': 'MY' if stack == 0 else 'R0',
+                      'x': round(west_stack if stack == 0 else east_stack, 4), 'y': round(node_rows[level], 4)})
+    for slot in slots:
+        if not on_track(slot['y'], slot['orient'], masters[slot['master']], tracks):
+            raise SystemExit(f'{slot["master"]} {slot["bank"]} has pins off the M4 tracks')
+    node_block = box(west_stack, node_rows[1], east_stack + node_width, node_rows[0] + node_height)
+
+    # Keep-outs
+    # The pin channels get soft blockages, which keep the global placer out
+    # and still let repair put the hold buffers of the bank inputs next to
+    # the pins.
+    blockages = [{'box': channel, 'soft': True} for channel in pin_channels]
+
+    # Regions
+    # A fence holds its own units, and the placer keeps all other cells out of
+    # it. The lanes, the point crossbar and the loader are not fenced, since
+    # the top level's cells, the clock tree and the repairs need rows outside
+    # every fence, and the placer draws each part of the crossbar and the
+    # loader to the lane or bank that it serves.
+    region_area = {name: sum(unit_area[instance] for module in modules for instance in by_module.get(module, []))
+                   for name, modules in REGION_UNITS.items()}
     members = {name: sorted(instance for module in modules for instance in by_module.get(module, []))
-               for name, modules in REGION_UNITS.items() if name != 'lanes'}
+               for name, modules in REGION_UNITS.items()}
+    region_utilization = settings['region_utilization']
 
-    # Lanes
-    # The lanes get no fence of their own. The west part holds them only at
-    # 72% of its rows by synthesized area, so about a quarter of the lanes'
-    # logic must use the channel's spare rows. Fences around whole lanes or
-    # parts of them, in two columns of four, pushed a worse quarter out, whose
-    # wires then crossed the channel's opening, so the placer arranges them.
-    lanes = sorted(by_module['knn_lane'], key=first_index)
-    members['lanes'] = lanes
-    region_area['lanes'] = sum(unit_area[lane] for lane in lanes)
-    regions['lanes'] = []
+    # The dispatcher takes the corner north-west of the row, where the query
+    # pins enter and which lies too far from the arbiter for lane cells. The
+    # result collector is not fenced: its output multiplexer is an AND-OR
+    # tree over the eight lanes' 256-bit words, and the placer draws each
+    # lane's gates toward that lane, so that fewer than the 2,048 result
+    # wires cross the lane field.
+    regions = {'west': [box(core[0], row_y - halo, row_west - halo, core[3])]}
 
-    # Arbiter
-    # The arbiter and the node crossbar are fenced into the channel's opening
-    # between the node stacks, at the node banks' pin faces and nearest the
-    # lanes. The fence keeps every other cell out, so the opening's tracks
-    # are left to the wires that cross it.
-    opening_units = ('knn_arbiter', 'knn_node_xbar')
-    regions['arbiter'] = [box(node_x, south_y + point_height + halo, west_edge - halo, north_y - halo)]
-    members['arbiter'] = sorted(instance for module in opening_units for instance in by_module[module])
-    region_area['arbiter'] = sum(unit_area[instance] for instance in members['arbiter'])
-    regions['channel'] = [box(west_edge - halo, south_y + point_height + halo, core[2], north_y - halo)]
-    members['channel'] = [instance for instance in members['channel'] if units[instance] not in opening_units]
-    region_area['channel'] -= region_area['arbiter']
+    # The register block, the counters and the crossings sit at the south
+    # edge under the bus pins.
+    south_pins = [pin['rect'] for pin in lef_pins if edge_of(pin['rect'], die) == 'bottom'
+                  and pin['pin'].startswith(('ahb_', 'scan_', 'test_mode'))]
+    south_east = snap(max(rect[2] for rect in south_pins), site_width, up=True)
+    south_width = south_east - core[0]
+    south_height = snap(region_scan_area['south'] / region_utilization / south_width, row_height, up=True)
+    regions['south'] = [box(core[0], core[1], south_east, core[1] + south_height)]
+
+    regions['arbiter'] = [arbiter_box]
+    regions['nodes'] = [box(west_stack + node_width + halo, node_block[1], east_stack - halo, node_block[3])]
+    for name in ('lanes', 'channel'):
+        regions[name] = []
 
     # Thinned grid
-    # The power grid keeps fewer via stacks in the central channel, the pin
-    # channels and the strip where the result words enter the result
-    # collector.
-    west_strip = regions['west'][0][2] + settings['thinned_west_columns'] * settings['strap_pitch']
-    thinned = [box(node_x, south_y + point_height + halo, core[2], north_y - halo)] + pin_channels
-    thinned.append(box(core[0], core[1], west_strip, core[3]))
+    # Each via stack from a rail up to an M5 strap takes M2 to M4 tracks, and
+    # in the 1.2 respin four in five overflowing edges of the first global
+    # route lay on a strap's column. So every strap keeps its stacks to every
+    # second rail of its net all over the core, except at the macros.
+    thinned = [core]
 
-    # The lanes take every row that the others leave.
+    # Rows
     macro_boxes = [box(slot['x'] - halo, slot['y'] - halo, slot['x'] + masters[slot['master']]['size'][0] + halo,
                        slot['y'] + masters[slot['master']]['size'][1] + halo) for slot in slots]
-    row_area = area(core) - sum(overlap_area(core, rect) for rect in macro_boxes + pin_channels)
-    lanes_rows = (row_area - sum(area(rect) for name in ('west', 'south', 'arbiter') for rect in regions[name])
-                  - region_area['channel'] / region_utilization)
+    fenced = ('west', 'south', 'arbiter', 'nodes')
+    taken = macro_boxes + pin_channels + [rect for name in fenced for rect in regions[name]]
+    open_rows = area(core) - union_area([overlap_box(core, rect) for rect in taken])
     region_plan = {}
     for name, boxes in regions.items():
-        region_box_area = sum(area(rect) for rect in boxes) or lanes_rows
+        region_box_area = union_area(boxes) or open_rows
         region_plan[name] = {'boxes': boxes, 'instances': members[name], 'cell_area': round(region_area[name], 1),
-                             'utilization': round(region_area[name] / region_box_area, 3),
-                             'fence': name in ('west', 'south', 'arbiter')}
-    lanes_area = region_area['lanes']
+                             'scan_area': round(region_scan_area[name], 1),
+                             'utilization': round(region_scan_area[name] / region_box_area, 3),
+                             'fence': name in fenced}
+    open_area = region_scan_area['lanes'] + region_scan_area['channel'] + scan_area[None]
 
     # Pins
-    names = [name for name, _ in ports]
-    group = lambda prefix: [name for name in names if name.startswith(prefix)]
-    query, result, load = group('query_'), group('result_'), group('load_')
-    ahb = group('ahb_')
-    scan = group('scan_') + group('test_mode')
-    core_span = core[3] - core[1]
-    query_share = len(query) / (len(query) + len(result))
-    query_low = core[3] - query_share * core_span
-    load_data = [name for name in load if name.startswith('load_tdata')]
-    load_control = [name for name in load if not name.startswith('load_tdata')]
-    half_data = len(load_data) // 2
-    pin_groups = [
-        {'edge': 'left', **split_range(query, query_low, core[3])},
-        {'edge': 'left', **split_range(result, core[1], query_low)},
-        {'edge': 'top', **split_range(load_data[:half_data], pin_channels[0][0], pin_channels[0][2])},
-        {'edge': 'top', **split_range(load_data[half_data:], pin_channels[1][0], pin_channels[1][2])},
-        {'edge': 'top', **split_range(load_control, node_x, west_edge)},
-    ]
-    middle_x = (die[0] + die[2]) / 2
-    south_start, south_end = regions['south'][0][0], regions['south'][0][2]
-    ahb_end = south_start + 0.75 * (south_end - south_start)
-    pin_groups.append({'edge': 'bottom', **split_range(ahb, south_start, ahb_end)})
-    pin_groups.append({'edge': 'bottom', **split_range(scan, ahb_end, min(south_end, middle_x - 4))})
+    # Each pin keeps its layer and shape from the released view.
     fixed_pins = []
-    for index, name in enumerate(CLOCK_AND_RESET_PORTS):
-        fixed_pins.append({'pin': name, 'layer': settings['edge_pin_layers'][index % 2],
-                           'x': round(middle_x + 2.0 * (index - 1.5), 3), 'y': die[1]})
+    for pin in lef_pins:
+        rect = pin['rect']
+        fixed_pins.append({'pin': pin['pin'], 'layer': pin['layer'], 'edge': edge_of(rect, die), 'rect': rect,
+                           'x': round((rect[0] + rect[2]) / 2, 4), 'y': round((rect[1] + rect[3]) / 2, 4)})
+
+    # Cut lines
+    # The global route counts the nets that cross the row's lower edge, the
+    # band's lower edge, the node gap's mouths, an upright line through the
+    # arbiter and a line near the west edge, where the result collector of
+    # releases 1.1 and 1.2 had its fence edge.
+    cuts = [
+        {'name': 'row', 'line': box(row_west, row_y - halo, core[2], row_y - halo)},
+        {'name': 'band', 'line': box(core[0], band_bottom, core[2], band_bottom)},
+        {'name': 'gap bottom', 'line': box(regions['nodes'][0][0], node_block[1], regions['nodes'][0][2], node_block[1])},
+        {'name': 'gap top', 'line': box(regions['nodes'][0][0], node_block[3], regions['nodes'][0][2], node_block[3])},
+        {'name': 'centre', 'line': box(middle_x, core[1], middle_x, band_bottom)},
+        {'name': 'west', 'line': box(core[0] + settings['west_cut'], core[1], core[0] + settings['west_cut'], core[3])},
+    ]
 
     plan = {
         'die': die, 'core': core, 'row_height': row_height, 'site_width': site_width,
         'cell_area': round(cell_area, 1), 'macro_area': round(macro_area, 1),
         'utilization': round((cell_area + macro_area) / area(core), 4),
-        'target_utilization': utilization, 'aspect_ratio': round((die[2] - die[0]) / (die[3] - die[1]), 4),
-        'channel_width': channel_width, 'macro_block_width': round(block_width, 3),
+        'target_utilization': settings['target_utilization'],
+        'aspect_ratio': round((die[2] - die[0]) / (die[3] - die[1]), 4),
+        'channel_widths': channel_widths, 'bank_band': bank_band, 'row_width': round(row_width, 3), 'row': box(row_west, row_y, core[2], core[3]),
+        'node_gap': node_gap, 'node_block': node_block,
         'slots': slots, 'macro_instances': {master: sorted(found, key=first_index) for master, found in macros.items()},
         'halo': halo, 'blockages': blockages, 'pin_channels': pin_channels,
         'regions': region_plan,
-        'opening': {'x': [round(node_x, 3), round(west_edge, 3)], 'y': [round(south_y + point_height, 3), round(north_y, 3)]},
-        'neck': neck,
         'thinned': thinned,
-        'pin_groups': pin_groups, 'fixed_pins': fixed_pins,
+        'cuts': cuts,
+        'fixed_pins': fixed_pins,
         'west_pin_layers': settings['west_pin_layers'], 'edge_pin_layers': settings['edge_pin_layers'],
         'unit_area': {instance: round(unit_area[instance], 1) for instance in sorted(units) if unit_area[instance]},
         'top_area': round(unit_area[None], 1),
@@ -416,16 +472,37 @@ def main():
     print(f'cells {cell_area:.0f} um2, macros {macro_area:.0f} um2')
     print(f'die {die[2]:.3f} x {die[3]:.3f} um, core {core_width:.3f} x {core_height:.3f} um, '
           f'utilization {plan["utilization"]:.1%}')
-    print(f'pin channel {channel_width:.3f} um, macro block {block_width:.2f} um, central channel '
-          f'{regions["channel"][0][3] - regions["channel"][0][1]:.2f} um high')
+    print(f'pin channels {" ".join(f"{width:.3f}" for width in channel_widths)} um, row {row_width:.2f} um '
+          f'from x {row_west:.3f}, bank band {bank_band:.2f} um, node gap {node_gap:.3f} um, '
+          f'node banks {node_block}')
     for name, region in region_plan.items():
         print(f'region {name} {" ".join(str(rect) for rect in region["boxes"])} cells {region["cell_area"]} um2 '
               f'utilization {region["utilization"]:.1%}')
-    print(f'lanes {lanes_area:.0f} um2 in {lanes_rows:.0f} um2 of rows left to them, utilization {lanes_area / lanes_rows:.1%}')
+    print(f'unfenced units {open_area:.0f} um2 with scan flops in {open_rows:.0f} um2 of open rows, '
+          f'utilization {open_area / open_rows:.1%}')
 
 
-def overlap_area(first, second):
-    return area([max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3])])
+def overlap_box(first, second):
+    return [max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3])]
+
+
+def union_area(rects):
+    """Area covered by boxes that may overlap."""
+    rects = [rect for rect in rects if area(rect) > 0]
+    xs = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    covered = 0.0
+    for low, high in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= low and rect[2] >= high)
+        length, top = 0.0, None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                length += upper - bottom
+                top = upper
+            elif upper > top:
+                length += upper - top
+                top = upper
+        covered += length * (high - low)
+    return covered
 
 
 def tcl_list(values):
@@ -445,10 +522,12 @@ def write_tcl(plan, path):
         out.write(f'set die_area {tcl_list(plan["die"])}\n')
         out.write(f'set core_area {tcl_list(plan["core"])}\n')
         out.write(f'set macro_halo {plan["halo"]}\n')
-        out.write(f'set opening_x {tcl_list(plan["opening"]["x"])}\n')
-        out.write(f'set opening_y {tcl_list(plan["opening"]["y"])}\n')
         out.write(f'set row_height {plan["row_height"]}\n')
         out.write(f'set thinned_areas {tcl_list(plan["thinned"])}\n')
+        out.write('set cut_lines {\n')
+        for cut in plan['cuts']:
+            out.write(f'    {{{tcl_word(cut["name"])} {tcl_list(cut["line"])}}}\n')
+        out.write('}\n')
         out.write('set macro_slots {\n')
         for slot in plan['slots']:
             out.write(f'    {{{slot["master"]} {slot["bank"]} {slot["x"]} {slot["y"]} {slot["orient"]}}}\n')
@@ -458,23 +537,14 @@ def write_tcl(plan, path):
             if blockage.get('soft'):
                 out.write(f'    {tcl_list(blockage["box"])}\n')
         out.write('}\n')
-        out.write('set partial_blockages {\n')
-        for blockage in plan['blockages']:
-            if 'max_density' in blockage:
-                out.write(f'    {{{tcl_list(blockage["box"])} {blockage["max_density"]:g}}}\n')
-        out.write('}\n')
         out.write('set regions {\n')
         for name, region in plan['regions'].items():
             if region['fence']:
                 out.write(f'    {name} {{{tcl_list(region["boxes"])} {tcl_list(region["instances"])}}}\n')
         out.write('}\n')
-        out.write('set pin_groups {\n')
-        for group in plan['pin_groups']:
-            out.write(f'    {{{group["edge"]} {group["range"][0]} {group["range"][1]} {tcl_list(group["pins"])}}}\n')
-        out.write('}\n')
         out.write('set fixed_pins {\n')
         for pin in plan['fixed_pins']:
-            out.write(f'    {{{pin["pin"]} {pin["layer"]} {pin["x"]} {pin["y"]}}}\n')
+            out.write(f'    {{{tcl_word(pin["pin"])} {pin["layer"]} {tcl_list(pin["rect"])}}}\n')
         out.write('}\n')
 
 

@@ -52,10 +52,6 @@ if {$placed_macros != [llength $macro_slots]} {
 foreach rect $soft_blockages {
     create_blockage -region $rect -soft
 }
-foreach blockage $partial_blockages {
-    lassign $blockage rect density
-    create_blockage -region $rect -max_density $density
-}
 
 # Fences
 # Each fence holds its own units and keeps all other cells out. Cells that
@@ -92,15 +88,21 @@ dict for {name count} $members {
 }
 
 # Pins
-foreach group $pin_groups {
-    lassign $group edge low high pins
-    set_io_pin_constraint -pin_names $pins -region $edge:$low-$high
-}
+# Every pin keeps the layer and shape of the released view. The shapes are
+# drawn as they stand there, because a pin placed by its centre and size is
+# rounded to an even size.
+set tech [$db getTech]
 foreach pin $fixed_pins {
-    lassign $pin name layer x y
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    lassign $pin name layer rect
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name for the pin of the released view"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    lassign [lmap value $rect {expr {round($value * $units)}}] x1 y1 x2 y2
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
 }
-place_pins -hor_layers $west_pin_layers -ver_layers $edge_pin_layers -min_distance 2 -min_distance_in_tracks
 
 # Scan flops
 source flow/scan_swap.tcl

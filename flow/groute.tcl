@@ -1,4 +1,4 @@
-# Global route of the placed design and congestion at the channel's west opening
+# Global route of the placed design and the use of its cut lines
 source flow/settings.tcl
 source flow/reports.tcl
 set out $::env(GROUTE_DIR)
@@ -24,18 +24,19 @@ report_worst_slack -max
 report_tns
 write_stage_reports $out SS setup
 
-# Channel opening
-# Every net whose horizontal guides cross the opening's west and east lines
-# between the node stacks counts against the tracks of its layer there.
+# Cut lines
+# Every net whose guides cross a cut line counts against the tracks of its
+# layer there: horizontal layers for an upright line, vertical ones for a
+# level line.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]
-lassign $opening_y low high
 set report [open $out/congestion.rpt w]
-puts $report "Channel opening, y $low to $high um"
-puts $report [format "%-8s %-6s %8s %8s %8s" x layer nets tracks use]
-foreach x $opening_x {
-    set line [expr {round($x * $units)}]
+puts $report [format "%-12s %-6s %8s %8s %8s" cut layer nets tracks use]
+foreach cut $cut_lines {
+    lassign $cut name line
+    lassign [lmap value $line {expr {round($value * $units)}}] x1 y1 x2 y2
+    set upright [expr {$x1 == $x2}]
     set crossings {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
@@ -43,20 +44,25 @@ foreach x $opening_x {
         }
         foreach guide [$net getGuides] {
             set rect [$guide getBox]
-            if {[$rect xMin] < $line && [$rect xMax] > $line
-                && [$rect yMax] > $low * $units && [$rect yMin] < $high * $units} {
+            if {$upright} {
+                set crosses [expr {[$rect xMin] < $x1 && [$rect xMax] > $x1 && [$rect yMax] > $y1 && [$rect yMin] < $y2}]
+            } else {
+                set crosses [expr {[$rect yMin] < $y1 && [$rect yMax] > $y1 && [$rect xMax] > $x1 && [$rect xMin] < $x2}]
+            }
+            if {$crosses} {
                 dict set crossings [[$guide getLayer] getName] $net 1
             }
         }
     }
     foreach layer [lsort [dict keys $crossings]] {
         set routing [$tech findLayer $layer]
-        if {[$routing getDirection] ne "HORIZONTAL"} {
+        if {[$routing getDirection] ne ($upright ? "HORIZONTAL" : "VERTICAL")} {
             continue
         }
-        set tracks [expr {int(($high - $low) * $units / [$routing getPitch])}]
+        set span [expr {$upright ? $y2 - $y1 : $x2 - $x1}]
+        set tracks [expr {int($span / [$routing getPitch])}]
         set nets [dict size [dict get $crossings $layer]]
-        puts $report [format "%-8.2f %-6s %8d %8d %7.0f%%" $x $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
+        puts $report [format "%-12s %-6s %8d %8d %7.0f%%" $name $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
     }
 }
 close $report

@@ -7,14 +7,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2 and straps on M5 and M6 feed the cells. M7 straps lift
+# Rails on M1 and M2 and straps on M5 and M6 feed the cells. The VDD and VSS
+# straps on M5 stand half a pitch apart, so that the via stacks of the two
+# nets, which block M2 to M4 tracks, fall in different columns of the global
+# route's grid. M7 straps lift
 # the M6 straps to the mesh on M8 and M9, which carries only supply. Each mesh
 # strap pair is centred on a row or column of the parent's bumps, so that a
 # pad covers as many VDD straps as VSS straps.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$strap_pitch / 2 - 0.12}] -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $riser_width -spacing [expr {$riser_pitch / 2 - $riser_width}] \
     -pitch $riser_pitch -offset 1.0
@@ -61,17 +64,24 @@ add_pdn_connect -grid point_banks -layers {M4 M5}
 pdngen
 
 # Thinned via stacks
-# Each stack from a rail up to an M5 strap blocks M3 and M4 tracks. In the
-# central channel, the pin channels and the strip beside the result
-# collector, where the wires between lanes, banks and collector run, a strap
+# Each stack from a rail up to an M5 strap blocks M2 to M4 tracks, so a strap
 # keeps its stacks only to every thinned_rail_step-th rail of its net. The
 # kept stacks are staggered from strap to strap, so that a rail is fed every
-# thinned_rail_step straps, and at least once in a pin channel, whose rails
-# meet only two.
+# thinned_rail_step straps.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pitch [expr {round($strap_pitch * $units)}]
 set rail_pitch [expr {round($row_height * $units)}]
+# The macros' own supply vias stay, also where a thinned area covers them.
+set macro_boxes {}
+set halo [expr {round($macro_halo * $units)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set bbox [$inst getBBox]
+        lappend macro_boxes [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] \
+                                 [expr {[$bbox xMax] + $halo}] [expr {[$bbox yMax] + $halo}]]
+    }
+}
 set removed_shapes 0
 foreach area $thinned_areas {
     lassign [lmap value $area {expr {round($value * $units)}}] area_x1 area_y1 area_x2 area_y2
@@ -94,19 +104,51 @@ foreach area $thinned_areas {
                 }
                 set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
                 set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-                if {$x > $area_x1 && $x < $area_x2 && $y > $area_y1 && $y < $area_y2} {
+                set on_macro 0
+                foreach macro $macro_boxes {
+                    lassign $macro mx1 my1 mx2 my2
+                    if {$x >= $mx1 && $x <= $mx2 && $y >= $my1 && $y <= $my2} {
+                        set on_macro 1
+                        break
+                    }
+                }
+                if {!$on_macro && $x > $area_x1 && $x < $area_x2 && $y > $area_y1 && $y < $area_y2} {
                     dict lappend stacks [list [expr {$x / $pitch}] [expr {round(double($y) / $rail_pitch) / 2}]] $sbox
                 }
             }
         }
+        # Macros cut a rail into pieces, whose stacks sit on neighbouring
+        # straps. A piece whose turns all fall on straps that it lacks keeps
+        # its first stack.
         set straps [lsort -unique [lmap place [dict keys $stacks] {lindex $place 0}]]
         set step [expr {min($thinned_rail_step, [llength $straps])}]
-        dict for {place shapes} $stacks {
-            lassign $place strap rail
-            if {($strap + $rail) % $step} {
-                foreach sbox $shapes {
-                    odb::dbSBox_destroy $sbox
-                    incr removed_shapes
+        set by_rail {}
+        foreach place [lsort -index 0 -integer [dict keys $stacks]] {
+            dict lappend by_rail [lindex $place 1] [lindex $place 0]
+        }
+        dict for {rail rail_straps} $by_rail {
+            set pieces {}
+            set piece {}
+            foreach strap $rail_straps {
+                if {[llength $piece] && $strap > [lindex $piece end] + 1} {
+                    lappend pieces $piece
+                    set piece {}
+                }
+                lappend piece $strap
+            }
+            lappend pieces $piece
+            foreach piece $pieces {
+                set kept [lmap strap $piece {expr {($strap + $rail) % $step ? [continue] : $strap}}]
+                if {![llength $kept]} {
+                    set kept [lrange $piece 0 0]
+                }
+                foreach strap $piece {
+                    if {$strap ni $kept} {
+                        foreach sbox [dict get $stacks [list $strap $rail]] {
+                            odb::dbSBox_destroy $sbox
+                            incr removed_shapes
+                        }
+                    }
                 }
             }
         }

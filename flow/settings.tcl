@@ -38,8 +38,14 @@ set core_margin 1.08
 set macro_halo 1.0
 set pin_channel_use 0.45
 set region_utilization 0.63
-# Highest cell density in percent in the channel's west stretch
-set neck_density 50
+# Buses along the band under the point banks: 128 loader write data, 74
+# inputs shared by the bank wrappers, 122 node bank writes and 84 root nodes
+set bank_band_nets 408
+set bank_band_use 0.70
+set west_cut 5.562
+# Nets through each mouth of the node banks' gap: the node words of the eight
+# lanes and the banks' controls, as the first global route counted them
+set node_mouth_nets 250
 
 # Pins
 set west_pin_layers {M4 M6}
@@ -52,12 +58,9 @@ set edge_pin_layers {M5 M7}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set strap_pitch 5.4
-# Where wires crowd, each strap keeps the via stacks down to every second
-# rail of its net only. Every fourth rail left a 3.3% drop at the channel's
-# east end, where the rails end one-sided. The strip east of the result
-# collector's fence is thinned over this many strap pitches.
+# Each strap keeps its via stacks to every second rail of its net only.
+# Every fourth rail left a 3.3% drop in release 1.1.
 set thinned_rail_step 2
-set thinned_west_columns 3
 set riser_pitch 10.8
 set riser_width 0.544
 set mesh_pitch 5.4

@@ -135,7 +135,7 @@ def parse_section(design, section, body):
                 'orient': place.group(3) if place else None,
                 'fixed': '+ FIXED' in statement}
         elif section == 'PINS':
-            layer = re.search(r'\+ LAYER (\w+)', statement)
+            layer = re.search(r'\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', statement)
             place = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', statement)
             net = re.search(r'\+ NET (\S+)', statement)
             if re.search(r'\+ USE (POWER|GROUND)', statement):
@@ -144,6 +144,8 @@ def parse_section(design, section, body):
                 'layer': layer.group(1) if layer else None,
                 'x': int(place.group(1)) if place else None,
                 'y': int(place.group(2)) if place else None,
+                'rect': [int(place.group(1 + index % 2)) + int(layer.group(2 + index)) for index in range(4)]
+                if place and layer else None,
                 'net': unescape(net.group(1)) if net else None}
         elif section == 'NETS':
             connections = re.findall(r'\( (\S+) (\S+) \)', statement.split('+')[0])
@@ -173,12 +175,12 @@ def main():
     parser.add_argument('--max-region-density', type=float, default=0.80)
     parser.add_argument('--max-channel-density', type=float, default=0.25,
                         help='cells in a pin channel, which is kept for the bank inputs\' hold buffers')
-    parser.add_argument('--neck-margin', type=float, default=0.08,
-                        help='density above the channel stretch\'s cap that repair may add')
     parser.add_argument('--min-guide-share', type=float, default=0.6,
                         help='share of an unfenced region\'s cells inside its boxes')
-    parser.add_argument('--max-request-distance', type=float, default=100.0,
-                        help='Manhattan distance in um from a point request flop to the arbiter\'s centre')
+    parser.add_argument('--retry-report', required=True,
+                        help='retry loop report of the placed design, worst path first')
+    parser.add_argument('--min-retry-slack', type=float, default=20.0,
+                        help='least slack in ps of the retry loop at placement')
     args = parser.parse_args()
 
     check = Check()
@@ -201,8 +203,9 @@ def main():
     check.expect(all(abs(a - b) < TOLERANCE for a, b in zip(die, plan['die'])), f'die {die} is not the plan\'s {plan["die"]}')
     core = plan['core']
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    check.expect(plan['utilization'] <= float(settings['target_utilization']) + 1e-6
-                 and plan['utilization'] >= float(settings['target_utilization']) - 0.02,
+    # The outline is the released one, so the synthesized area may stand a
+    # little either side of the target.
+    check.expect(abs(plan['utilization'] - float(settings['target_utilization'])) <= 0.02,
                  f'starting utilization {plan["utilization"]:.1%} is not at {float(settings["target_utilization"]):.0%}')
 
     # Cells by unit
@@ -273,8 +276,15 @@ def main():
                          f'region {region}: only {share:.1%} of its units\' cells lie in its boxes')
 
     # Retry loop
-    # Every scanner's point request flops stay near the arbiter, since the
-    # request, the grant and the next request fit in one cycle.
+    # A request from any lane can decide the next request of any other, and
+    # the lanes stand on every side of the arbiter, so the loop is held to its
+    # placed slack. The distance of the farthest request flop is reported.
+    with open(args.retry_report) as text:
+        slacks = [float(value) for value in re.findall(r'(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)', text.read())]
+    if check.expect(slacks, f'no slack in {args.retry_report}'):
+        check.note(f'retry loop: worst slack {slacks[0]:.1f} ps at placement')
+        check.expect(slacks[0] >= args.min_retry_slack,
+                     f'retry loop slack {slacks[0]:.1f} ps is below {args.min_retry_slack:g} ps')
     arbiter = [centre[name] for name in components if name.startswith('u_arbiter.')]
     if check.expect(arbiter, 'no cell of the arbiter found'):
         middle = (sum(x for x, _ in arbiter) / len(arbiter), sum(y for _, y in arbiter) / len(arbiter))
@@ -283,9 +293,6 @@ def main():
         farthest = max((abs(centre[name][0] - middle[0]) + abs(centre[name][1] - middle[1]), name) for name in requests)
         check.note(f'retry loop: arbiter at ({middle[0]:.1f}, {middle[1]:.1f}), farthest request flop '
                    f'{farthest[1]} {farthest[0]:.1f} um away')
-        check.expect(farthest[0] <= args.max_request_distance,
-                     f'request flop {farthest[1]} is {farthest[0]:.1f} um from the arbiter, above '
-                     f'{args.max_request_distance:g} um')
 
     # Macros
     slots = {(slot['master'], slot['bank']): slot for slot in plan['slots']}
@@ -306,17 +313,15 @@ def main():
                      f'macro {name} at ({um(cell["x"])}, {um(cell["y"])}), the plan has ({slot["x"]}, {slot["y"]})')
     check.expect(found['fakeram_256x64'] == 8 and found['fakeram7_64x28'] == 4,
                  f'found {found["fakeram_256x64"]} point and {found["fakeram7_64x28"]} node banks')
-    # Pin edges of a pair face their shared channel, and the rows are flush with the core.
+    # Point banks stand in one row flush with the north edge, in pairs whose
+    # pin edges face their shared channel. Node banks face the arbiter gap.
     for slot in plan['slots']:
-        if slot['master'] != 'fakeram_256x64':
-            continue
-        column = slot['bank'] % 4
         pins_east = slot['orient'] in ('MY', 'R180')
-        check.expect(pins_east == (column in (0, 2)), f'point bank {slot["bank"]} does not face its pair\'s channel')
-        north = slot['bank'] < 4
-        edge = slot['y'] + 42.0 if north else slot['y']
-        check.expect(abs(edge - (core[3] if north else core[1])) < TRACK,
-                     f'point bank {slot["bank"]} is not flush with the core edge')
+        if slot['master'] == 'fakeram_256x64':
+            check.expect(pins_east == (slot['bank'] % 2 == 0), f'point bank {slot["bank"]} does not face its pair\'s channel')
+            check.expect(abs(slot['y'] + 42.0 - core[3]) < TRACK, f'point bank {slot["bank"]} is not flush with the north edge')
+        else:
+            check.expect(pins_east == (slot['bank'] < 2), f'node bank {slot["bank"]} does not face the arbiter gap')
 
     # Keep-outs
     halo = plan['halo']
@@ -343,20 +348,6 @@ def main():
         check.expect(held_area <= args.max_channel_density * channel_area,
                      f'pin channel {channel} is {held_area / channel_area:.1%} full, above {args.max_channel_density:.0%}')
 
-    # The channel's west stretch keeps its tracks for the wires that cross it.
-    # Its partial blockage binds the global placer and is gone by now, so the
-    # density is held instead. Repair and legalisation may add a little.
-    if 'neck' in plan:
-        neck = plan['neck']
-        cap = float(settings['neck_density'])
-        held_area = sum(masters[cell['master']]['size'][0] * masters[cell['master']]['size'][1]
-                        for name, cell in components.items()
-                        if inside(centre[name], neck) and not cell['master'].startswith(PHYSICAL))
-        density = held_area / ((neck[2] - neck[0]) * (neck[3] - neck[1]))
-        check.note(f'channel stretch {neck}: density {density:.1%}')
-        check.expect(density <= cap / 100 + args.neck_margin,
-                     f'channel stretch is {density:.1%} full, above {cap:g}% and the margin')
-
     # Pins
     pins = design['pins']
     middle = (die[0] + die[2]) / 2
@@ -372,12 +363,16 @@ def main():
         check.expect(pin['layer'] in settings[layers], f'pin {name} is on {pin["layer"]}, not on {" or ".join(settings[layers])}')
         if name in CLOCK_AND_RESET_PORTS:
             check.expect(abs(x - middle) < 0.1 * width, f'pin {name} at x {x:.3f} is not near the middle of the south edge')
-    for group in plan['pin_groups']:
-        for name in group['pins']:
-            if name in pins:
-                position = um(pins[name]['y'] if group['edge'] in ('left', 'right') else pins[name]['x'])
-                low, high = group['range']
-                check.expect(low - 0.5 <= position <= high + 0.5, f'pin {name} at {position:.3f} is outside {low}-{high}')
+    # Every pin stays where the released view has it.
+    planned = {pin['pin']: pin for pin in plan['fixed_pins']}
+    check.expect(set(planned) == set(pins), f'pins differ from the plan: {sorted(set(planned) ^ set(pins))[:5]}')
+    for name, pin in pins.items():
+        if name in planned:
+            want = planned[name]
+            drawn = [um(value) for value in pin['rect']] if pin['rect'] else None
+            check.expect(pin['layer'] == want['layer'] and drawn is not None
+                         and all(abs(a - b) < 0.0005 for a, b in zip(drawn, want['rect'])),
+                         f'pin {name} is {pin["layer"]} {drawn}, the released view has {want["layer"]} {want["rect"]}')
 
     # Routing layers
     check.expect(settings['max_signal_layer'] == 'M7', f'signals may reach {settings["max_signal_layer"]}, not only M7')
@@ -487,7 +482,20 @@ def check_chains(check, design, masters, chains, fabric_chain):
                 and domain(feeding[0]) != domain(last)
             check.expect(not first_stage, f'scan chain {chain} ends on the synchronizer first stage {last}')
         check.note(f'scan chain {chain}: {len(members)} flops on {wanted}')
-    missing = scan_flops - chained
+    # Spare flops stay out of the chains while their data and scan inputs
+    # are tied low, and are counted apart.
+    def tied_spare(inst):
+        if not inst.startswith('spare_'):
+            return False
+        for pin in ('D', 'SI', 'SE'):
+            origin = driver.get(net_of.get((inst, pin)))
+            if origin is None or origin[0] == 'PIN' or not components[origin[0]]['master'].startswith('TIELO'):
+                return False
+        return True
+
+    spares = {inst for inst in scan_flops - chained if tied_spare(inst)}
+    missing = scan_flops - chained - spares
+    check.note(f'spare scan flops outside the chains, inputs tied low: {len(spares)}')
     check.expect(not missing, f'{len(missing)} scan flops are in no chain, first {sorted(missing)[:1]}')
 
 
