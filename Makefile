@@ -119,7 +119,7 @@ BASE_COMMIT := a520a25
 BASE_DIR := $(BUILD)/base
 BASE_BUILD := $(BASE_DIR)/src/build
 BASE_DB := $(BASE_BUILD)/final/$(TOP).odb
-.PHONY: base change
+.PHONY: base
 
 base: $(BASE_DB)
 
@@ -135,40 +135,9 @@ $(BASE_DB): $(BASE_DIR)/src/Makefile FORCE
 	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
 	cd $(BASE_BUILD)/final && sha256sum --check --strict $(CURDIR)/eco/base.sha256
 
-# Functional change and spare cells on the 1.1 database
-CHANGE_DIR := $(BUILD)/change
-CHANGE_LIST := eco/release_1_2.tcl
-CHANGE_SPARES := eco/spares.tcl
-export CHANGE_DIR
-
-change: $(CHANGE_DIR)/changed.odb
-
-SPARE_GROUP := eco/spare_group.txt
-FILLER_CELLS := $(shell echo 'source flow/settings.tcl; puts $$filler_cells' | tclsh)
-
-$(CHANGE_DIR)/inputs.sum: $(BASE_DB) FORCE
-	$(call digest,$< $(CHANGE_LIST) $(CHANGE_SPARES) $(SPARE_GROUP) scripts/spare_sites.py flow/change.tcl flow/eco_procs.tcl flow/reports.tcl $(SETTINGS),$(LAYOUT_VERSION))
-
-$(CHANGE_DIR)/changed.odb: $(CHANGE_DIR)/inputs.sum
-	python3 scripts/spare_sites.py --def $(BASE_BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS) --columns 9 --rows 6 \
-	    --group $(SPARE_GROUP) --fillers $(FILLER_CELLS) --margin 100 --out $(CHANGE_DIR)/spare_sites.txt
-	CHANGE_BASE=$(BASE_DB) CHANGE_LIST=$(CHANGE_LIST) CHANGE_SPARES=$(CHANGE_SPARES) SPARE_SITES=$(CHANGE_DIR)/spare_sites.txt \
-	    $(call layout,flow/change.tcl,$(CHANGE_DIR)/change.log)
-
 # Timing ECO on the extracted wires, and the final database
-# The final layout is the change on the 1.1 database, or with LAYOUT=rtl the
-# routed database of the whole flow from the RTL, as a respin would build it.
-LAYOUT ?= change
-ifeq ($(LAYOUT),rtl)
 export ECO_START := $(ROUTE_DIR)/routed.odb
 HOLD_STAGES := place=$(PLACE_DIR)/added_cells.txt cts=$(CTS_DIR)/added_cells.txt route=$(ROUTE_DIR)/added_cells.txt
-else ifeq ($(LAYOUT),change)
-export ECO_START := $(CHANGE_DIR)/changed.odb
-HOLD_STAGES := place=$(BASE_BUILD)/place/added_cells.txt cts=$(BASE_BUILD)/cts/added_cells.txt \
-    route=$(BASE_BUILD)/route/added_cells.txt eco-1.1=$(BASE_BUILD)/eco/added_cells.txt change=$(CHANGE_DIR)/added_cells.txt
-else
-$(error LAYOUT is rtl or change, not $(LAYOUT))
-endif
 
 eco: $(FINAL_DIR)/$(TOP).def
 

@@ -1,4 +1,4 @@
-# Procedures shared by the change stage and the timing ECO
+# Procedures of the timing ECO
 
 # Signal nets on an instance's pins
 proc instance_nets {inst} {

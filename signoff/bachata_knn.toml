@@ -131,17 +131,6 @@ built = "$build/handoff/bachata_knn_tt.lib"
 committed = "views/bachata_knn_ff.lib"
 built = "$build/handoff/bachata_knn_ff.lib"
 
-# Change list and spare table of release 1.2
-# make change writes them, and the copies in eco/ are the ones to use for a
-# later metal-only fix.
-[[rebuilt]]
-committed = "eco/release_1_2_changes.txt"
-built = "$build/change/changes.txt"
-
-[[rebuilt]]
-committed = "eco/spare_cells.csv"
-built = "$build/change/spare_cells.csv"
-
 # Structure
 [[allow]]
 what = "constant_output"
