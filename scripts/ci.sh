@@ -44,11 +44,11 @@ early_checks() {
 step cases python3 model/gen_cases.py --check
 step model-tests python3 -m pytest -q model/test_model.py
 step signoff-function function_checks
-step flow make LAYOUT=rtl BUILD="$build" eco groute
+step flow make BUILD="$build" eco groute
 step signoff-early early_checks
-step floorplan-check make LAYOUT=rtl BUILD="$build" check-floorplan
-step flow-check make LAYOUT=rtl BUILD="$build" check-flow
-step equivalence make LAYOUT=rtl BUILD="$build" equiv
+step floorplan-check make BUILD="$build" check-floorplan
+step flow-check make BUILD="$build" check-flow
+step equivalence make BUILD="$build" equiv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
