@@ -110,30 +110,39 @@ $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
 $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
 
-# Release 1.1 database
-# Release 1.2 is a change on the released 1.1 layout. The 1.1 sources are
-# taken from their commit and built by their own flow in a folder of their
-# own, and the result must equal the release build byte for byte
-# (eco/base.sha256). The sub-make gets none of this make's variables.
-BASE_COMMIT := a520a25
+# Release 1.2 database
+# Sign-off holds the outline and the pins to release 1.2, which a parent
+# already uses. Release 1.2 is built by the flow of its own commit in a folder
+# of its own, and must equal the release build byte for byte
+# (eco/release_1_2.sha256). That flow first rebuilds release 1.1 from commit
+# a520a25 with git archive, which fails in a tree without history, so the 1.1
+# sources are put beforehand where its rule would write them. The sub-make
+# gets none of this make's variables, and runs at the release build's thread
+# count, because the database depends on it.
+BASE_COMMIT := 1b5078c
+BASE_PARENT_COMMIT := a520a25
+BASE_THREADS := 8
 BASE_DIR := $(BUILD)/base
-BASE_BUILD := $(BASE_DIR)/src/build
-BASE_DB := $(BASE_BUILD)/final/$(TOP).odb
+BASE_SOURCE := $(BASE_DIR)/src
+BASE_FINAL := $(BASE_SOURCE)/build/final
+BASE_SOURCES_TAKEN := $(BASE_DIR)/$(BASE_COMMIT).taken
 .PHONY: base
 
-base: $(BASE_DB)
+$(BASE_SOURCES_TAKEN):
+	@for commit in $(BASE_COMMIT) $(BASE_PARENT_COMMIT); do \
+	    git cat-file -e "$$commit^{commit}" 2>/dev/null || { echo "base: commit $$commit is not in this repository's history"; exit 1; }; \
+	done
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)/build/base/src
+	git archive $(BASE_PARENT_COMMIT) | tar -x -C $(BASE_SOURCE)/build/base/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	touch $@
 
-$(BASE_DIR)/src/Makefile:
-	@git cat-file -e '$(BASE_COMMIT)^{commit}' 2>/dev/null || { echo "base: commit $(BASE_COMMIT) is not in this repository's history"; exit 1; }
-	rm -rf $(BASE_DIR)/src
-	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-
-$(BASE_DB): $(BASE_DIR)/src/Makefile FORCE
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u TOP -u BUILD -u RTL -u THREADS \
-	    make -C $(BASE_DIR)/src THREADS=$(THREADS) BUILD=build eco > $(BASE_DIR)/build.log 2>&1 \
+base: $(BASE_SOURCES_TAKEN)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u TOP -u BUILD -u RTL -u THREADS -u LAYOUT -u LAYER_ADJUSTMENT \
+	    make -C $(BASE_SOURCE) THREADS=$(BASE_THREADS) BUILD=build eco > $(BASE_DIR)/build.log 2>&1 \
 	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
-	cd $(BASE_BUILD)/final && sha256sum --check --strict $(CURDIR)/eco/base.sha256
+	cd $(BASE_FINAL) && sha256sum --check --strict $(CURDIR)/eco/release_1_2.sha256
 
 # Timing ECO on the extracted wires, and the final database
 export ECO_START := $(ROUTE_DIR)/routed.odb
@@ -231,7 +240,7 @@ handoff: views pins clocks $(FINAL_DIR)/$(TOP).gds
 # Both parts run whatever the first gives, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after the run.
 SIGNOFF_JOBS ?= 4
-signoff: $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
+signoff: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -9,29 +9,12 @@ synth = "$build/synth/bachata_knn.v"
 def = "$build/final/bachata_knn.def"
 gds = "$build/final/bachata_knn.gds"
 
-# Release 1.2
-# The layout is release 1.1's database with the change list of eco/ and the
-# spare cells, and only the ECO's cells and wires may differ. Twelve low ties
-# of the lanes' result registers give way to high ties on their sites, because
-# a tie cell's value is its cell.
+# Outline and pins of release 1.2
+# make base builds release 1.2 from its own commit before the sign-off run.
 [frozen]
 start = "$build/base/src/build/final/bachata_knn.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-    "g_lane[1].u_lane.result_word[42]$_DFFE_PP__68",
-    "g_lane[2].u_lane.result_word[43]$_DFFE_PP__102",
-    "g_lane[3].u_lane.result_word[42]$_DFFE_PP__134",
-    "g_lane[3].u_lane.result_word[43]$_DFFE_PP__135",
-    "g_lane[4].u_lane.result_word[44]$_DFFE_PP__169",
-    "g_lane[5].u_lane.result_word[42]$_DFFE_PP__200",
-    "g_lane[5].u_lane.result_word[44]$_DFFE_PP__202",
-    "g_lane[6].u_lane.result_word[43]$_DFFE_PP__234",
-    "g_lane[6].u_lane.result_word[44]$_DFFE_PP__235",
-    "g_lane[7].u_lane.result_word[42]$_DFFE_PP__266",
-    "g_lane[7].u_lane.result_word[43]$_DFFE_PP__267",
-    "g_lane[7].u_lane.result_word[44]$_DFFE_PP__268",
-]
-reason = "Release 1.2 is a functional ECO on the released 1.1 layout, which a parent already uses. The cells under except are twelve low ties of the lanes' result registers, removed because those bits now hold ones, with high ties on their sites."
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "The layout is built again from the RTL on a new floorplan in the same footprint, and the parent already holds release 1.2's LEF and pin table, so the ports, the pin shapes, their order along each edge and the outline must stay as they are in release 1.2."
 
 # Modes
 [[mode]]
