@@ -228,9 +228,67 @@ write_added_cells $stage_cells $out/added_cells.txt
 write_db $final/$top.odb
 write_def $final/$top.def
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $final/$top.v
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Spare table
+# A later fix relies on every group still holding the cells of
+# eco/spare_group.txt with their inputs on its low net, so a group that lost
+# or changed a cell stops the flow here.
+set spare_mix {}
+set handle [open $spare_group_file]
+while {[gets $handle line] >= 0} {
+    if {[llength $line] == 2} {
+        lappend spare_mix {*}$line
+    }
+}
+close $handle
+set spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group kind]} {
+        dict set spares $group $kind $inst
+    }
+}
+if {![dict size $spares]} {
+    error "spares: the final database holds no spare cell"
+}
+set table [open $final/spare_cells.csv w]
+puts $table "# Spare cells of the final database, written by flow/eco.tcl; inputs on the group's spare_NN_low net, outputs open"
+puts $table "instance,cell,group,x_um,y_um,clock"
+foreach group [lsort [dict keys $spares]] {
+    set low spare_${group}_low
+    foreach {kind master} $spare_mix {
+        if {![dict exists $spares $group $kind]} {
+            error "spares: group $group has lost its $kind"
+        }
+        set inst [dict get $spares $group $kind]
+        if {[[$inst getMaster] getName] ne $master} {
+            error "spares: [$inst getName] is [[$inst getMaster] getName], not $master"
+        }
+        set clock ""
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$mterm getName] eq "CLK" && $net ne "NULL"} {
+                set clock [$net getName]
+            } elseif {[$mterm getName] eq "CLK"} {
+                error "spares: [$inst getName] has no clock"
+            } elseif {$net eq "NULL" || [$net getName] ne $low} {
+                error "spares: [$inst getName]/[$mterm getName] is not on $low"
+            }
+        }
+        lassign [$inst getLocation] x y
+        puts $table [format "%s,%s,%s,%.3f,%.3f,%s" [$inst getName] $master $group \
+                         [expr {double($x) / $units}] [expr {double($y) / $units}] $clock]
+    }
+}
+close $table
+puts "spares: [dict size $spares] groups in the final database"
 
 # Connectivity
-set block [ord::get_db_block]
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {

@@ -48,6 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_route_target -density $place_density -skip_initial_place
+source flow/spares.tcl
 
 # Partial blockages
 # Their caps bind the global placer only. Taps stand inside them, which the

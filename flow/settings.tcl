@@ -81,6 +81,9 @@ set tie_high TIEHIx1_ASAP7_75t_L/H
 set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
+# Spare groups of eleven cells each, about 0.5% of the placed cells
+set spare_groups 36
+set spare_group_file eco/spare_group.txt
 
 # Clock tree
 # Clock wires are priced on M5, where the trunks run, and the tree is built

@@ -114,6 +114,13 @@ built = "$build/handoff/bachata_knn_tt.lib"
 committed = "views/bachata_knn_ff.lib"
 built = "$build/handoff/bachata_knn_ff.lib"
 
+# Spare table
+# The flow writes it with the final database, and the copy in eco/ is the one
+# that a later metal-only fix uses.
+[[rebuilt]]
+committed = "eco/spare_cells.csv"
+built = "$build/final/spare_cells.csv"
+
 # Structure
 [[allow]]
 what = "constant_output"
