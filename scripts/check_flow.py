@@ -5,6 +5,7 @@ Also prints the clock skew and insertion delay after the ECO, and the utilizatio
 """
 import argparse
 import fnmatch
+import gzip
 import json
 import os
 import re
@@ -546,6 +547,67 @@ def note_scan_enable(check, instances):
     check.note(f'scan_en: {count} buffers in {level} levels, at most {largest} loads on a net')
 
 
+# Register names
+# Synthesis keeps the RTL's register names, and the sign-off checks and a
+# later ECO pair registers by them, so every flop of the synthesized netlist
+# must stand under the same name in the final one.
+
+LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)')
+LIBERTY_FLOP = re.compile(r'^\s*ff\s*\(')
+NETLIST_CELL = re.compile(r'^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
+
+
+def flop_cells(paths):
+    """Cells that hold a flip-flop, from the Liberty files."""
+    flops = set()
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        cell = None
+        with opener(path, 'rt') as text:
+            for line in text:
+                match = LIBERTY_CELL.match(line)
+                if match:
+                    cell = match.group(1)
+                elif cell and LIBERTY_FLOP.match(line):
+                    flops.add(cell)
+    return flops
+
+
+def flop_names(path, flops):
+    names = {}
+    with open(path) as text:
+        for line in text:
+            match = NETLIST_CELL.match(line)
+            if match and match.group(1) in flops:
+                names[match.group(2).lstrip('\\')] = match.group(1)
+    return names
+
+
+def check_register_names(check, synthesized, final):
+    for path in (synthesized, final):
+        if not os.path.exists(path):
+            check.broken(f'{path} is missing')
+            return
+    script = 'source flow/settings.tcl\nputs [dict get $corner_libs SS]\n'
+    libraries = subprocess.run(['tclsh'], input=script, capture_output=True, text=True, check=True).stdout.split()
+    flops = flop_cells(libraries)
+    if not flops:
+        check.broken('the slow corner\'s Liberty files give no flip-flop')
+        return
+    wanted = flop_names(synthesized, flops)
+    if not wanted:
+        check.broken(f'{synthesized} holds no flop')
+        return
+    present = flop_names(final, flops)
+    missing = sorted(name for name in wanted if name not in present)
+    if missing:
+        check.miss('flow/register_names', f'{len(missing)} of {len(wanted)} flops of the synthesized netlist '
+                                          f'have no flop of their name in {final}, first {missing[:5]}')
+    else:
+        check.note(f'register names: all {len(wanted)} flops of the synthesized netlist stand under their names '
+                   f'in the final netlist, which holds {len(present)}')
+
+
 # Hold buffers
 def check_hold_buffers(check, build, settings_path):
     limit = None
@@ -580,10 +642,11 @@ def main():
     parser.add_argument('--sdc', default='constraints/func.sdc')
     parser.add_argument('--pending', default='signoff/pending')
     parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--netlist', help='final netlist, if not the one in the build')
     args = parser.parse_args()
 
     check = Check(read_pending(args.pending))
-    netlist = os.path.join(args.build, 'final', f'{args.top}.v')
+    netlist = args.netlist or os.path.join(args.build, 'final', f'{args.top}.v')
     if os.path.exists(netlist):
         inputs, instances, used = read_netlist(netlist)
         unread = {name for name in inputs if name not in used}
@@ -599,6 +662,7 @@ def main():
         check_slack(check, args.build, stage, checks, corners, gate)
     check_router(check, args.build)
     check_hold_buffers(check, args.build, args.settings)
+    check_register_names(check, os.path.join(args.build, 'synth', f'{args.top}.v'), netlist)
     check_connectivity(check, args.build)
     note_clocks(check, args.build)
     layout = read_layout(check, args.build, args.top)
