@@ -66,7 +66,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sum
 place: $(PLACE_DIR)/placed.def
 
 $(PLACE_DIR)/inputs.sum: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl eco/spare_group.txt flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl eco/spare_group.txt flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
@@ -75,7 +75,7 @@ $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
 groute: $(GROUTE_DIR)/congestion.rpt
 
 $(GROUTE_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
-	$(call digest,$< flow/groute.tcl flow/picture.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/groute.tcl flow/picture.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(GROUTE_DIR)/congestion.rpt: $(GROUTE_DIR)/inputs.sum
 	$(call layout,flow/groute.tcl,$(GROUTE_DIR)/groute.log)
@@ -105,7 +105,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 route: $(ROUTE_DIR)/routed.odb
 
 $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
@@ -151,7 +151,7 @@ HOLD_STAGES := place=$(PLACE_DIR)/added_cells.txt cts=$(CTS_DIR)/added_cells.txt
 eco: $(FINAL_DIR)/$(TOP).def
 
 $(ECO_DIR)/inputs.sum: $(ECO_START) FORCE
-	$(call digest,$< flow/eco.tcl flow/eco_procs.tcl flow/margins.tcl flow/reports.tcl eco/spare_group.txt scripts/eco_changes.py scripts/hold_buffers.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/eco.tcl flow/eco_procs.tcl flow/margins.tcl flow/reports.tcl eco/spare_group.txt scripts/eco_changes.py scripts/hold_buffers.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(FINAL_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sum
 	mkdir -p $(FINAL_DIR)
@@ -245,6 +245,27 @@ signoff: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Margin builds
+# Two builds from scratch on the same floorplan and flow, each in a folder of
+# its own: the release 1.1 RTL through the whole flow to the routed database,
+# and the 1.2 RTL with the global-route layer adjustment raised to 0.30, up to
+# the route stage's first global route. Their congestion and route reports
+# give the margins of the floorplan.
+MARGIN_RTL11_DIR := $(BUILD)/margin-rtl11
+MARGIN_ADJUST30_DIR := $(BUILD)/margin-adjust30
+MARGIN_RTL11_COMMIT := a520a25
+.PHONY: margin-rtl11 margin-adjust30
+
+margin-rtl11:
+	@git cat-file -e '$(MARGIN_RTL11_COMMIT)^{commit}' 2>/dev/null || { echo "margin-rtl11: commit $(MARGIN_RTL11_COMMIT) is not in this repository's history"; exit 1; }
+	rm -rf $(MARGIN_RTL11_DIR)/rtl
+	mkdir -p $(MARGIN_RTL11_DIR)
+	git archive $(MARGIN_RTL11_COMMIT) rtl | tar -x -C $(MARGIN_RTL11_DIR)
+	$(MAKE) --no-print-directory BUILD=$(MARGIN_RTL11_DIR) RTL="$$(ls $(MARGIN_RTL11_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" route groute congestion
+
+margin-adjust30:
+	$(MAKE) --no-print-directory BUILD=$(MARGIN_ADJUST30_DIR) LAYER_ADJUSTMENT=0.30 groute congestion
 
 # Checks on the placed design
 early: $(PLACE_DIR)/placed.def

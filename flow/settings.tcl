@@ -102,7 +102,11 @@ set bank_hold_margin 7
 set hold_buffer_limit 2500
 
 # Global route
+# A margin build may raise the adjustment through LAYER_ADJUSTMENT.
 set layer_adjustment 0.25
+if {[info exists ::env(LAYER_ADJUSTMENT)] && $::env(LAYER_ADJUSTMENT) ne ""} {
+    set layer_adjustment $::env(LAYER_ADJUSTMENT)
+}
 # Setup is repaired on global routes with 20 ps in hand. The ECO mends only
 # setup misses, and without the margin the routed block kept 11 ps at SS,
 # short of the 30 ps that release 1.0 held.
