@@ -40,7 +40,7 @@ registers):
 - `INFO` reads 0x1208: the revision 0x12 in bits 15:8 beside the eight
   lanes. Each revision bit comes from a tie cell of its own.
 
-What changed in the layout ([eco/README.rst](eco/README.rst)):
+What changed in the layout, as built at commit 1b5078c:
 
 - `make signoff` rebuilds release 1.1 from its commit, checks the database,
   DEF and netlist against the release hashes, and applies the change list
@@ -50,7 +50,7 @@ What changed in the layout ([eco/README.rst](eco/README.rst)):
   router also moved short pieces of five other nets to make way.
 - 36 groups of spare cells (396 cells, 0.53% of the cells) stand on a 9 x 6
   grid over the standard-cell area for later metal-only fixes, listed with
-  their places in `eco/spare_cells.csv`.
+  their places in that commit's `eco/spare_cells.csv`.
 - Sign-off holds the layout to the 1.1 database with `[frozen]`. The ports,
   the pins, their order, the outline and the placement are unchanged, no
   released cell moved, the twelve removed ties are listed with their
@@ -121,20 +121,30 @@ from a report, a review finding or a failing test, recorded in `runs/`. The
 one change since, for revision 1.2, is recorded in
 [runs/change-1.2.rst](runs/change-1.2.rst).
 
+## The next layout
+
+The repository now builds the unchanged 1.2 RTL through the whole flow, in
+the footprint of release 1.2, and the flow places the spare cells itself
+([eco/README.rst](eco/README.rst)). Sign-off holds the ports, the pins,
+their order and the outline to the release 1.2 DEF, which `make base`
+builds from commit 1b5078c and checks against the release hashes. That
+layout is not signed off, and the figures above are those of release 1.2.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the benches, coverage and mutants through sign-off, the whole flow from the RTL through detailed routing (`LAYOUT=rtl`), the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
+| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the benches, coverage and mutants through sign-off, the whole flow from the RTL through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
 | `make cases` | Writes the bench cases from the reference model |
-| `make base`, `change` | Rebuild the release 1.1 database from commit a520a25 and check it against the release hashes, then apply the release 1.2 change list and spare cells to it |
+| `make base` | Builds release 1.2 from commit 1b5078c with that commit's own flow and checks its database, DEF and netlist against the release hashes. Sign-off holds the outline and the pins to its DEF |
 | `make synth`, `floorplan`, `place`, `groute`, `cts`, `route` | Flow stages from the RTL, each redone only when the content of its inputs changes |
-| `make eco`, `gds` | Repair timing on the extracted wires and route the changed nets again, then stream the layout. They start from the change stage's database, or with `LAYOUT=rtl` from the route stage's, as a respin would |
-| `make signoff` | Builds the release layout to GDS, synthesizes the RTL for the equivalence check, writes the LEF and Liberty views, and runs the whole sign-off and the project's own checks |
+| `make eco`, `gds` | Repair timing on the extracted wires of the route stage's database and route the changed nets again, write the spare table, then stream the layout |
+| `make signoff` | Builds release 1.2 (`make base`) and the layout to GDS, synthesizes the RTL for the equivalence check, writes the LEF and Liberty views, and runs the whole sign-off and the project's own checks |
 | `make views` | Writes the abstract LEF and the Liberty at SS, TT and FF, which sign-off compares with the copies in `views/` |
 | `make handoff` | After `make signoff`, writes the hand-off into `build/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, both modes' constraints and the three power reports, and the pin, clock and power tables of the integration notes |
 | `make congestion` | Maps the route stage's first global route, with the overflowing edges and their nets by kind |
-| `make equiv` | Proves the routed netlist equal to the RTL, with scan held off. CI runs it on the whole flow from the RTL (`LAYOUT=rtl`), and the sign-off run proves the release layout |
+| `make equiv` | Proves the routed netlist equal to the RTL, with scan held off |
+| `make margin-rtl11`, `margin-adjust30` | Margin builds on the same floorplan and flow, each in its own folder under `build/`: the release 1.1 RTL (from commit a520a25) through the whole flow to the routed database, and the 1.2 RTL with a global-route layer adjustment of 0.30 up to the congestion map |
 | `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs and their ratios, and the gating and SLVT shares |
 | `make picture` | Draws `doc/layout.png` from the routed DEF |
 
