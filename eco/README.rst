@@ -32,10 +32,11 @@ cells: a low and a high tie, two NAND2, two NOR2, two inverters, an AOI22, a
 buffer and a scan flop. ``flow/spares.tcl`` runs after the timing-driven
 global placement and before legalization. It finds the free stretches of the
 standard-cell rows, clear of the macros, their halos and every placement
-blockage, and picks the grid whose points on those stretches come nearest to
-36. Each group is set down along one row at its grid point, and the detailed
-placer then makes room for it. A group that lands in a fence joins that
-fence.
+blockage, and picks the grid with the fewest points beyond 36 on those
+stretches. Where there are more, the point nearest to another is dropped
+until 36 are left. Each group is set down along one row at its grid point,
+and the detailed placer then makes room for it. A group that lands in a
+fence joins that fence.
 
 Each group's inputs are on its own low tie (net ``spare_NN_low``) and its
 outputs are open. The gates, the ties and the low net are marked dont_touch,
