@@ -70,7 +70,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sum
 place: $(PLACE_DIR)/placed.def
 
 $(PLACE_DIR)/inputs.sum: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl eco/spare_group.txt flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
@@ -79,7 +79,7 @@ $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
 groute: $(GROUTE_DIR)/congestion.rpt
 
 $(GROUTE_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
-	$(call digest,$< flow/groute.tcl flow/picture.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/groute.tcl flow/picture.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(GROUTE_DIR)/congestion.rpt: $(GROUTE_DIR)/inputs.sum
 	$(call layout,flow/groute.tcl,$(GROUTE_DIR)/groute.log)
@@ -109,75 +109,53 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 route: $(ROUTE_DIR)/routed.odb
 
 $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
 
-# Release 1.1 database
-# Release 1.2 is a change on the released 1.1 layout. The 1.1 sources are
-# taken from their commit and built by their own flow in a folder of their
-# own, and the result must equal the release build byte for byte
-# (eco/base.sha256). The sub-make gets none of this make's variables.
-BASE_COMMIT := a520a25
+# Release 1.2 database
+# Sign-off holds the outline and the pins to release 1.2, which a parent
+# already uses. Release 1.2 is built by the flow of its own commit in a folder
+# of its own, and must equal the release build byte for byte
+# (eco/release_1_2.sha256). That flow first rebuilds release 1.1 from commit
+# a520a25 with git archive, which fails in a tree without history, so the 1.1
+# sources are put beforehand where its rule would write them. The sub-make
+# gets none of this make's variables, and runs at the release build's thread
+# count, because the database depends on it.
+BASE_COMMIT := 1b5078c
+BASE_PARENT_COMMIT := a520a25
+BASE_THREADS := 8
 BASE_DIR := $(BUILD)/base
-BASE_BUILD := $(BASE_DIR)/src/build
-BASE_DB := $(BASE_BUILD)/final/$(TOP).odb
-.PHONY: base change
+BASE_SOURCE := $(BASE_DIR)/src
+BASE_FINAL := $(BASE_SOURCE)/build/final
+BASE_SOURCES_TAKEN := $(BASE_DIR)/$(BASE_COMMIT).taken
+.PHONY: base
 
-base: $(BASE_DB)
+$(BASE_SOURCES_TAKEN):
+	@for commit in $(BASE_COMMIT) $(BASE_PARENT_COMMIT); do \
+	    git cat-file -e "$$commit^{commit}" 2>/dev/null || { echo "base: commit $$commit is not in this repository's history"; exit 1; }; \
+	done
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)/build/base/src
+	git archive $(BASE_PARENT_COMMIT) | tar -x -C $(BASE_SOURCE)/build/base/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	touch $@
 
-$(BASE_DIR)/src/Makefile:
-	@git cat-file -e '$(BASE_COMMIT)^{commit}' 2>/dev/null || { echo "base: commit $(BASE_COMMIT) is not in this repository's history"; exit 1; }
-	rm -rf $(BASE_DIR)/src
-	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-
-$(BASE_DB): $(BASE_DIR)/src/Makefile FORCE
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u TOP -u BUILD -u RTL -u THREADS \
-	    make -C $(BASE_DIR)/src THREADS=$(THREADS) BUILD=build eco > $(BASE_DIR)/build.log 2>&1 \
+base: $(BASE_SOURCES_TAKEN)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u TOP -u BUILD -u RTL -u THREADS -u LAYOUT -u LAYER_ADJUSTMENT \
+	    make -C $(BASE_SOURCE) THREADS=$(BASE_THREADS) BUILD=build eco > $(BASE_DIR)/build.log 2>&1 \
 	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
-	cd $(BASE_BUILD)/final && sha256sum --check --strict $(CURDIR)/eco/base.sha256
-
-# Functional change and spare cells on the 1.1 database
-CHANGE_DIR := $(BUILD)/change
-CHANGE_LIST := eco/release_1_2.tcl
-CHANGE_SPARES := eco/spares.tcl
-export CHANGE_DIR
-
-change: $(CHANGE_DIR)/changed.odb
-
-SPARE_GROUP := eco/spare_group.txt
-FILLER_CELLS := $(shell echo 'source flow/settings.tcl; puts $$filler_cells' | tclsh)
-
-$(CHANGE_DIR)/inputs.sum: $(BASE_DB) FORCE
-	$(call digest,$< $(CHANGE_LIST) $(CHANGE_SPARES) $(SPARE_GROUP) scripts/spare_sites.py flow/change.tcl flow/eco_procs.tcl flow/reports.tcl $(SETTINGS),$(LAYOUT_VERSION))
-
-$(CHANGE_DIR)/changed.odb: $(CHANGE_DIR)/inputs.sum
-	python3 scripts/spare_sites.py --def $(BASE_BUILD)/final/$(TOP).def --lef $(LAYOUT_LEFS) --columns 9 --rows 6 \
-	    --group $(SPARE_GROUP) --fillers $(FILLER_CELLS) --margin 100 --out $(CHANGE_DIR)/spare_sites.txt
-	CHANGE_BASE=$(BASE_DB) CHANGE_LIST=$(CHANGE_LIST) CHANGE_SPARES=$(CHANGE_SPARES) SPARE_SITES=$(CHANGE_DIR)/spare_sites.txt \
-	    $(call layout,flow/change.tcl,$(CHANGE_DIR)/change.log)
+	cd $(BASE_FINAL) && sha256sum --check --strict $(CURDIR)/eco/release_1_2.sha256
 
 # Timing ECO on the extracted wires, and the final database
-# The final layout is the change on the 1.1 database, or with LAYOUT=rtl the
-# routed database of the whole flow from the RTL, as a respin would build it.
-LAYOUT ?= change
-ifeq ($(LAYOUT),rtl)
 export ECO_START := $(ROUTE_DIR)/routed.odb
 HOLD_STAGES := place=$(PLACE_DIR)/added_cells.txt cts=$(CTS_DIR)/added_cells.txt route=$(ROUTE_DIR)/added_cells.txt
-else ifeq ($(LAYOUT),change)
-export ECO_START := $(CHANGE_DIR)/changed.odb
-HOLD_STAGES := place=$(BASE_BUILD)/place/added_cells.txt cts=$(BASE_BUILD)/cts/added_cells.txt \
-    route=$(BASE_BUILD)/route/added_cells.txt eco-1.1=$(BASE_BUILD)/eco/added_cells.txt change=$(CHANGE_DIR)/added_cells.txt
-else
-$(error LAYOUT is rtl or change, not $(LAYOUT))
-endif
 
 eco: $(FINAL_DIR)/$(TOP).def
 
 $(ECO_DIR)/inputs.sum: $(ECO_START) FORCE
-	$(call digest,$< flow/eco.tcl flow/eco_procs.tcl flow/margins.tcl flow/reports.tcl scripts/eco_changes.py scripts/hold_buffers.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/eco.tcl flow/eco_procs.tcl flow/margins.tcl flow/reports.tcl eco/spare_group.txt scripts/eco_changes.py scripts/hold_buffers.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(FINAL_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sum
 	mkdir -p $(FINAL_DIR)
@@ -266,11 +244,32 @@ handoff: views pins clocks $(FINAL_DIR)/$(TOP).gds
 # Both parts run whatever the first gives, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after the run.
 SIGNOFF_JOBS ?= 4
-signoff: $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
+signoff: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
 	status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Margin builds
+# Two builds from scratch on the same floorplan and flow, each in a folder of
+# its own: the release 1.1 RTL through the whole flow to the routed database,
+# and the 1.2 RTL with the global-route layer adjustment raised to 0.30, up to
+# the route stage's first global route. Their congestion and route reports
+# give the margins of the floorplan.
+MARGIN_RTL11_DIR := $(BUILD)/margin-rtl11
+MARGIN_ADJUST30_DIR := $(BUILD)/margin-adjust30
+MARGIN_RTL11_COMMIT := a520a25
+.PHONY: margin-rtl11 margin-adjust30
+
+margin-rtl11:
+	@git cat-file -e '$(MARGIN_RTL11_COMMIT)^{commit}' 2>/dev/null || { echo "margin-rtl11: commit $(MARGIN_RTL11_COMMIT) is not in this repository's history"; exit 1; }
+	rm -rf $(MARGIN_RTL11_DIR)/rtl
+	mkdir -p $(MARGIN_RTL11_DIR)
+	git archive $(MARGIN_RTL11_COMMIT) rtl | tar -x -C $(MARGIN_RTL11_DIR)
+	$(MAKE) --no-print-directory BUILD=$(MARGIN_RTL11_DIR) RTL="$$(ls $(MARGIN_RTL11_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" route groute congestion
+
+margin-adjust30:
+	$(MAKE) --no-print-directory BUILD=$(MARGIN_ADJUST30_DIR) LAYER_ADJUSTMENT=0.30 groute congestion
 
 # Checks on the placed design
 early: $(PLACE_DIR)/placed.def

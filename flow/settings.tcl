@@ -84,6 +84,9 @@ set tie_high TIEHIx1_ASAP7_75t_L/H
 set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
+# Spare groups of eleven cells each, about 0.5% of the placed cells
+set spare_groups 36
+set spare_group_file eco/spare_group.txt
 
 # Clock tree
 # Clock wires are priced on M5, where the trunks run, and the tree is built
@@ -102,7 +105,11 @@ set bank_hold_margin 7
 set hold_buffer_limit 2500
 
 # Global route
+# A margin build may raise the adjustment through LAYER_ADJUSTMENT.
 set layer_adjustment 0.25
+if {[info exists ::env(LAYER_ADJUSTMENT)] && $::env(LAYER_ADJUSTMENT) ne ""} {
+    set layer_adjustment $::env(LAYER_ADJUSTMENT)
+}
 # Setup is repaired on global routes with 20 ps in hand. The ECO mends only
 # setup misses, and without the margin the routed block kept 11 ps at SS,
 # short of the 30 ps that release 1.0 held.
