@@ -117,9 +117,11 @@ foreach area $thinned_areas {
                 }
             }
         }
-        # Macros cut a rail into pieces, whose stacks sit on neighbouring
-        # straps. A piece whose turns all fall on straps that it lacks keeps
-        # its first stack.
+        # Macros and the core's edges cut a rail into pieces, whose stacks sit
+        # on neighbouring straps. A piece keeps the stacks at both its ends,
+        # because an end is fed from one side only: without them the first
+        # build dropped 5.2% at the west edge, under a cluster of clock
+        # buffers.
         set straps [lsort -unique [lmap place [dict keys $stacks] {lindex $place 0}]]
         set step [expr {min($thinned_rail_step, [llength $straps])}]
         set by_rail {}
@@ -139,9 +141,7 @@ foreach area $thinned_areas {
             lappend pieces $piece
             foreach piece $pieces {
                 set kept [lmap strap $piece {expr {($strap + $rail) % $step ? [continue] : $strap}}]
-                if {![llength $kept]} {
-                    set kept [lrange $piece 0 0]
-                }
+                lappend kept [lindex $piece 0] [lindex $piece end]
                 foreach strap $piece {
                     if {$strap ni $kept} {
                         foreach sbox [dict get $stacks [list $strap $rail]] {
