@@ -244,11 +244,21 @@ handoff: views pins clocks $(FINAL_DIR)/$(TOP).gds
 # Both parts run whatever the first gives, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after the run.
 SIGNOFF_JOBS ?= 4
+# Sign-off runs on one build take a lock and run one at a time. A release run
+# of 1.2 made side by side with the whole run failed its equivalence check
+# once, on inputs that were the same as in every passing run.
+SIGNOFF_LOCK = flock $(BUILD)/signoff.lock
+
 signoff: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
 	status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The release run, on a build that make signoff has finished
+.PHONY: release-run
+release-run: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
+	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml --release -D build=$(BUILD) --out $(BUILD)/signoff/release -j $(SIGNOFF_JOBS)
 
 # Margin builds
 # Two builds from scratch on the same floorplan and flow, each in a folder of
