@@ -264,8 +264,8 @@ release-run: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
 # Two builds from scratch on the same floorplan and flow, each in a folder of
 # its own: the release 1.1 RTL through the whole flow to the routed database,
 # and the 1.2 RTL with the global-route layer adjustment raised to 0.30, up to
-# the route stage's first global route. Their congestion and route reports
-# give the margins of the floorplan.
+# the route stage's global route and its repair, without detailed routing.
+# Their congestion and route reports give the margins of the floorplan.
 MARGIN_RTL11_DIR := $(BUILD)/margin-rtl11
 MARGIN_ADJUST30_DIR := $(BUILD)/margin-adjust30
 MARGIN_RTL11_COMMIT := a520a25
@@ -279,7 +279,14 @@ margin-rtl11:
 	$(MAKE) --no-print-directory BUILD=$(MARGIN_RTL11_DIR) RTL="$$(ls $(MARGIN_RTL11_DIR)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" route groute congestion
 
 margin-adjust30:
-	$(MAKE) --no-print-directory BUILD=$(MARGIN_ADJUST30_DIR) LAYER_ADJUSTMENT=0.30 groute congestion
+	$(MAKE) --no-print-directory BUILD=$(MARGIN_ADJUST30_DIR) LAYER_ADJUSTMENT=0.30 groute congestion route-global
+
+# Global route and repair of the route stage, without detailed routing
+.PHONY: route-global
+ROUTE_GLOBAL_DIR := $(BUILD)/route-global
+route-global: $(CTS_DIR)/cts.odb
+	mkdir -p $(ROUTE_GLOBAL_DIR)
+	ROUTE_GLOBAL_DIR=$(ROUTE_GLOBAL_DIR) $(call layout,flow/route_global.tcl,$(ROUTE_GLOBAL_DIR)/route.log)
 
 # Checks on the placed design
 early: $(PLACE_DIR)/placed.def
