@@ -6,17 +6,35 @@ Bachata-KNN is delivered as one hard macro, ``bachata_knn``, 194.4 um wide and
 the same GDS, LEF and Liberty. This page gives what the parent level must
 provide and what it can rely on.
 
-Release 1.2 is the released 1.1 layout with a functional change made as an
-ECO, so the outline, the pins, their order and every released cell's place
-are those of release 1.1, and the LEF is unchanged. The figures below come
-from the release 1.2 layout (run records, Release 1.2). The tables are
-generated from the routed database by ``make handoff`` and are written again
-whenever the layout changes.
+Release 1.3 is a new layout of the release 1.2 RTL in the same footprint.
+The outline, the pins, their order and shapes, and the LEF are those of
+release 1.2, byte for byte, so a parent that holds 1.2 keeps its floorplan
+and its pin connections. The timing views, the power figures, the netlists,
+the parasitics and the GDS are new. The figures below come from the release
+1.3 layout (run records, Release 1.3). The tables are generated from the
+routed database by ``make handoff`` and are written again whenever the
+layout changes.
+
+Revision 1.3
+------------
+
+Nothing changes for the host: the RTL, the ports, the registers and the
+``INFO`` word (0x1208) are those of revision 1.2. Inside the block:
+
+- The point banks stand in one row along the north edge, the arbiter under
+  its middle, and the node banks half way down among the lanes
+  (specification, Floorplan). The parent sees no change at the block's edge.
+- The clock arrivals at the registers and the ports' timing are new, so the
+  parent's clock balancing and its budgets must be checked again against the
+  new timing views and the clock table below.
+- 36 groups of spare cells, of the same mix as in 1.2, stand on a 9 x 6 grid
+  over the standard-cell rows of the new floorplan. ``eco/spare_cells.csv``
+  gives every spare cell with its place.
 
 Revision 1.2
 ------------
 
-Two things change for the host and one for a later fix.
+Two things changed for the host in revision 1.2, and one for a later fix.
 
 - ``result_tdata[45:42]`` carry the index of the lane that served the query.
   They come from the result collector's output register, like every other
@@ -26,12 +44,10 @@ Two things change for the host and one for a later fix.
   bits 15:8, major in 15:12 and minor in 11:8. Each revision bit comes from a
   tie cell of its own (``u_regs.g_revision[b]``), so that a metal-only change
   can move it to a tie of the other value.
-- 36 groups of spare cells stand on a 9 x 6 grid over the standard-cell area,
-  each with two NAND2, two NOR2, two inverters, an AOI22, a buffer, a scan
-  flop and a high and a low tie. Their inputs are on the group's low tie and
-  their outputs are open, and each spare flop is clocked by the nearest leaf
-  clock behind a clock gate. ``eco/spare_cells.csv`` gives every spare cell
-  with its place, for a metal-only fix at the parent's stage.
+- Spare cell groups, each with two NAND2, two NOR2, two inverters, an AOI22,
+  a buffer, a scan flop and a high and a low tie. Their inputs are on the
+  group's low tie and their outputs are open, and each spare flop is clocked
+  by the nearest gated clock, for a metal-only fix at the parent's stage.
 
 Views
 -----
@@ -193,9 +209,9 @@ drop check feeds each of those straps at three points along the pad.
 
 Static IR drop is limited to 3% per rail over both levels, because the drops
 of the block and the parent add. At the sign-off run's workload power
-(112.3 mW at TT), the block itself drops 1.40% on VDD (9.8 mV) and 1.47% on
-VSS (10.3 mV) from the pads to the cells. The parent may therefore use 1.60%
-of VDD and 1.53% of VSS (11.2 mV and 10.7 mV at 0.7 V) between its supply and
+(113.2 mW at TT), the block itself drops 1.38% on VDD (9.7 mV) and 1.78% on
+VSS (12.5 mV) from the pads to the cells. The parent may therefore use 1.62%
+of VDD and 1.22% of VSS (11.3 mV and 8.5 mV at 0.7 V) between its supply and
 the pads. A parent with another bump plan must run the block's drop check
 again. The SRAM power assumed there is 3.0 mW for each point bank and 1.0 mW
 for each node bank.

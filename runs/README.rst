@@ -269,6 +269,72 @@ and are estimates.
      - 11,349
      - 74,949
 
+   * - `floorplan-1.3`_ (respin measured)
+     - 74d24d2
+     - whole flow, release 1.1's floorplan
+     - +16.0 (tree)
+     - n/a
+     - n/a
+     - 299 / 442 (placement, first)
+     - n/a
+     - n/a
+     - 77,418
+
+   * - `floorplan-1.3`_ (arrangements A to O)
+     - 7ab2538 and scratch copies
+     - tree and first global route
+     - +9.2 to +25.2 (tree)
+     - n/a
+     - n/a
+     - 9 to 297 / 37 to 358 (placement, first)
+     - n/a
+     - n/a
+     - n/a
+
+   * - `floorplan-1.3`_ (1.1 RTL margin build)
+     - 3364a60
+     - whole flow from a520a25's RTL through detailed routing
+     - +37.0 (flow)
+     - n/a
+     - n/a
+     - 58 / 13 (first, repaired)
+     - 0 (router)
+     - n/a
+     - n/a
+
+   * - `floorplan-1.3`_ (adjustment 0.30 margin build)
+     - 3364a60
+     - global route and its repair
+     - +33.7 (global routes)
+     - n/a
+     - n/a
+     - 286 / 88 (first, repaired)
+     - n/a
+     - n/a
+     - n/a
+
+   * - `equiv-1.2`_
+     - 1b5078c
+     - release 1.2 build, whole and release runs side by side, SIGNOFF PASS
+     - +34.8
+     - 0
+     - +2.7
+     - 35 / 17 (release 1.1's)
+     - 0 (deck)
+     - 11,349
+     - 74,949
+
+   * - `signoff-6`_
+     - 3364a60
+     - release 1.3 layout, whole sign-off, SIGNOFF PASS
+     - +43.8
+     - 0
+     - +2.0
+     - 70 / 24 (first, repaired)
+     - 0 (deck)
+     - 11,490
+     - 76,381
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -290,3 +356,6 @@ sign-off command's figure.
 .. _respin-1.2: respin-1.2.rst
 .. _signoff-5: signoff-5.rst
 .. _release-1.2: release-1.2.rst
+.. _floorplan-1.3: floorplan-1.3.rst
+.. _equiv-1.2: equiv-1.2.rst
+.. _signoff-6: signoff-6.rst

@@ -1,16 +1,16 @@
 name,figure,value
 bachata_knn,bench_lane_evals_per_cycle,0.803485
-bachata_knn,cell_area_um2,11348.6
-bachata_knn,cell_power_mw,38.4774
+bachata_knn,cell_area_um2,11490.4
+bachata_knn,cell_power_mw,39.0131
 bachata_knn,core_area_um2,24499.1
 bachata_knn,die_area_um2,25194.2
-bachata_knn,excepted_endpoints,5236
+bachata_knn,excepted_endpoints,5252
 bachata_knn,exceptions,16
-bachata_knn,hold_slack_ns,0.002656
+bachata_knn,hold_slack_ns,0.001971
 bachata_knn,max_delays_ns,5.7407
 bachata_knn,period_ns,0.7407
-bachata_knn,power_mw,112.377
-bachata_knn,setup_slack_ns,0.034787
+bachata_knn,power_mw,113.202
+bachata_knn,setup_slack_ns,0.043829
 bachata_knn,synth_cells,68247
-bachata_knn,timed_endpoints,70815
-bachata_knn,wire_length_um,598806
+bachata_knn,timed_endpoints,70798
+bachata_knn,wire_length_um,602657
