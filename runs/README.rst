@@ -335,6 +335,17 @@ and are estimates.
      - 11,490
      - 76,381
 
+   * - `release-1.3`_
+     - b020f53
+     - whole sign-off and release run, SIGNOFF PASS, hand-off
+     - +43.8
+     - 0
+     - +2.0
+     - 70 / 24 (first, repaired)
+     - 0 (deck)
+     - 11,490
+     - 76,381
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -359,3 +370,4 @@ sign-off command's figure.
 .. _floorplan-1.3: floorplan-1.3.rst
 .. _equiv-1.2: equiv-1.2.rst
 .. _signoff-6: signoff-6.rst
+.. _release-1.3: release-1.3.rst

@@ -19,7 +19,7 @@ it from the routed DEF.
 
 ## Release 1.3
 
-Release 1.3 is a new layout of the unchanged
+Release 1.3 is commit b020f53. It is a new layout of the unchanged
 1.2 RTL in the same footprint, on a floorplan that routes the RTL from
 scratch, as a respin or a derivative would need. For the parent, the pins
 and the LEF are unchanged: the outline, every pin's layer, shape and place,
@@ -30,9 +30,12 @@ parasitics and the GDS are new, so the parent must take the new Liberty,
 clock and power tables ([doc/integration.rst](doc/integration.rst)). The
 host sees no change: `INFO` still reads 0x1208.
 
-The figures below come from the sixth whole sign-off run (`signoff-6` in
-[runs/README.rst](runs/README.rst), SIGNOFF PASS with 31 checks), and the
-release runs from a clean clone follow in `runs/release-1.3.rst`. Release 1.2 still
+A clean clone of the release commit, with an empty build folder, gave
+SIGNOFF PASS in the whole sign-off run of `make signoff` and in the release
+run made alone after it, and `make handoff` wrote every view. The runs are
+recorded in [runs/release-1.3.rst](runs/release-1.3.rst), and the figures
+below come from the sixth whole sign-off run (`signoff-6` in
+[runs/README.rst](runs/README.rst)) and the release runs. Release 1.2 still
 builds from commit 1b5078c, release 1.1 from a520a25 and release 1.0 from
 73f4295; `make base` builds 1.2 and checks it against its release hashes.
 
