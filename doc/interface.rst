@@ -336,7 +336,11 @@ One result word is sent for every accepted query, in completion order
    * - 45:42
      - Lane that served the query, 0 to ``LANES`` - 1 (from revision 1.2;
        zero before)
-   * - 47:46
+   * - 46
+     - Approximate flag (from revision 1.4; zero before): high when bits
+       28:24 are not zero, that is when at least one point read of the
+       query was elided
+   * - 47
      - Zero
    * - 52i+63:52i+48
      - Neighbour ``i`` (``i`` = 0 to 3): host point ID
@@ -394,10 +398,10 @@ writes to them have no effect.
    * - 0x014
      - ``INFO``
      - RO
-     - 0x1208
+     - 0x1408
      - Bits 7:0, the number of lanes (8). Bits 15:8, the block's revision:
-       major in 15:12 and minor in 11:8, 0x12 for revision 1.2 (zero up to
-       revision 1.1). Bits 31:16 read zero
+       major in 15:12 and minor in 11:8, 0x14 for revision 1.4 (0x12 for
+       revisions 1.2 and 1.3, zero up to revision 1.1). Bits 31:16 read zero
    * - 0x020
      - ``QUERIES``
      - RO
