@@ -171,6 +171,42 @@ include tools/equiv.mk
 # Scan shift, reset check, power reports, gating and SLVT shares
 include tools/checks.mk
 
+# Revision 1.4 sources
+# The 1.3 RTL, model, benches and cases stay as they are, so that the flow
+# still builds the 1.3 layout. The revision 1.4 change to them is a set of
+# patches, applied in this order to a copy in build/patched, and the patched
+# design file points at that copy. The patched benches read their cases from
+# build/patched/tests/cases, so the copy is made only in the folder named build.
+PATCHED_DIR := $(BUILD)/patched
+PATCHES := $(addprefix eco/release_1_4/,model.patch cases.patch bench.patch rtl.patch)
+PATCHED_FROM := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*/*)) design.json
+PATCHED_RTL = $(addprefix $(PATCHED_DIR)/,$(RTL))
+.PHONY: patched patched-model
+
+patched: $(PATCHED_DIR)/design.json
+
+$(PATCHED_DIR)/inputs.sum: FORCE
+	$(call digest,$(PATCHED_FROM) $(PATCHES) scripts/patched_design.py,revision 1.4)
+
+$(PATCHED_DIR)/design.json: $(PATCHED_DIR)/inputs.sum
+	@test "$$(realpath $(BUILD))" = "$$(realpath build)" || { echo "patched: the patched benches read build/patched, so BUILD must be build"; exit 1; }
+	rm -rf $(PATCHED_DIR)/rtl $(PATCHED_DIR)/model $(PATCHED_DIR)/tb $(PATCHED_DIR)/tests
+	mkdir -p $(PATCHED_DIR)/tests
+	cp -r rtl model tb $(PATCHED_DIR)/
+	cp -r tests/cases $(PATCHED_DIR)/tests/
+	rm -rf $(PATCHED_DIR)/model/__pycache__
+	for patch in $(PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -f -s --no-backup-if-mismatch -d $(PATCHED_DIR) < $$patch || exit 1; \
+	done
+	python3 scripts/patched_design.py --design design.json --root $(PATCHED_DIR) --out $@
+
+# The patched model's tests, and its cases against the patched copy's
+patched-model: $(PATCHED_DIR)/design.json
+	cd $(PATCHED_DIR) && python3 model/gen_cases.py --check
+	cd $(PATCHED_DIR) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+
 # Layout stream
 gds: $(FINAL_DIR)/$(TOP).gds
 
