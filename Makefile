@@ -223,58 +223,81 @@ picture: $(FINAL_DIR)/$(TOP).def
 	convert $(FINAL_DIR)/layout_full.png -resize 720x -colors 32 PNG8:doc/layout.png
 
 # Views for chip integration
+# The released layout is the revision 1.4 ECO of the 1.3 layout. make views
+# writes the 1.3 layout's views, which the main sign-off configuration holds
+# to views/release-1.3, and make eco14-views writes the ECO'd layout's, which
+# its own configuration holds to views/. Both have the same LEF.
 # The commit whose flow built the database, named in the generated tables
 BUILD_COMMIT ?= $(shell git log -1 --format=%h 2>/dev/null)
 VIEW_CORNERS := ss tt ff
-VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+ECO14_DIR := $(BUILD)/eco14
+ECO14_FINAL := $(ECO14_DIR)/final
+ECO14_HANDOFF := $(ECO14_DIR)/handoff
+view_files = $(1)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib)
+.PHONY: eco14-views
 
-# LEF and Liberty, which sign-off compares with the committed copies in views/
+# LEF and Liberty of the database in FINAL, written to HANDOFF
 # Each timing view is written in a session with its corner alone, from the
 # functional constraints without the driving cells, which would otherwise be
 # counted into every arc of the view.
-views: $(VIEWS)
+# $(call view_rules,FINAL,HANDOFF)
+define view_rules
+$(2)/views.sum: $(1)/$(TOP).def FORCE
+	$$(call digest,$(1)/$(TOP).odb $(1)/$(TOP).spef flow/handoff.tcl flow/finish_views.py constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
 
-$(HANDOFF_DIR)/views.sum: $(FINAL_DIR)/$(TOP).def FORCE
-	$(call digest,$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef flow/handoff.tcl flow/finish_views.py constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
-
-$(VIEWS) &: $(HANDOFF_DIR)/views.sum
-	mkdir -p $(HANDOFF_DIR)/work
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/work/view.sdc
+$(call view_files,$(2)) &: $(2)/views.sum
+	mkdir -p $(2)/work
+	grep -v '^set_driving_cell' constraints/func.sdc > $(2)/work/view.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    HANDOFF_CORNER=$${corner^^} $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/view_$$corner.log); \
-	    python3 flow/finish_views.py liberty $(HANDOFF_DIR)/work/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib; \
+	    FINAL_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_CORNER=$$$${corner^^} $$(call layout,flow/handoff.tcl,$(2)/work/view_$$$$corner.log); \
+	    python3 flow/finish_views.py liberty $(2)/work/$(TOP)_$$$$corner.lib $(2)/$(TOP)_$$$$corner.lib; \
 	done
-	python3 flow/finish_views.py lef $(HANDOFF_DIR)/work/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
+	python3 flow/finish_views.py lef $(2)/work/$(TOP).lef $(2)/$(TOP).lef
+endef
 
+$(eval $(call view_rules,$(FINAL_DIR),$(HANDOFF_DIR)))
+$(eval $(call view_rules,$(ECO14_FINAL),$(ECO14_HANDOFF)))
+
+views: $(call view_files,$(HANDOFF_DIR))
+
+eco14-views: $(call view_files,$(ECO14_HANDOFF))
+
+# The rest of the hand-off is that of the released layout.
 # Pin table by edge
-pins: $(FINAL_DIR)/$(TOP).def
-	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/pin_table.py --def $< --csv $(HANDOFF_DIR)/$(TOP)_pins.csv --rst doc/pins.rst --commit "$(BUILD_COMMIT)"
+pins: $(ECO14_FINAL)/$(TOP).def
+	mkdir -p $(ECO14_HANDOFF)
+	python3 scripts/pin_table.py --def $< --csv $(ECO14_HANDOFF)/$(TOP)_pins.csv --rst doc/pins.rst --commit "$(BUILD_COMMIT)"
 
 # Clock insertion delays and port register skew, one session a corner
-clocks: $(FINAL_DIR)/$(TOP).def
-	mkdir -p $(HANDOFF_DIR)/work
+clocks: $(ECO14_FINAL)/$(TOP).def
+	mkdir -p $(ECO14_HANDOFF)/work
 	for corner in $(VIEW_CORNERS); do \
-	    HANDOFF_CORNER=$${corner^^} $(call layout,flow/clock_report.tcl,$(HANDOFF_DIR)/work/clocks_$$corner.log); \
-	    cp $(HANDOFF_DIR)/work/clocks_$$corner.csv $(HANDOFF_DIR)/$(TOP)_clocks_$$corner.csv; \
+	    FINAL_DIR=$(ECO14_FINAL) HANDOFF_DIR=$(ECO14_HANDOFF) HANDOFF_CORNER=$${corner^^} $(call layout,flow/clock_report.tcl,$(ECO14_HANDOFF)/work/clocks_$$corner.log); \
+	    cp $(ECO14_HANDOFF)/work/clocks_$$corner.csv $(ECO14_HANDOFF)/$(TOP)_clocks_$$corner.csv; \
 	done
-	python3 scripts/clock_table.py --reports $(HANDOFF_DIR)/work --rst doc/clocks.rst --commit "$(BUILD_COMMIT)"
+	python3 scripts/clock_table.py --reports $(ECO14_HANDOFF)/work --rst doc/clocks.rst --commit "$(BUILD_COMMIT)"
 
-# The rest of the hand-off. The power reports come from make own-checks,
-# which make signoff runs, on the same build.
-handoff: views pins clocks $(FINAL_DIR)/$(TOP).gds
+# Constraints, netlists, layout and power. The power reports come from make
+# own-checks-eco14, which make signoff runs, on the same build.
+handoff: eco14-views pins clocks $(ECO14_FINAL)/$(TOP).gds
 	for mode in func shift; do \
-	    HANDOFF_MODE=$$mode $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/work/sdc_$$mode.log); \
+	    FINAL_DIR=$(ECO14_FINAL) HANDOFF_DIR=$(ECO14_HANDOFF) HANDOFF_MODE=$$mode $(call layout,flow/handoff_sdc.tcl,$(ECO14_HANDOFF)/work/sdc_$$mode.log); \
 	done
-	$(call layout,flow/handoff_netlist.tcl,$(HANDOFF_DIR)/work/netlist.log)
-	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/
+	FINAL_DIR=$(ECO14_FINAL) HANDOFF_DIR=$(ECO14_HANDOFF) $(call layout,flow/handoff_netlist.tcl,$(ECO14_HANDOFF)/work/netlist.log)
+	cp $(ECO14_FINAL)/$(TOP).gds $(ECO14_FINAL)/$(TOP).v $(ECO14_FINAL)/$(TOP).spef $(ECO14_HANDOFF)/
 	for run in workload idle twolane; do \
-	    test -f $(BUILD)/power/$$run.rpt || { echo "no $(BUILD)/power/$$run.rpt: run make own-checks first"; exit 1; }; \
-	    cp $(BUILD)/power/$$run.rpt $(HANDOFF_DIR)/$(TOP)_power_$$run.rpt; \
+	    test -f $(ECO14_DIR)/power/$$run.rpt || { echo "no $(ECO14_DIR)/power/$$run.rpt: run make own-checks-eco14 first"; exit 1; }; \
+	    cp $(ECO14_DIR)/power/$$run.rpt $(ECO14_HANDOFF)/$(TOP)_power_$$run.rpt; \
 	done
-	cp $(BUILD)/power/summary.rpt $(HANDOFF_DIR)/$(TOP)_power_summary.rpt
-	python3 scripts/power_table.py --reports $(BUILD)/power --rst doc/power.rst --commit "$(BUILD_COMMIT)"
-	ls -l $(HANDOFF_DIR)
+	cp $(ECO14_DIR)/power/summary.rpt $(ECO14_HANDOFF)/$(TOP)_power_summary.rpt
+	python3 scripts/power_table.py --reports $(ECO14_DIR)/power --rst doc/power.rst --commit "$(BUILD_COMMIT)"
+	ls -l $(ECO14_HANDOFF)
+
+# Own checks of the ECO'd layout, on the patched RTL and benches
+.PHONY: own-checks-eco14
+own-checks-eco14: $(PATCHED_DIR)/design.json $(ECO14_FINAL)/$(TOP).def
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO14_DIR) RTL="$(PATCHED_RTL)" \
+	    POWER_BENCH=$(PATCHED_DIR)/tb/bachata_knn_tb.sv CASE_DIR=$(PATCHED_DIR)/tests/cases
 
 # Sign-off
 # Both parts run whatever the first gives, and the target fails if either fails.
@@ -285,16 +308,28 @@ SIGNOFF_JOBS ?= 4
 # once, on inputs that were the same as in every passing run.
 SIGNOFF_LOCK = flock $(BUILD)/signoff.lock
 
-signoff: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
+ECO14_CONFIG := signoff/$(TOP)_eco14.toml
+SIGNOFF_13_INPUTS := base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
+SIGNOFF_14_INPUTS := $(PATCHED_DIR)/design.json $(ECO14_FINAL)/$(TOP).gds eco14-views $(ECO14_DIR)/synth/$(TOP).v
+
+# The 1.3 layout under the main configuration, then the ECO'd layout under
+# its own, each followed by the project's own checks
+signoff: $(SIGNOFF_13_INPUTS) $(SIGNOFF_14_INPUTS)
 	status=0; \
 	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF_LOCK) signoff run $(ECO14_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/eco14-whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco14 || status=1; \
 	exit $$status
 
-# The release run, on a build that make signoff has finished
+# The release runs, one configuration after the other, on a build that make
+# signoff has finished
 .PHONY: release-run
-release-run: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
-	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml --release -D build=$(BUILD) --out $(BUILD)/signoff/release -j $(SIGNOFF_JOBS)
+release-run: $(SIGNOFF_13_INPUTS) $(SIGNOFF_14_INPUTS)
+	status=0; \
+	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml --release -D build=$(BUILD) --out $(BUILD)/signoff/release -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run $(ECO14_CONFIG) --release -D build=$(BUILD) --out $(BUILD)/signoff/eco14-release -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # Margin builds
 # Two builds from scratch on the same floorplan and flow, each in a folder of

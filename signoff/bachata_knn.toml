@@ -97,21 +97,23 @@ output_ns = [0.0, 1.0]
 
 # Hand-off views
 # make views writes them from the routed database before the sign-off run,
-# and the committed copies in views/ must equal them.
+# and the committed copies must equal them. The 1.3 layout's Liberty views
+# are kept in views/release-1.3, since views/ holds those of the released
+# revision 1.4 ECO, and the LEF is the same for both.
 [[rebuilt]]
 committed = "views/bachata_knn.lef"
 built = "$build/handoff/bachata_knn.lef"
 
 [[rebuilt]]
-committed = "views/bachata_knn_ss.lib"
+committed = "views/release-1.3/bachata_knn_ss.lib"
 built = "$build/handoff/bachata_knn_ss.lib"
 
 [[rebuilt]]
-committed = "views/bachata_knn_tt.lib"
+committed = "views/release-1.3/bachata_knn_tt.lib"
 built = "$build/handoff/bachata_knn_tt.lib"
 
 [[rebuilt]]
-committed = "views/bachata_knn_ff.lib"
+committed = "views/release-1.3/bachata_knn_ff.lib"
 built = "$build/handoff/bachata_knn_ff.lib"
 
 # Spare table
