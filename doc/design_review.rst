@@ -224,3 +224,95 @@ record gives each arrangement with its figures.
      - low
      - Text corrected.
      - Specification, Floorplan
+
+Revision 1.4 ECO plan
+---------------------
+
+The gate-level plan of the revision 1.4 ECO (run records, change request and
+gate-level plan for revision 1.4) was read against the specification, the
+interface document and the 1.3 netlist before the ECO script ran on the
+release database. The reading traced the flag's inputs, the clock gates'
+enable, the port path and the revision pins through the netlist, and timed
+the change again in a placement estimate. Rows 23 to 31 are its findings.
+Each fix went into the plan before the script ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The lane bench expects ``INFO`` 0x1208 and zero in result bits 47:46,
+       so it fails every flagged result and the ``INFO`` read of the patched
+       RTL, and the file may not change.
+     - high
+     - The file stays as it is and still runs on the 1.3 RTL under the main
+       configuration. The bench patch changes a copy in ``build/patched``
+       (0x1408, bit 46 against bits 28:24), and the ECO configuration runs
+       that copy.
+     - ECO configuration, lane bench runs
+   * - 24
+     - The plan says that only touched nets are routed again but gives no
+       method, and in release 1.2 the router moved five untouched nets.
+     - medium
+     - While the touched nets are routed, every other signal net's wiring
+       stands as special wiring that the router cannot move. The script then
+       gives each net its own wiring back and fails if any held net's shapes,
+       any cell or the router's check changed.
+     - ECO script, ``[frozen]`` nets_rerouted
+   * - 25
+     - The scan link nearest the flag flop (lane 4, 0.3 um) misses hold by
+       13.9 ps at FF, and three delay cells leave only +6.8 ps in the
+       estimate, which read FF hold 4.8 ps better than extraction.
+     - medium
+     - The flag flop joins the link from ``result_tdata[119]``, 3.6 um away,
+       whose flop is on the same gated clock, so the link needs no delay
+       cell.
+     - Sign-off hold in both modes, scan shift check
+   * - 26
+     - A 21 um branch on ``u_results._0063_`` delays bits 42 to 48 by 7.8 ps
+       at SS, raises that net's slew from 28 to 46 ps and takes their FF hold
+       down to 10 ps. Two arrival figures were given the wrong source.
+     - medium
+     - The flag flop takes ``u_results._0074_``, whose clock gate stands
+       4.7 um away, and the plan gives each figure with its source.
+     - Sign-off timing and slew
+   * - 27
+     - Nine flops of the ECO'd netlist have no partner in the patched
+       synthesis, the flag flop's name differs from the RTL register's, and
+       the plan does not say how the project's own equivalence run is set up.
+     - medium
+     - The plan lists the nine registers and how the checks pair the flag
+       flop, and gives the project's own run.
+     - ``equiv`` and ``rtl`` of the ECO configuration, own equivalence run
+   * - 28
+     - The plan leaves out the ECO's sign-off configuration, its ``[frozen]``
+       table and the spare table's update.
+     - low
+     - The plan gives them.
+     - ECO configuration
+   * - 29
+     - The setup row names the path through bit 25 as the worst, from a
+       report of two of the five inputs. The worst goes through bit 27.
+     - low
+     - Each input's path is reported.
+     - Plan, expected slack
+   * - 30
+     - Bit 9's new low tie also holds group 10's unused spare inputs, which
+       breaks "a tie cell of its own".
+     - low
+     - The specification says that bit 9 comes from group 10's low tie from
+       revision 1.4.
+     - Specification, Result collector
+   * - 31
+     - Small slips: a distance of 3 um that is 5.1 um, blank cells in the
+       slack table, the old tie nets left with a driver and no load, and the
+       chain's new length not given for the parent.
+     - low
+     - Corrected. Nets left with a driver alone are removed, and the
+       integration notes give the chain's length.
+     - Plan, integration notes

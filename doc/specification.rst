@@ -204,7 +204,8 @@ The block's revision reads in ``INFO`` bits 15:8, major in 15:12 and minor in
 11:8: 0x14 for revision 1.4, 0x12 for revisions 1.2 and 1.3 (1.3 changed
 only the layout), and zero up to revision 1.1. Each of the eight bits comes
 from a tie cell of its own, so that a later metal-only change can set or
-clear it. Revision 1.4 clears bit 9 and sets bit 10.
+clear it. Revision 1.4 clears bit 9 and sets bit 10 with spare ties, and
+bit 9's low tie also holds the unused inputs of its spare group.
 
 Arbiter
 -------

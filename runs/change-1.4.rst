@@ -49,8 +49,15 @@ benches and RTL is a set of patches in ``eco/release_1_4/`` that
    * - 9fc61c4
      - Cases patch: the cases written again by the patched model, and a new
        directed case, ``approximate``
+   * - 11ec597
+     - Bench patch: the patched benches read the patched cases, and check
+       bit 46 against bits 28:24 in every result word besides the model's
+       expected words; the lane bench expects ``INFO`` 0x1408
+   * - 460213d
+     - Six faults of the change, each caught by the patched main bench
+   * - d34e351
+     - RTL patch: the flag register and ``INFO`` 0x14
 
-The bench patch, the RTL patch and the ECO script follow, in that order.
 
 The 1.3 netlist
 ---------------
@@ -86,10 +93,17 @@ output open.
 Plan
 ----
 
-The flag is an OR of five bits. Group 03 stands 5 to 12 um from the five D
-pins, and one group's two NOR2, two NAND2 and two INV make the OR. The
-latest of the five bits (bit 24, on ``net9266``) goes through two gates
-only.
+The plan below was read by a reviewer before the ECO script ran, and rows
+23 to 31 of the design review are the findings. Each fix is in the text.
+Figures marked "estimate" come from a scratch session that applied the change
+to the 1.3 database and priced every wire from placement. The others come
+from the 1.3 extraction.
+
+The flag is an OR of five bits. Group 03's wiring distance to the five D nets
+is 44 um in all, against 92 um for group 02, so group 03's two NOR2, two NAND2
+and two INV make the OR. The latest of the five bits (bit 24, on ``net9266``,
+781 ps at SS) goes through two gates only. The distances below are the
+shortest from the cell to the wiring of the net that it joins.
 
 .. list-table:: Flag logic and flop
    :header-rows: 1
@@ -102,53 +116,58 @@ only.
    * - ``spare_03_nor2_0``
      - NOR of bits 28 and 26
      - ``net8312``, ``net8310``
-     - ``eco14_elided_low_a``
-     - 3 um to bit 28's flop
+     - ``eco14_count_26_28_clear``
+     - 2.9 and 10.2 um
    * - ``spare_03_nor2_1``
      - NOR of bits 27 and 25
      - ``net8311``, ``net8309``
-     - ``eco14_elided_low_b``
-     - 12 um to bits 25 and 27
+     - ``eco14_count_25_27_clear``
+     - 8.7 and 5.5 um
    * - ``spare_03_nand2_0``
      - OR of bits 25 to 28
      - the two NOR outputs
-     - ``eco14_elided_upper``
+     - ``eco14_count_25_28_set``
      - in the group
    * - ``spare_03_inv_0``
      - its inverse
-     - ``eco14_elided_upper``
-     - ``eco14_elided_upper_n``
+     - ``eco14_count_25_28_set``
+     - ``eco14_count_25_28_clear``
      - in the group
    * - ``spare_03_inv_1``
      - inverse of bit 24
      - ``net9266``
-     - ``eco14_elided_bit24_n``
-     - 12 um to bit 24's flop
+     - ``eco14_count_24_clear``
+     - 16.2 um
    * - ``spare_03_nand2_1``
      - the flag, OR of bits 24 to 28
-     - ``eco14_elided_upper_n``, ``eco14_elided_bit24_n``
-     - ``eco14_approximate_d``
+     - ``eco14_count_25_28_clear``, ``eco14_count_24_clear``
+     - ``eco14_approximate``
      - 22 um to the flag flop
    * - ``spare_02_flop``
      - flag flop
-     - D ``eco14_approximate_d``, CLK ``u_results._0063_``
+     - D ``eco14_approximate``, CLK ``u_results._0074_``
      - ``eco14_approximate_n`` (QN)
-     - 15 um to the clock gate, 19 um to ``_7678_``
+     - 2.6 um to the clock net, 19 um to ``_7678_``
 
-The flag flop is group 02's spare flop. Its clock moves from its spare leaf
-to ``u_results._0063_``, the output register's gated clock of bits 44 to 47,
-so it loads exactly when the output register does. Its QN replaces
-``_1235_`` at the input of ``_7678_``, which keeps the interface rule: a
-flip-flop, one inverter and the port buffer. The old bit-46 flop stays in
-place and in its scan chain, and nothing reads it in functional mode.
+The flag flop is group 02's spare flop. Every clock gate of the result
+collector takes the same enable, the ``move`` term, so any of the output
+register's gated clocks loads the flop exactly when the output register
+loads. The flop takes ``u_results._0074_`` (clock gate
+``u_results.clockgate$_18``, 4.7 um away), which clocks bits 119 to 125 of
+the output register. Its QN replaces ``_1235_`` at the input of ``_7678_``,
+which keeps the interface rule: a flip-flop, one inverter and the port
+buffer. The old bit-46 flop stays in place and in its scan chain, and nothing
+reads it in functional mode.
 
-The flag flop joins the scan chain that passes nearest it. That is the link
-from lane 4's ``result_word[154]`` to ``result_word[155]`` (net ``_2367_``,
-less than 1 um from the flop). ``_2367_`` moves from the scan input of
-``result_word[155]`` to the flag flop's scan input, and the flag flop's QN
-drives the scan input of ``result_word[155]``. The flop's SE joins the scan
-enable net of ``result_word[155]``. The chain becomes one flop longer, and its
-parity changes, which the scan shift check traces.
+The flag flop joins the link from ``result_tdata[119]`` to lane 3's
+``u_distance.out_id[1]``, which passes 3.6 um from it. ``result_tdata[119]``
+is on the same gated clock, so the two new scan hops need no delay cell.
+The nearest link, between lane 4's ``result_word[154]`` and
+``result_word[155]`` 0.3 um away, is on lane 4's leaf clock, which the
+output register's clock follows by about 13 ps. That link would miss hold by
+13.9 ps at FF, and three spare delay cells would leave only +6.8 ps
+(estimate), so it is not used. The flop's SE joins ``result_tdata[119]``'s
+scan enable net, and its chain becomes one flop longer.
 
 .. list-table:: Revision ties
    :header-rows: 1
@@ -169,28 +188,32 @@ parity changes, which the scan shift check traces.
      - ``eco14_revision_high``, new, from ``spare_10_tiehi``
      - 10 um
 
-The old ties ``u_regs._1390__291`` and ``u_regs._1391__271`` stay in place
-with their outputs open.
+Group 10 stands nearest the register block. Its low net also holds the
+group's unused spare inputs, so bit 9 no longer has a tie of its own. The old
+ties ``u_regs._1390__291`` and ``u_regs._1391__271`` stay in place with their
+outputs open, and their nets, left with a driver alone, are removed.
 
 Each spare input that takes a signal is cut from its group's low net first.
-The change list records every such cut, each net made or cut, and the reason.
+The change list records every spare cell used, every cut, every net made or
+removed, and the reason for each group of edits. The spare table of the
+ECO'd layout marks each cell used with that reason.
 
 Clock and skew
 --------------
 
-On the 1.3 extraction at SS, ``u_results._0063_`` reaches the bit-46 flop at
-283.8 ps (latest). In a placement estimate of the change (below), it reaches
-the flag flop at 285.6 ps, so the flag flop stands 1.8 ps after the old
-bit-46 flop and within 1 ps of bits 44 to 47. The output register's other
-gated clocks reach bit 28 at 249 ps and bits 24 to 27 at 255 ps, as in 1.3.
+In the estimate at SS, ``u_results._0074_`` reaches the flag flop at
+278.5 ps (latest), 0.1 ps after ``result_tdata[119]``. The new branch delays
+that net's seven flops by 2.6 ps at SS and 1.4 ps at FF, and their FF hold
+goes from +27.6 to +25.7 ps. The output register's gated clocks reach bit 28
+at 249.3 ps and the old bit-46 flop at 276.0 ps, so the flag flop stands
+within 30 ps of every bit of the output register. On the 1.3 extraction the
+same clocks reach bits 24 to 27 at 255 ps and bits 44 to 47 at 271.7 ps.
 
 Expected slack
 --------------
 
-The change was applied to the 1.3 database in a scratch session, with the
-new nets' parasitics estimated from placement and the rest of the block too.
-These figures are estimates for the plan, not sign-off figures. Setup is in
-the functional mode unless the path is a scan path.
+All figures in this table are estimates. The scan hops are timed in the shift
+mode, whose figures at SS are setup against a 5 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -200,52 +223,94 @@ the functional mode unless the path is a scan path.
      - Hold SS
      - Setup FF
      - Hold FF
-   * - To the flag flop's D (worst via bit 25)
-     - +60.5 ps
-     - +253.8 ps
-     - +333.4 ps
-     - +143.7 ps
+   * - To the flag flop's D, via bit 24
+     - +83.1 ps
+     - +263.1 ps
+     - +352.7 ps
+     - +149.0 ps
+   * - via bit 25
+     - +62.9 ps
+     -
+     - +330.2 ps
+     -
+   * - via bit 26
+     - +62.7 ps
+     -
+     - +329.3 ps
+     -
+   * - via bit 27
+     - +51.6 ps
+     -
+     - +328.3 ps
+     -
+   * - via bit 28
+     - +81.2 ps
+     -
+     - +347.7 ps
+     -
    * - Flag flop to ``result_tdata[46]`` (330 ps output budget)
-     - +127.5 ps
-     - +155.4 ps
-     - +250.7 ps
-     - +76.9 ps
-   * - Lane 4 ``result_word[154]`` to the flag flop's scan input (shift)
-     - 
-     - -8.0 ps
-     - 
-     - -13.9 ps
-   * - Flag flop to lane 4 ``result_word[155]``'s scan input (shift)
-     - 
-     - +59.5 ps
-     - 
-     - +24.0 ps
+     - +108.7 ps
+     - +174.7 ps
+     - +242.7 ps
+     - +84.2 ps
+   * - ``result_tdata[119]`` to the flag flop's scan input
+     - +589.9 ps (func)
+     - +69.5 ps
+     - +655.6 ps (func)
+     - +29.1 ps
+   * - Flag flop to lane 3 ``out_id[1]``'s scan input
+     -
+     - +70.0 ps
+     -
+     - +32.1 ps
    * - ``INFO`` decode to ``ahb_hrdata[10]``
      - +685.9 ps
      - +172.0 ps
-     - 
+     - +925.8 ps
      - +88.8 ps
 
-The scan link into the flag flop misses hold by up to 13.9 ps at FF, because
-``u_results._0063_`` reaches the flag flop about 13 ps after lane 4's leaf
-clock reaches ``result_word[154]``. The repair uses group 02's two inverters
-and buffer as a delay chain between ``_2367_`` and the flag flop's scan
-input, about 25 ps at FF, and more of group 02's gates if the extracted wires
-need them. No other new path is within 60 ps of its limit in the estimate.
+The estimate read the 1.3 D nets of bits 24 to 28 between 20.6 ps too
+pessimistic and 8.8 ps too optimistic against extraction, so the flag path
+should meet the +30 ps bound with about 20 ps to spare.
 
 Routing
 -------
 
 Only the nets that the change touches are routed again: the five D nets,
-the new flag nets, ``u_results._0063_``, the flop's old clock leaf,
-``_1235_``, ``_2367_``, the scan enable net, the QN net, the revision pins'
-nets and the low nets of groups 02, 03 and 10. The supply mesh on M8 and M9,
-the straps and the rails do not change.
+the new flag nets, the two clock nets that the flop leaves and joins, the
+scan nets at the flop, ``_1235_``, the revision pins' nets and the low nets of
+groups 02, 03 and 10. While they are routed, every other signal net's wiring
+stands as special wiring that the router cannot move. The script then gives
+each net its wiring back, and fails if any of those nets' shapes changed, if
+any cell was added, removed, resized or moved, or if the router's check
+found a violation. The supply mesh on M8 and M9, the straps and the rails are
+special wiring already and are not touched.
+
+Sign-off
+--------
+
+The ECO'd layout has its own sign-off configuration
+(``signoff/bachata_knn_eco14.toml``) with the same locked limits. It checks
+the patched design file, whose RTL, benches and cases are the patched copy,
+and the patched RTL's synthesis. Its ``[frozen]`` table starts from the 1.3
+release DEF and keeps the base layers, ports, pins, pin order and outline,
+with V7, M8, V8 and M9 held as layers, since no signal is routed above M7.
+It records cells added, removed, resized and moved and nets rerouted. The
+change list and the spare table are held equal to the build.
 
 Equivalence
 -----------
 
 The patched RTL keeps every output register bit except 46 under its 1.3
-name, and the flag's register is ``u_results.approximate``. The old bit-46
-flop has no partner in the patched netlist and nothing reads it in
-functional mode.
+name, and the flag's register is ``u_results.approximate``. The ECO'd netlist
+calls that flop ``spare_02_flop``, so the checks pair it by its function.
+Nine flops of the ECO'd netlist have no partner in the patched synthesis,
+and nothing reads any of them in functional mode: the old bit-46 flop and
+the eight lanes' ``result_word[46]`` flops, whose D is tied low. The
+sign-off ``equiv`` check compares the ECO'd netlist with the patched RTL's
+synthesis, and ``rtl`` with the patched RTL. The project's own
+equivalence run proves the patched RTL equal to its synthesis, with that
+synthesis's hints. The same run could not relate the ECO'd netlist to the
+patched RTL directly: with the hints of either synthesis, and without hints,
+it ended with no answer, because the hints describe a netlist that the ECO'd
+one no longer is.
