@@ -206,6 +206,43 @@ patched-model: $(PATCHED_DIR)/design.json
 	cd $(PATCHED_DIR) && python3 model/gen_cases.py --check
 	cd $(PATCHED_DIR) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
+# Revision 1.4 layout
+# The ECO runs on a copy of the release 1.3 database, which the flow above
+# rebuilds and which must first match the release hashes
+# (eco/release_1_3.sha256). Its synthesis of the patched RTL is what
+# sign-off and the equivalence check compare the ECO'd netlist with.
+export ECO14_DIR := $(BUILD)/eco14
+ECO14_FINAL := $(ECO14_DIR)/final
+ECO14_SYNTH_DIR := $(ECO14_DIR)/synth
+.PHONY: eco14 eco14-synth eco14-equiv
+
+eco14: $(ECO14_FINAL)/$(TOP).gds
+
+$(ECO14_DIR)/inputs.sum: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call digest,$(addprefix $(FINAL_DIR)/$(TOP).,odb def v) eco/release_1_3.sha256 eco/release_1_4.tcl eco/spare_group.txt $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION))
+
+$(ECO14_FINAL)/$(TOP).def: $(ECO14_DIR)/inputs.sum
+	cd $(FINAL_DIR) && sha256sum --check --strict $(CURDIR)/eco/release_1_3.sha256
+	rm -rf $(ECO14_FINAL)
+	mkdir -p $(ECO14_FINAL)
+	cp $(FINAL_DIR)/$(TOP).odb $(ECO14_DIR)/start.odb
+	$(call layout,eco/release_1_4.tcl,$(ECO14_DIR)/eco.log)
+
+$(ECO14_FINAL)/gds.sum: $(ECO14_FINAL)/$(TOP).def FORCE
+	$(call digest,$< flow/gds.py,)
+
+$(ECO14_FINAL)/$(TOP).gds: $(ECO14_FINAL)/gds.sum
+	python3 flow/gds.py --def $(ECO14_FINAL)/$(TOP).def --top $(TOP) --out $@
+
+# The patched RTL goes through the flow's own synthesis stage in a build
+# folder of its own.
+eco14-synth: $(PATCHED_DIR)/design.json
+	$(MAKE) --no-print-directory BUILD=$(ECO14_DIR) RTL="$(PATCHED_RTL)" synth
+
+# The ECO'd netlist against the patched RTL, with the hints of its synthesis
+eco14-equiv: eco14-synth $(ECO14_FINAL)/$(TOP).def
+	$(call equivalence,$(PATCHED_RTL),$(ECO14_FINAL)/$(TOP).v,$(ECO14_SYNTH_DIR),$(ECO14_DIR)/equiv)
+
 
 # Layout stream
 gds: $(FINAL_DIR)/$(TOP).gds
