@@ -239,9 +239,12 @@ $(ECO14_FINAL)/$(TOP).gds: $(ECO14_FINAL)/gds.sum
 eco14-synth: $(PATCHED_DIR)/design.json
 	$(MAKE) --no-print-directory BUILD=$(ECO14_DIR) RTL="$(PATCHED_RTL)" synth
 
-# The ECO'd netlist against the patched RTL, with the hints of its synthesis
-eco14-equiv: eco14-synth $(ECO14_FINAL)/$(TOP).def
-	$(call equivalence,$(PATCHED_RTL),$(ECO14_FINAL)/$(TOP).v,$(ECO14_SYNTH_DIR),$(ECO14_DIR)/equiv)
+# The patched RTL against its synthesis, with that synthesis's hints. The
+# ECO'd netlist is taken on from that synthesis by the sign-off equivalence
+# check of the ECO configuration: neither synthesis's hints describe the
+# ECO'd netlist, and without them the search ends with no answer.
+eco14-equiv: eco14-synth
+	$(call equivalence,$(PATCHED_RTL),$(ECO14_SYNTH_DIR)/$(TOP).v,$(ECO14_SYNTH_DIR),$(ECO14_DIR)/equiv)
 
 
 # Layout stream
@@ -267,8 +270,6 @@ picture: $(FINAL_DIR)/$(TOP).def
 # The commit whose flow built the database, named in the generated tables
 BUILD_COMMIT ?= $(shell git log -1 --format=%h 2>/dev/null)
 VIEW_CORNERS := ss tt ff
-ECO14_DIR := $(BUILD)/eco14
-ECO14_FINAL := $(ECO14_DIR)/final
 ECO14_HANDOFF := $(ECO14_DIR)/handoff
 view_files = $(1)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib)
 .PHONY: eco14-views
@@ -347,7 +348,7 @@ SIGNOFF_LOCK = flock $(BUILD)/signoff.lock
 
 ECO14_CONFIG := signoff/$(TOP)_eco14.toml
 SIGNOFF_13_INPUTS := base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
-SIGNOFF_14_INPUTS := $(PATCHED_DIR)/design.json $(ECO14_FINAL)/$(TOP).gds eco14-views $(ECO14_DIR)/synth/$(TOP).v
+SIGNOFF_14_INPUTS := $(PATCHED_DIR)/design.json $(ECO14_FINAL)/$(TOP).gds eco14-views eco14-synth
 
 # The 1.3 layout under the main configuration, then the ECO'd layout under
 # its own, each followed by the project's own checks
