@@ -20,6 +20,11 @@ from there, because sign-off holds the outline and the pins to it.
    * - ``release_1_2.sha256``
      - Hashes of the release 1.2 database, DEF and netlist, which
        ``make base`` must match
+   * - ``release_1_3.sha256``
+     - Hashes of the release 1.3 database, DEF and netlist, which the
+       rebuilt database must match before the revision 1.4 ECO runs on it
+   * - ``release_1_4.tcl``
+     - The revision 1.4 ECO on the release 1.3 database (``make eco14``)
 
 Sign-off holds ``spare_cells.csv`` equal to the table that the flow writes,
 so it is committed again whenever the layout changes.
@@ -63,3 +68,19 @@ keeps its gated leaf clock, so its clock needs no new wire. The placement
 stays as it is, every touched net loses its wires and is routed again, and
 the timing ECO then repairs what the fix left short. Sign-off of such a fix
 holds the base layers to the released DEF with ``[frozen]``.
+
+Revision 1.4
+------------
+
+Revision 1.4 is made this way on the release 1.3 database, whose base
+layers the parent has frozen. ``make eco14`` checks the rebuilt 1.3
+database against ``release_1_3.sha256`` and runs ``release_1_4.tcl`` on a
+copy. The script takes its cells from spare groups 02 and 10, and moves the
+flag flop to a gated clock of the output register, because it must load
+with that register rather than with its old leaf. It writes every
+edit with its reason into ``build/eco14/changes.txt``, and routes only the
+nets that it touched. While the routers run, every other signal net is held
+as special wiring, which they cannot move, and the script stops if a held
+wire, a cell or the router's own check changed. It writes the database,
+DEF, netlist, SPEF and spare table to ``build/eco14/final``, and the spare
+table marks each cell that the ECO used.
