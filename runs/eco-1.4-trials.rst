@@ -13,11 +13,11 @@ Routing of the touched nets
 Only touched nets may be routed again, and the M8 and M9 mesh, the straps and
 the rails must not change. In release 1.2, an incremental global route with the
 touched nets' wires destroyed, followed by a detailed route, also routed five
-untouched nets again in pieces beside the spare flops. We compared that method
-with a second one, in which every untouched signal net is held while the
-routers run: its wire is set aside and its shapes stand in as special wires,
-which the routers treat as fixed, and afterwards each net gets its own wire
-back.
+untouched nets again in pieces beside the spare flops (run records, Release
+1.2). We compared that method with a second one, in which every untouched
+signal net is held while the routers run. Its wire is set aside and its
+shapes stand in as special wires, which the routers treat as fixed, and
+afterwards each net gets its own wire back.
 
 Both methods ran on two edits. The first moved one input of a spare inverter
 (``spare_01_inv_0/A``) from its group's low net to the nearest other net. The
