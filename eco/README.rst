@@ -75,12 +75,13 @@ Revision 1.4
 Revision 1.4 is made this way on the release 1.3 database, whose base
 layers the parent has frozen. ``make eco14`` checks the rebuilt 1.3
 database against ``release_1_3.sha256`` and runs ``release_1_4.tcl`` on a
-copy. The script takes its cells from spare groups 02 and 10, and moves the
-flag flop to a gated clock of the output register, because it must load
-with that register rather than with its old leaf. It writes every
-edit with its reason into ``build/eco14/changes.txt``, and routes only the
-nets that it touched. While the routers run, every other signal net is held
-as special wiring, which they cannot move, and the script stops if a held
-wire, a cell or the router's own check changed. It writes the database,
-DEF, netlist, SPEF and spare table to ``build/eco14/final``, and the spare
-table marks each cell that the ECO used.
+copy. The script takes the flag logic from spare group 03, the flag flop
+from group 02 and the revision ties from group 10. The flag flop moves to a
+gated clock of the output register, because it must load with that register
+rather than with its old leaf. The script writes every edit with its reason
+into ``build/eco14/changes.txt`` and routes only the nets that it touched.
+While the routers run, every other signal net is held as special wiring,
+which they cannot move, and the script stops if a held wire, a cell or the
+router's own check changed. It writes the database, DEF, netlist, SPEF and
+spare table to ``build/eco14/final``, and the spare table marks each cell
+that the ECO used.

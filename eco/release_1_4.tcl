@@ -134,9 +134,10 @@ proc move_pin {name pin net} {
     log_change connect $name/$pin [$net getName]
 }
 
-# One gate of the flag group on the given input nets, driving a new net
+# One gate of the flag logic's group on the given input nets, driving a new
+# net
 proc spare_gate {kind inputs output} {
-    set name spare_${::flag_group}_$kind
+    set name spare_${::logic_group}_$kind
     use_spare $name
     foreach {pin net} $inputs {
         move_pin $name $pin $net
@@ -148,27 +149,28 @@ proc spare_gate {kind inputs output} {
 
 # Approximate flag
 # Bit 46 of the result word is the OR of bits 28:24, taken at the D inputs of
-# the output register so that the flag flop loads the word's own count. All
-# of it comes from one spare group beside those D nets.
-set flag_group 02
+# the output register so that the flag flop loads the word's own count. Group
+# 03 stands closest to the five D nets in all. Bit 24 arrives last, so it
+# goes through two gates and the other four through four.
+set logic_group 03
 reason "approximate flag" "OR of the elided count, bits 28:24, at the output register's D inputs"
 foreach bit {24 25 26 27 28} {
     set count($bit) [pin_net "u_results.result_tdata\[$bit\]\$_DFFE_PP_" D]
 }
-set clear_24_25 [spare_gate nor2_0 [list A $count(24) B $count(25)] eco14_count_24_25_clear]
-set clear_26_27 [spare_gate nor2_1 [list A $count(26) B $count(27)] eco14_count_26_27_clear]
-set any_24_27 [spare_gate nand2_0 [list A $clear_24_25 B $clear_26_27] eco14_count_24_27_set]
-set clear_24_27 [spare_gate inv_0 [list A $any_24_27] eco14_count_24_27_clear]
-set clear_28 [spare_gate inv_1 [list A $count(28)] eco14_count_28_clear]
-set flag [spare_gate nand2_1 [list A $clear_24_27 B $clear_28] eco14_approximate]
+set clear_26_28 [spare_gate nor2_0 [list A $count(28) B $count(26)] eco14_count_26_28_clear]
+set clear_25_27 [spare_gate nor2_1 [list A $count(27) B $count(25)] eco14_count_25_27_clear]
+set any_25_28 [spare_gate nand2_0 [list A $clear_26_28 B $clear_25_27] eco14_count_25_28_set]
+set clear_25_28 [spare_gate inv_0 [list A $any_25_28] eco14_count_25_28_clear]
+set clear_24 [spare_gate inv_1 [list A $count(24)] eco14_count_24_clear]
+set flag [spare_gate nand2_1 [list A $clear_25_28 B $clear_24] eco14_approximate]
 
 # Flag flop
-# The spare flop moves to a gated clock of the output register, whose gates
-# all open on the same move enable, and to the one nearest its group. Its QN
-# takes the place of the old bit 46 flop's at the port inverter, and that
-# flop stays where it is.
+# Group 02's flop moves to the output register's gated clock beside it. All
+# of that register's clock gates open on the same move enable. Its QN takes
+# the place of the old bit 46 flop's at the port inverter, and that flop stays
+# where it is.
 reason "approximate flag flop" "loads with the output register and drives the port inverter of bit 46"
-set flag_flop spare_${flag_group}_flop
+set flag_flop spare_02_flop
 set flag_clock u_results._0074_
 set port_inverter _7678_
 set old_flop "u_results.result_tdata\[46\]\$_DFFE_PP_"
@@ -185,8 +187,8 @@ move_pin $port_inverter A $flag_n
 # Scan
 # The flag flop goes into the link from result_tdata[119], whose flop stands
 # beside it on the same gated clock. The link closest to it, between two flops
-# of lane 4's result register, missed hold at FF by 9 ps, because the output
-# register's clock arrives 32 ps after lane 4's there.
+# of lane 4's result register, misses hold at FF by 9 to 14 ps, because the
+# output register's clock arrives after lane 4's there.
 reason "scan" "the flag flop goes into a chain link beside it"
 set scan_from "u_results.result_tdata\[119\]\$_DFFE_PP_"
 set scan_to "g_lane\[3\].u_lane.u_distance.out_id\[1\]\$_DFFE_PP_"
