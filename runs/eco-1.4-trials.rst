@@ -128,19 +128,29 @@ clocked by ``u_results._0074_``, the output register's gate beside group 02.
 With the flag flop on the same clock, both new links hold by 30 ps. Group 20,
 130 um from the port inverter, misses the output budget of bit 46 by 140 ps.
 
-Sign-off timing of the chosen arrangement
+The flag logic itself later moved to group 03, whose wires to the five D
+nets are 44 um in all against 92 um for group 02 (Change request and
+gate-level plan for revision 1.4). The flop stays in group 02, on
+``u_results._0074_``, in the link from ``result_tdata[119]``.
+
+Sign-off timing of the planned arrangement
 ------------------------------------------
 
-The scratch ECO with group 02, ``u_results._0074_`` and the link from
-``result_tdata[119]`` was given to ``signoff run --only slack,electrical``
-with the revision 1.4 configuration, and the paths of the new nets were
-reported on its database and extraction, one corner per session.
+The ECO script, with the flag logic in group 03, ran on a scratch copy of the
+release 1.3 database in 30 s and routed 21 nets with no router violation.
+Its result was given to the frozen, slack, electrical and routing checks of
+the revision 1.4 configuration, and the paths of the new nets were reported
+on the sign-off database and extraction, one corner per session (slacks in
+ps).
 
 ::
 
+    PASS  frozen       9 of 9 items passed
     PASS  electrical   13 of 13 items passed
     PASS  slack        42 of 42 items passed
-    figures: period_ns=0.7407 setup_slack_ns=0.043829 hold_slack_ns=0.001784
+    PASS  routing      6 of 6 items passed
+    figures: setup_slack_ns=0.043829 hold_slack_ns=0.001971
+    frozen: cells_added=1 cells_removed=2 cells_resized=0 cells_moved=0 nets_rerouted=23
 
 .. list-table::
    :header-rows: 1
@@ -150,32 +160,54 @@ reported on its database and extraction, one corner per session.
      - Hold, FF
    * - Worst of the block
      - +43.8 (unchanged lane 0 path)
-     - +1.8 (``load_tdata[82]``, untouched)
-   * - Flag logic to the flag flop's D
-     - +80.6
-     - +97.4
+     - +2.0 (loader to point bank 2, untouched)
+   * - Bit 24 to the flag flop's D
+     - +96.9
+     - +137.2
+   * - Bit 25 to the flag flop's D
+     - +83.5
+     - +152.5
+   * - Bit 26 to the flag flop's D
+     - +103.1
+     - +140.1
+   * - Bit 27 to the flag flop's D
+     - +83.2
+     - +149.4
+   * - Bit 28 to the flag flop's D
+     - +113.6
+     - +135.3
    * - Flag flop to ``result_tdata[46]`` (330 ps budget)
-     - +152.3
-     - +99.2
+     - +152.8
+     - +98.7
    * - Scan link into the flag flop's SI
-     - +588.6
-     - +29.5
+     - +589.4
+     - +29.2
    * - Scan link out of the flag flop
-     - +527.5
-     - +30.9
+     - +528.1
+     - +30.6
    * - Output register D of bits 24 to 28
-     - +138.6 to +196.8
-     - +108.0 to +125.9
+     - +137.8 to +194.6
+     - +109.6 to +126.3
+   * - ``INFO`` decode to ``ahb_hrdata[10]``
+     - +693.5 (``hclk``)
+     - +83.6
 
 Shift mode keeps more than 3.4 ns of setup on every path, and its hold
-figures are those of FF. The worst hold of the block was +2.0 ps in release
-1.3 and is +1.8 ps here, on an input path that the ECO does not touch.
+figures are those of FF. The block's worst setup and hold are those of
+release 1.3.
 
-The frozen check of the same configuration found 0 changes to the base
-layers, ports, pins, pin order, outline and the layers V7, M8, V8 and M9,
-with nets_rerouted = 22: the 12 rewired nets, the 8 new ones and the 2 nets
-of the old revision ties, which were removed. Its cells_added = 1 and
-cells_removed = 2 count only cells with a connected pin, so the spare high
-tie, whose output was open, joins and the two old ties, whose outputs are
-now open, leave. No cell was added, removed, resized or moved in the
-database, which the script checks as well.
+The frozen check found 0 changes to the base layers, ports, pins, pin order,
+outline and the layers V7, M8, V8 and M9. Its nets_rerouted = 23 are the 21
+routed nets and the 2 nets of the old revision ties, which were removed. Its
+cells_added = 1 and cells_removed = 2 count only cells with a connected pin,
+so the spare high tie, whose output was open, joins and the two old ties,
+whose outputs are now open, leave. No cell was added, removed, resized or
+moved in the database, which the script checks as well.
+
+Not run here
+------------
+
+The ECO has not yet written the build's revision 1.4 database, so these
+figures are from the scratch copy. The function, equivalence, structure,
+crossing, power, IR drop, DRC and LVS checks of the ECO'd layout were not
+run.
