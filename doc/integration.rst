@@ -6,14 +6,42 @@ Bachata-KNN is delivered as one hard macro, ``bachata_knn``, 194.4 um wide and
 the same GDS, LEF and Liberty. This page gives what the parent level must
 provide and what it can rely on.
 
-Release 1.3 is a new layout of the release 1.2 RTL in the same footprint.
-The outline, the pins, their order and shapes, and the LEF are those of
-release 1.2, byte for byte, so a parent that holds 1.2 keeps its floorplan
-and its pin connections. The timing views, the power figures, the netlists,
+Release 1.4 is a metal-only ECO on the release 1.3 layout. Every cell, the
+spare cells included, keeps its type and place, so the base layers are those
+of release 1.3, which the parent has frozen. The outline, the pins, their
+order and shapes, and the LEF are unchanged. Only wiring, vias and the
+connections of spare cells and ties changed. The timing views, the netlists,
 the parasitics and the GDS are new. The figures below come from the release
-1.3 layout (run records, Release 1.3). The tables are generated from the
+1.4 layout (run records, Release 1.4). The tables are generated from the
 routed database by ``make handoff`` and are written again whenever the
 layout changes.
+
+Revision 1.4
+------------
+
+Two things change for the host:
+
+- ``result_tdata[46]`` is the approximate flag. It is high when the query's
+  elided count in ``result_tdata[28:24]`` is not zero, so a result router can
+  tell exact answers from approximate ones on one bit. It comes from a flop
+  that loads with the output register, through an inverter and the port
+  buffer, and its clock-to-output arc is in the new timing views.
+- ``INFO`` reads 0x1408 (revision 0x14).
+
+Inside the block:
+
+- The base layers equal release 1.3's, and the ECO configuration's
+  ``[frozen]`` table holds them, with the ports, pins, pin order, outline and
+  the layers V7, M8, V8 and M9 of the supply mesh.
+- The flag uses seven spare cells: six gates of group 03 and the flop of
+  group 02, which now sits in scan chain 13 (1,059 flops, odd parity, the
+  other chains unchanged). The revision bits 9 and 10 take group 10's low
+  and high ties. ``eco/spare_cells_1_4.csv`` marks the cells used, and
+  387 spare cells, 35 of them flops, are left.
+- The old ties of ``INFO`` bits 9 and 10 (``u_regs._1390__291``, high, and
+  ``u_regs._1391__271``, low) stay in place with their outputs open. So does
+  the old bit-46 flop of the output register, which is still in its scan
+  chain and which nothing reads in functional mode.
 
 Revision 1.3
 ------------
@@ -52,10 +80,12 @@ Two things changed for the host in revision 1.2, and one for a later fix.
 Views
 -----
 
-``make signoff`` first runs ``make views``, which writes the abstract and the
-timing views, and the sign-off run then checks that the copies committed in
-``views/`` equal them. ``make handoff``, run after ``make signoff``, writes
-the rest into ``build/handoff/``.
+``make signoff`` first runs ``make eco14-views``, which writes the abstract
+and the timing views of the ECO'd layout, and the ECO configuration's
+sign-off run then checks that the copies committed in ``views/`` equal them.
+``make handoff``, run after ``make signoff``, writes the rest into
+``build/eco14/handoff/``. The 1.3 layout's timing views, which the main
+configuration still checks, stay in ``views/release-1.3/``.
 
 .. list-table::
    :header-rows: 1
