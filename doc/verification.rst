@@ -409,3 +409,116 @@ altered copy of the RTL, built outside the repository:
    * - ``query_tready`` kept through ``rst_n``
      - ``test=compute_reset``, ``test=both_resets``
      - rst_n low, yet query_tready 1
+
+Revision 1.4: approximate flag
+------------------------------
+
+Revision 1.4 sets bit 46 of every result word whose elided count (bits 28:24)
+is not zero, and ``INFO`` reads 0x1408. The change is made as a metal-only
+ECO on the 1.3 layout, so the 1.3 benches and cases stay as they are and
+still check the 1.3 RTL. The patches in ``eco/release_1_4/`` change a copy of
+the model, cases, benches and RTL in ``build/patched``, and the ECO
+configuration (``signoff/bachata_knn_eco14.toml``) runs the patched benches
+on the patched RTL and on the ECO'd netlist.
+
+The patched model sets the flag in its expected words, and its tests check
+the flag against the count for 0, 1 and 24 elisions and for random queries,
+with bits 47 and 39:37 zero. The regenerated cases carry the flag in
+``test=elision`` (494 of 800 words), ``test=resetsweep`` (8) and
+``test=resets`` (1). The patched top-level testbench reads the patched cases
+and checks on every word, besides the model's expected word, that bit 46
+equals (bits 28:24 != 0) and that bits 47 and 39:37 are zero, so that a wrong
+expected word cannot hide a fault. The patched lane testbench expects
+``INFO`` 0x1408, checks the flag against the count in every result, and runs
+its all-lanes batch of ``test=backpressure`` at a deferral limit of 0 so that
+it sees approximate words (7 of 16).
+
+A directed case, ``test=approximate``, runs in the top-level testbench as an
+extra bench, since that testbench already has twelve runs. It sends bursts of
+16 queries whose home buckets lie in consecutive banks to idle lanes, so that
+they contend for the same bank in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst
+     - Setting
+     - Elided counts (model)
+   * - 0
+     - limit 15
+     - 0 for all 16
+   * - 1
+     - limit 0, results held back 70 cycles while a flagged word waits
+     - 0 (8), 1, 1, 17, 21, 23, 23, 24, 24
+   * - 2
+     - limit 2
+     - 0 (14), 1, 2
+   * - 3
+     - limit 0, ``rst_n`` in mid-burst, then the tile loaded again
+     - 1, 24 (the other 14 lost to the reset)
+   * - 4
+     - limit 0
+     - 0 (8), 1, 1, 22, 23, 23, 23, 24, 24
+   * - 5
+     - limit 0, ``hresetn`` in mid-burst
+     - 0 (4), 5 to 24
+   * - 6
+     - limit 15, restored by ``hresetn``
+     - 0 for all 16
+   * - 7
+     - limit 0
+     - 0 (8), 1, 19, 23 (4), 24, 24
+
+``INFO`` is read at power-up and in the first ``hclk`` cycle after
+``hresetn``, and must read 0x00001408. No query of this case has exactly 4 or
+16 elided reads, so a flag that leaves out bit 26 or bit 28 passes it, and
+``test=elision`` catches that fault instead. ``rst_n`` never falls while a
+word is held back.
+
+Coverage of the patched RTL is 100% of lines (919) and 99.4% of branches (335
+of 337), with the same two branches missed as in 1.3. The mutant draw gave 29
+of 30 and 20 of 20, with the 1.3 survivor, and none of its mutants fell in the
+flag logic, so the faults below stand in for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Top-level testbench
+     - ``test=approximate``
+     - Lane testbench
+   * - ``eco14_flag_four_bits``
+     - Flag from bits 27:24 only
+     - ``test=elision``
+     - not caught
+     - not caught
+   * - ``eco14_flag_inverted``
+     - Flag inverted
+     - every run with results
+     - caught
+     - six of seven runs
+   * - ``eco14_flag_on_bit47``
+     - Flag on bit 47
+     - ``test=elision``, ``test=resets``, ``test=resetsweep``
+     - caught
+     - ``test=backpressure``
+   * - ``eco14_flag_one_late``
+     - Flag from the output register's own count, one result late
+     - ``test=elision``, ``test=resets``, ``test=resetsweep``
+     - caught
+     - ``test=backpressure``
+   * - ``eco14_revision_bit9``
+     - ``INFO`` bit 9 left high (0x1608)
+     - ``test=regs``
+     - caught
+     - all seven runs
+   * - ``eco14_revision_bit10``
+     - ``INFO`` bit 10 left low (0x1008)
+     - ``test=regs``
+     - caught
+     - all seven runs
+
+Sign-off's fault check of the ECO configuration names the top-level
+testbench's run for each fault. The other columns were run apart from
+sign-off.
