@@ -13,6 +13,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 export TOP BUILD THREADS RTL
+export DONT_TOUCH_INSTANCES ?=
 export SYNTH_DIR := $(BUILD)/synth
 export FLOORPLAN_DIR := $(BUILD)/floorplan
 export PLACE_DIR := $(BUILD)/place
@@ -44,7 +45,7 @@ endef
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sum: FORCE
-	$(call digest,$(RTL) constraints/func.sdc tools/synth.tcl tools/units.tcl $(SETTINGS),$(TOP) $(SYNTHESIS_VERSION))
+	$(call digest,$(RTL) constraints/func.sdc tools/synth.tcl tools/units.tcl $(SETTINGS),$(strip $(TOP) $(SYNTHESIS_VERSION) $(DONT_TOUCH_INSTANCES)))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sum
 	$(call synthesize,tools/units.tcl,$(SYNTH_DIR)/units.log)
@@ -236,8 +237,11 @@ $(ECO14_FINAL)/$(TOP).gds: $(ECO14_FINAL)/gds.sum
 
 # The patched RTL goes through the flow's own synthesis stage in a build
 # folder of its own.
+# The collector's border is held, so that the flops of result bit 46 in the
+# collector and the lanes, which the change leaves unread and the ECO keeps,
+# stay in this synthesis too.
 eco14-synth: $(PATCHED_DIR)/design.json
-	$(MAKE) --no-print-directory BUILD=$(ECO14_DIR) RTL="$(PATCHED_RTL)" synth
+	$(MAKE) --no-print-directory BUILD=$(ECO14_DIR) RTL="$(PATCHED_RTL)" DONT_TOUCH_INSTANCES=u_results synth
 
 # The patched RTL against its synthesis, with that synthesis's hints. The
 # ECO'd netlist is taken on from that synthesis by the sign-off equivalence
