@@ -301,16 +301,26 @@ change list and the spare table are held equal to the build.
 Equivalence
 -----------
 
-The patched RTL keeps every output register bit except 46 under its 1.3
-name, and the flag's register is ``u_results.approximate``. The ECO'd netlist
-calls that flop ``spare_02_flop``, so the checks pair it by its function.
-Nine flops of the ECO'd netlist have no partner in the patched synthesis,
-and nothing reads any of them in functional mode: the old bit-46 flop and
-the eight lanes' ``result_word[46]`` flops, whose D is tied low. The
-sign-off ``equiv`` check compares the ECO'd netlist with the patched RTL's
-synthesis, and ``rtl`` with the patched RTL. The project's own
-equivalence run proves the patched RTL equal to its synthesis, with that
-synthesis's hints. The same run could not relate the ECO'd netlist to the
-patched RTL directly: with the hints of either synthesis, and without hints,
-it ended with no answer, because the hints describe a netlist that the ECO'd
-one no longer is.
+The patched RTL keeps the collector's 1.3 output register whole, and the
+flag's register is ``u_results.approximate``, which the top level puts on
+bit 46 of the result port. The ECO'd netlist calls that flop
+``spare_02_flop``, so the checks pair it by its function. Nine flops of the
+ECO'd netlist are left unread by the change, and nothing reads any of them in
+functional mode: the old bit-46 flop of the output register and the eight
+lanes' ``result_word[46]`` flops, whose D is tied low.
+
+A first RTL patch drove ``result_tdata[46]`` of the collector from the flag
+register. The sign-off ``rtl`` check then paired the flag register with the
+old bit-46 flop through that name and failed on both, so the patch was
+changed as above. A synthesis of the patched RTL drops the nine unread
+registers, and the sign-off ``equiv`` check left them undecided against it.
+The synthesis that the ECO'd netlist is compared with
+(``make eco14-synth``) therefore holds the collector's border, and keeps
+them. The ``equiv`` check of the ECO configuration then passed with 6 of 6
+items, in 389 s, on the ECO build of the 1.3 database.
+
+The project's own equivalence run (``make eco14-equiv``) proves the patched
+RTL equal to that synthesis, with its hints. The same run could not relate
+the ECO'd netlist to the patched RTL directly: with the hints of either
+synthesis, and without hints, it ended with no answer, because the hints
+describe a netlist that the ECO'd one no longer is.
