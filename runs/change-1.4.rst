@@ -57,6 +57,18 @@ benches and RTL is a set of patches in ``eco/release_1_4/`` that
      - Six faults of the change, each caught by the patched main bench
    * - d34e351
      - RTL patch: the flag register and ``INFO`` 0x14
+   * - a23832c, 5f68f86
+     - This plan, and its revision after the review (design review, rows 23
+       to 31), before the ECO script ran
+   * - ec49ea3
+     - The ECO script (``eco/release_1_4.tcl``) as planned, its change list
+       and the marked spare table
+   * - 731041f
+     - RTL patch revised after the first ``rtl`` check (Equivalence, below),
+       with the four flag faults written again
+   * - 1ec708d, 50143c5
+     - The synthesis that ``equiv`` compares the ECO'd netlist with keeps the
+       registers that the change leaves unread
 
 
 The 1.3 netlist
