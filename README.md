@@ -112,19 +112,21 @@ differently inside the check, and its cause is not found
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the benches, coverage and mutants through sign-off, the whole flow from the RTL through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
+| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the benches, coverage and mutants through sign-off, the whole flow from the RTL through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, equivalence of the routed netlist, and for revision 1.4 the patched model's tests, the patched benches and coverage on the patched RTL, the ECO on the flow's database and its equivalence checks |
 | `make cases` | Writes the bench cases from the reference model |
 | `make base` | Builds release 1.2 from commit 1b5078c with that commit's own flow and checks its database, DEF and netlist against the release hashes. Sign-off holds the outline and the pins to its DEF |
 | `make synth`, `floorplan`, `place`, `groute`, `cts`, `route` | Flow stages from the RTL, each redone only when the content of its inputs changes |
 | `make eco`, `gds` | Repair timing on the extracted wires of the route stage's database and route the changed nets again, write the spare table, then stream the layout |
-| `make signoff` | Builds release 1.2 (`make base`) and the layout to GDS, synthesizes the RTL for the equivalence check, writes the LEF and Liberty views, and runs the whole sign-off and the project's own checks |
-| `make release-run` | After `make signoff`, the release run of the sign-off command on the same build. Sign-off runs on one build take a lock and run one at a time |
-| `make views` | Writes the abstract LEF and the Liberty at SS, TT and FF, which sign-off compares with the copies in `views/` |
-| `make handoff` | After `make signoff`, writes the hand-off into `build/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, both modes' constraints and the three power reports, and the pin, clock and power tables of the integration notes |
+| `make signoff` | Builds release 1.2 (`make base`), the 1.3 layout to GDS and the revision 1.4 ECO on it, synthesizes the RTL and the patched RTL for the equivalence checks, writes the LEF and Liberty views of both layouts, and runs the whole sign-off and the project's own checks of the main configuration (the 1.3 layout) and then of the ECO configuration (`signoff/bachata_knn_eco14.toml`) |
+| `make release-run` | After `make signoff`, the release runs of both configurations on the same build, one after the other. Sign-off runs on one build take a lock and run one at a time |
+| `make patched`, `patched-model` | Applies the revision 1.4 patches in `eco/release_1_4/` to a copy of the RTL, model, benches and cases in `build/patched`, and runs the patched model's tests and case check there |
+| `make eco14`, `eco14-synth`, `eco14-equiv` | Checks the rebuilt 1.3 database against its release hashes, runs the revision 1.4 ECO on a copy and streams it; synthesizes the patched RTL; proves the patched RTL equal to that synthesis |
+| `make views`, `eco14-views` | Write the abstract LEF and the Liberty at SS, TT and FF of the 1.3 layout and of the ECO'd layout, which sign-off compares with the copies in `views/release-1.3/` and `views/` |
+| `make handoff` | After `make signoff`, writes the hand-off of the released ECO'd layout into `build/eco14/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, both modes' constraints and the three power reports, and the pin, clock and power tables of the integration notes |
 | `make congestion` | Maps the route stage's first global route, with the overflowing edges and their nets by kind |
 | `make equiv` | Proves the routed netlist equal to the RTL, with scan held off |
 | `make margin-rtl11`, `margin-adjust30` | Margin builds on the same floorplan and flow, each in its own folder under `build/`: the release 1.1 RTL (from commit a520a25) through the whole flow to the routed database, and the 1.2 RTL with a global-route layer adjustment of 0.30 through the route stage's global route and its repair, without detailed routing (`make route-global`) |
-| `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs and their ratios, and the gating and SLVT shares |
+| `make own-checks`, `own-checks-eco14` | Scan shift through every chain, the four-state reset check, the three power runs and their ratios, and the gating and SLVT shares, of the 1.3 layout and of the ECO'd layout with the patched RTL and benches |
 | `make picture` | Draws `doc/layout.png` from the routed DEF |
 
 `build/` is a scratch folder and is never committed. The flow runs with a
