@@ -425,7 +425,7 @@ The patched model sets the flag in its expected words, and its tests check
 the flag against the count for 0, 1 and 24 elisions and for random queries,
 with bits 47 and 39:37 zero. The regenerated cases carry the flag in
 ``test=elision`` (494 of 800 words), ``test=resetsweep`` (8) and
-``test=resets`` (1). The patched top-level testbench reads the patched cases
+``test=resets`` (1), as the patched generator counts them. The patched top-level testbench reads the patched cases
 and checks on every word, besides the model's expected word, that bit 46
 equals (bits 28:24 != 0) and that bits 47 and 39:37 are zero, so that a wrong
 expected word cannot hide a fault. The patched lane testbench expects
@@ -475,10 +475,11 @@ they contend for the same bank in every cycle:
 ``test=elision`` catches that fault instead. ``rst_n`` never falls while a
 word is held back.
 
-Coverage of the patched RTL is 100% of lines (919) and 99.4% of branches (335
-of 337), with the same two branches missed as in 1.3. The mutant draw gave 29
-of 30 and 20 of 20, with the 1.3 survivor, and none of its mutants fell in the
-flag logic, so the faults below stand in for them.
+In the release runs of the ECO configuration (run records, Release 1.4),
+coverage of the patched RTL is 100% of lines and 99.4% of branches, with the
+same two branches missed as in 1.3. The mutant draw gave 29 of 30 and 20 of
+20, with the 1.3 survivor, and none of its mutants fell in the flag logic, so
+the faults below stand in for them.
 
 .. list-table::
    :header-rows: 1
@@ -520,5 +521,9 @@ flag logic, so the faults below stand in for them.
      - all seven runs
 
 Sign-off's fault check of the ECO configuration names the top-level
-testbench's run for each fault. The other columns were run apart from
-sign-off.
+testbench's run for each fault, and caught all six in the release runs. The
+other columns come from runs of the patched benches on each faulted copy,
+made apart from sign-off when the faults were written, on the first RTL
+patch. The flag faults were written again for the revised patch (run
+records, change request for revision 1.4), and only the sign-off column was
+run on them since.

@@ -346,6 +346,39 @@ and are estimates.
      - 11,490
      - 76,381
 
+   * - `change-1.4`_
+     - a23832c
+     - gate-level plan, reviewed, and placement estimate
+     - +51.6 (flag)
+     - n/a
+     - +29.1 (scan hop)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - `eco-1.4-trials`_
+     - 89b0533
+     - routing method and spare choice on scratch ECOs, sign-off slack
+     - +43.8
+     - 0
+     - +2.0
+     - n/a (21 nets routed again)
+     - 0 (router)
+     - 11,490
+     - 76,381
+
+   * - `release-1.4`_
+     - c980aac
+     - whole sign-off of both configurations and their release runs, SIGNOFF PASS, hand-off
+     - +43.8
+     - 0
+     - +2.0
+     - 70 / 24 (1.3 layout)
+     - 0 (deck)
+     - 11,490
+     - 76,381
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -371,3 +404,6 @@ sign-off command's figure.
 .. _equiv-1.2: equiv-1.2.rst
 .. _signoff-6: signoff-6.rst
 .. _release-1.3: release-1.3.rst
+.. _change-1.4: change-1.4.rst
+.. _eco-1.4-trials: eco-1.4-trials.rst
+.. _release-1.4: release-1.4.rst

@@ -15,86 +15,88 @@ and with signal and supply wiring hidden: the eight point banks in one row
 along the north edge, in four mirrored pairs around their pin channels, the
 node banks in two facing stacks in the lower middle, and the lanes, the
 crossbars and the loader in the rows below the banks. `make picture` draws
-it from the routed DEF.
+it from the routed DEF of the 1.3 layout, which the release 1.4 ECO changed
+in 21 nets' wiring only.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit b020f53. It is a new layout of the unchanged
-1.2 RTL in the same footprint, on a floorplan that routes the RTL from
-scratch, as a respin or a derivative would need. For the parent, the pins
-and the LEF are unchanged: the outline, every pin's layer, shape and place,
-and `views/bachata_knn.lef` are those of release 1.2, byte for byte, and
-sign-off holds the ports, pins, pin order and outline to the release 1.2 DEF
-with `[frozen]`. The timing views, the power figures, the netlists, the
-parasitics and the GDS are new, so the parent must take the new Liberty,
-clock and power tables ([doc/integration.rst](doc/integration.rst)). The
-host sees no change: `INFO` still reads 0x1208.
+Release 1.4 is commit c980aac. It is a metal-only ECO on the release 1.3
+layout, whose base layers the parent has frozen, and it changes the function
+for the host in two ways ([doc/integration.rst](doc/integration.rst),
+Revision 1.4):
+
+- `result_tdata[46]` is the approximate flag, high when the query's elided
+  count in bits 28:24 is not zero, so that a result router can tell exact
+  answers from approximate ones on one bit.
+- `INFO` reads 0x1408 (revision 0x14).
+
+In the layout, every cell of release 1.3, the spare cells included, keeps
+its type and place. Seven spare cells make the flag and its flop, group 10's
+ties set the two revision bits that change, and the old ties and the old
+bit-46 flop stay in place with their outputs open. Only the 21 nets that
+the change touches were routed again, while every other wire was held, and
+the supply mesh is unchanged. The outline, the pins and the LEF are those of
+release 1.3 byte for byte; the Liberty views are new, since bit 46 now has a
+clock-to-output arc of its own. The gate-level plan, its review and the
+change request are in [runs/change-1.4.rst](runs/change-1.4.rst).
+
+The ECO'd layout has its own sign-off configuration,
+`signoff/bachata_knn_eco14.toml`, with the same locked limits. It checks the
+patched RTL, benches and cases, which `make patched` makes from the patches
+in `eco/release_1_4/`, and holds the base layers, ports, pins, pin order,
+outline and the layers of the supply mesh to the release 1.3 DEF with
+`[frozen]`. The main configuration, `signoff/bachata_knn.toml`, still signs
+off the 1.3 layout unchanged, and `make signoff` runs both. The 1.3 RTL,
+model, benches, cases and flow are unchanged, so the 1.3 layout still builds
+from this commit, release 1.2 from 1b5078c, release 1.1 from a520a25 and
+release 1.0 from 73f4295.
 
 A clean clone of the release commit, with an empty build folder, gave
-SIGNOFF PASS in the whole sign-off run of `make signoff` and in the release
-run made alone after it, and `make handoff` wrote every view. The runs are
-recorded in [runs/release-1.3.rst](runs/release-1.3.rst), and the figures
-below come from the sixth whole sign-off run (`signoff-6` in
-[runs/README.rst](runs/README.rst)) and the release runs. Release 1.2 still
-builds from commit 1b5078c, release 1.1 from a520a25 and release 1.0 from
-73f4295; `make base` builds 1.2 and checks it against its release hashes.
+SIGNOFF PASS in the whole sign-off run of both configurations (`make
+signoff`, with the project's own checks on both netlists) and in the release
+run of each configuration, made one after the other, and `make handoff`
+wrote every view of the ECO'd layout. The runs are recorded in
+[runs/release-1.4.rst](runs/release-1.4.rst), and the figures below come from
+the ECO configuration's runs there (`release-1.4` in
+[runs/README.rst](runs/README.rst)). The figures of the 1.3 layout in the same
+clone are those of `release-1.3`.
 
-What changed in the layout ([doc/specification.rst](doc/specification.rst),
-Floorplan, and [runs/floorplan-1.3.rst](runs/floorplan-1.3.rst)):
-
-- The point banks stand in one row along the north edge, where the loads
-  enter. The arbiter has a fence of its own under the middle of the row,
-  below a band kept free of macros for the buses along the row, and the node
-  banks stand half way down among the lanes, in two facing stacks around the
-  node crossbar.
-- The lanes, the point crossbar, the loader and the result collector are
-  not fenced, so the placer draws each lane's share of the crossbar's and
-  the collector's AND-OR trees toward that lane.
-- Every M5 strap keeps its via stacks to every second rail all over the
-  core, and the VDD and VSS straps on M5 stand half a pitch apart. The mesh
-  on M8 and M9, and so the supply pins, did not change.
-- The flow places 36 groups of spare cells itself after global placement,
-  listed in `eco/spare_cells.csv` ([eco/README.rst](eco/README.rst)).
-- Synthesis keeps the RTL's register names on the flops, and the flow check
-  holds every synthesized flop to its name in the final netlist.
-
-The routability targets are missed. The release build overflows by
-70 tracks at the route stage's first global route and by 24
-when detailed routing starts (against 442 and 389 for the 1.2 RTL on the old
-floorplan), and detailed routing ends with 0 violations. The margin builds
-give 58 and 13 tracks for the 1.1 RTL and 286 and
-88 for the 1.2 RTL at a layer adjustment of 0.30, where the target is
-0 when detailed routing starts. What limits all three is the horizontal
-tracks in the lane field: in the fixed outline the lanes and the unfenced
-units fill the open rows to 67% by synthesized area, and the horizontal
-layers there carry 76% of their tracks against 56% on the vertical ones.
+The routability targets of release 1.3 are still missed, since the base
+layers are 1.3's. That layout overflows by 70 tracks at the route stage's
+first global route and by 24 when detailed routing starts, and detailed
+routing ends with 0 violations. What limits it is the horizontal tracks in
+the lane field, which the lanes and the unfenced units fill in the fixed
+outline ([runs/floorplan-1.3.rst](runs/floorplan-1.3.rst)).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +43.8 ps at SS, hold +2.0 ps at FF, both modes | signoff-6, release-1.3 |
-| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run (shift setup 3.47 ns) | signoff-6, release-1.3 |
-| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-6, release-1.3 |
-| About 80,000 placed cells, `LANES` 4 to 10 | 76,381 standard cells at `LANES` = 8, 1,827 of them hold buffers and 396 spare cells | signoff-6, release-1.3 |
-| SLVT at most 35% of cells | 14.5% | signoff-6, release-1.3 |
-| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 63.0% at the start, 71.7% routed; outline, pins and LEF of release 1.2 | signoff-6, release-1.3 (goals and frozen checks) |
-| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check, and unchanged since 1.1 (frozen check) | signoff-6, release-1.3 |
-| Static IR drop at most 3% per rail | VDD 1.38%, VSS 1.78%, fed from the parent's bumps | signoff-6, release-1.3 |
-| Idle standard-cell power at most 15% of full load | 5.5% (2.3 of 42.7 mW, estimate) | signoff-6, release-1.3 |
-| Two lanes at a quarter rate at most 40% of full load | 31.7% (13.5 of 42.7 mW, estimate) | signoff-6, release-1.3 |
-| At least 90% of flops behind clock gates | 99.2% of `clk` flops, 91.8% of `hclk` flops | signoff-6, release-1.3 |
-| DRC and LVS | 0 violations, LVS clean | signoff-6, release-1.3 |
+| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +43.8 ps at SS, hold +2.0 ps at FF, both modes; the flag's paths +83.2 ps at SS and its port +152.8 ps against 330 ps | release-1.4, eco-1.4-trials |
+| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run (shift setup 3.47 ns) | release-1.4 |
+| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | release-1.4 |
+| About 80,000 placed cells, `LANES` 4 to 10 | 76,381 standard cells at `LANES` = 8, 1,827 of them hold buffers and 396 spare cells, 9 of them used | release-1.4 |
+| SLVT at most 35% of cells | 14.5% | release-1.4 |
+| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 63.0% at the start, 71.7% routed; outline, pins and LEF of release 1.3 and 1.2 | release-1.4 (goals and frozen checks) |
+| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check, and unchanged since 1.1 (frozen check) | release-1.4 |
+| Metal-only change on the frozen 1.3 base layers | base layers, ports, pins, pin order, outline and the supply layers V7 to M9 unchanged; 23 nets rerouted | release-1.4 (frozen check) |
+| Static IR drop at most 3% per rail | VDD 1.38%, VSS 1.78%, fed from the parent's bumps | release-1.4 |
+| Idle standard-cell power at most 15% of full load | 5.5% (2.3 of 42.7 mW, estimate) | release-1.4 |
+| Two lanes at a quarter rate at most 40% of full load | 31.7% (13.5 of 42.7 mW, estimate) | release-1.4 |
+| At least 90% of flops behind clock gates | 99.2% of `clk` flops, 91.8% of `hclk` flops | release-1.4 |
+| DRC and LVS | 0 violations, LVS clean | release-1.4 |
 | No overflow before detailed routing | 70 tracks at the first global route, 24 when detailed routing starts, 0 router violations (missed) | signoff-6 build, floorplan-1.3 |
-| Line and branch coverage at least 90% | 100% and 99.4% | signoff-6, release-1.3 |
-| Mutants | 29 of 30 caught, 20 of 20 control, and 6 of 6 faults in the revision 1.2 logic | signoff-6, release-1.3 |
+| Line and branch coverage at least 90% | 100% and 99.4% of the patched RTL | release-1.4 |
+| Mutants | 29 of 30 caught, 20 of 20 control, and 6 of 6 faults in the revision 1.4 logic | release-1.4 |
 
 Power at TT is 113.2 mW for the workload run by the sign-off command, of
 which the SRAMs are estimated at about 74 mW. Standard-cell power is
-39.0 mW there, against 38.5 mW in release 1.2.
+39.0 mW there, as in release 1.3.
 
 The RTL is frozen at commit d4ca3f3. Since then an RTL change needs a reason
 from a report, a review finding or a failing test, recorded in `runs/`. The
-one change since, for revision 1.2, is recorded in
-[runs/change-1.2.rst](runs/change-1.2.rst). Release 1.3 changes no RTL.
+change for revision 1.2 is recorded in
+[runs/change-1.2.rst](runs/change-1.2.rst), and release 1.3 changed no RTL.
+The change for revision 1.4 is a patch to a copy of the 1.3 RTL, recorded in
+[runs/change-1.4.rst](runs/change-1.4.rst).
 
 ## Sign-off runs one at a time
 
