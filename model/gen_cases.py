@@ -313,6 +313,23 @@ def mixed_queries(rng, count, nodes, anchors):
     return queries
 
 
+def contending_queries(nodes, rng, count, first_id=0):
+    """Queries whose home buckets lie in consecutive banks, each with both
+    candidates at levels 0 to 4, so that its three buckets start in one
+    bank. Sent back to back to idle lanes, lane k starts its scan one cycle
+    after lane k - 1 and asks for the same bank in every cycle, so at
+    deferral limit 0 the later lanes lose most of their reads."""
+    queries = []
+    first_bank = rng.randrange(8)
+    while len(queries) < count:
+        coords = [rng.randrange(-RANGE, RANGE) for _ in range(3)]
+        home, planes = home_path(nodes, coords)
+        levels = sorted(range(8), key=lambda level: (abs(planes[level]), level))[:2]
+        if home % 8 == (first_bank + len(queries)) % 8 and max(levels) <= 4:
+            queries.append(pack_point(first_id + len(queries), *coords))
+    return queries
+
+
 class Case:
     def __init__(self, name, clk_first, hclk_first, lanes=8):
         self.name = name
@@ -925,18 +942,106 @@ def case_regs():
     return case
 
 
+def case_approximate():
+    rng = random.Random(113)
+    case = Case("approximate", 160, 1450)
+    case.power_up()
+    bench = case.bench
+    case.read(case.first_hclk, 0x014)
+    case.read(case.first_hclk + 1, 0x008)
+    nodes, buckets = full_tile(rng)
+    beats = tile_beats(nodes, buckets, rng)
+    case.load(beats)
+    bursts = []
+
+    def burst(cycle):
+        first_id = 0x100 * len(bursts)
+        for data in contending_queries(nodes, rng, 16, first_id):
+            case.query(data, earliest=cycle)
+        bursts.append(cycle)
+
+    def set_limit(cycle, value):
+        hclk = case.hclk_cycle(bench.clk_time(cycle))
+        case.write(hclk, 0x008, value)
+        case.read(hclk + 1, 0x008)
+
+    # deferral limit 15, under which no read is elided
+    start = case.first_clk + 1100
+    burst(start)
+
+    # limit 0, with the results held back while flagged words wait
+    set_limit(start + 250, 0)
+    burst(start + 300)
+    case.hold_ready(start + 360, start + 430, 0)
+
+    # limit 2
+    set_limit(start + 550, 2)
+    burst(start + 600)
+
+    # rst_n in the middle of a burst at limit 0, then the tile again
+    set_limit(start + 850, 0)
+    burst(start + 900)
+    release = case.reset(bench.clk_time(start + 960), RESET_LENGTH, 1)
+    reload = case.clk_cycle(release) - 1
+    case.load(beats, earliest=reload)
+    after = reload + 1100
+    burst(after)
+
+    # hresetn in the middle of a burst at limit 0, which sets the limit
+    # back to 15, and INFO read in the first cycle after it
+    burst(after + 300)
+    release = case.reset(bench.clk_time(after + 360), HRESET_LENGTH, 2)
+    first = bench.hclk_cycle_at(release)
+    case.read(first, 0x014)
+    case.read(first + 1, 0x008)
+    burst(after + 600)
+    set_limit(after + 850, 0)
+    burst(after + 900)
+
+    watch = FlagWatch(case)
+    case.run(after + 1300, observe=watch)
+    assert watch.waiting > 0
+
+    # Each burst at limit 0 sent to idle lanes, before and after the resets,
+    # gives words with none, one and all 24 of their reads elided.
+    elided = [[] for _ in bursts]
+    for _cycle, word in case.results:
+        result = unpack_result(word)
+        elided[result["id"] >> 8].append(result["elided"])
+    assert max(elided[0] + elided[6]) == 0
+    for index in (1, 4, 7):
+        assert {0, 1, 24} <= set(elided[index]), (index, elided[index])
+    return case
+
+
+class FlagWatch:
+    """Counts the cycles in which a word with the approximate flag waits
+    on result_tready."""
+
+    def __init__(self, case):
+        self.case = case
+        self.waiting = 0
+
+    def __call__(self, bench, cycle):
+        compute = bench.compute
+        ready = self.case.ready[cycle] if cycle < len(self.case.ready) else 1
+        if compute.result_valid and (compute.result_data >> 46) & 1 and not ready:
+            self.waiting += 1
+
+
 def generate():
     workload = case_workload()
     cases = [workload, case_idle(), case_twolane(workload.rate), case_elision(), case_empty(),
              case_config(), case_backpressure(), case_loaderr(), case_fourthbest(),
-             case_resets(), case_resetsweep(), case_regs()]
+             case_resets(), case_resetsweep(), case_regs(), case_approximate()]
     return cases
 
 
 def summary(case):
     words = [unpack_result(word) for _cycle, word in case.results]
-    line = "%-13s results %5d  cycles %6d  elided %5d" % (
-        case.name, len(words), case.length, sum(word["elided"] for word in words))
+    line = "%-13s results %5d  cycles %6d  elided %5d  approximate %4d" % (
+        case.name, len(words), case.length, sum(word["elided"] for word in words),
+        sum(word["approximate"] for word in words))
     if case.window[1]:
         line += "  lane_evals_per_cycle %.4f" % case.figure()
     return line

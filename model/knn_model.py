@@ -29,7 +29,7 @@ DEFER_LIMIT = 0x008
 STATUS = 0x00C
 SNAPSHOT = 0x010
 INFO = 0x014
-REVISION = 0x12  # INFO bits 15:8, major in 15:12 and minor in 11:8
+REVISION = 0x14  # INFO bits 15:8, major in 15:12 and minor in 11:8
 COUNTER_BASE = 0x020
 
 # Counter order, as in the register map
@@ -80,6 +80,8 @@ def squared_distance(a, b):
 
 def pack_result(ident, entries, elided, granted, visited, lane):
     word = (ident & 0xFFFF) | len(entries) << 16 | elided << 24 | granted << 32 | visited << 40 | lane << 42
+    if elided:
+        word |= 1 << 46
     for index, (distance, _address, point_id) in enumerate(entries):
         word |= point_id << (48 + 52 * index) | distance << (64 + 52 * index)
     return word
@@ -99,6 +101,7 @@ def unpack_result(word):
         "points": (word >> 32) & 31,
         "visited": (word >> 40) & 3,
         "lane": (word >> 42) & 15,
+        "approximate": (word >> 46) & 1,
         "neighbours": neighbours,
     }
 

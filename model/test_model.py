@@ -8,10 +8,11 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import (build_tree, case_fourthbest, duplicate_slots,  # noqa: E402
-                       plane_tie_query, random_points, random_query, tile_beats)
+from gen_cases import (build_tree, case_fourthbest, contending_queries,  # noqa: E402
+                       duplicate_slots, plane_tie_query, random_points, random_query,
+                       tile_beats)
 from knn_model import (MAX_DISTANCE, AhbRecord, Bench, FabricDomain, arbitrate,  # noqa: E402
-                       pack_point, unpack_point, unpack_result)
+                       pack_point, pack_result, unpack_point, unpack_result)
 
 RESET = [(0, 8888, 3)]
 SNAPSHOT_READS = [0x020 + 4 * index for index in range(8)]
@@ -197,8 +198,43 @@ def test_results_carry_the_serving_lane(mixed_run):
     words = [unpack_result(word) for _cycle, word in mixed_run["results"]]
     assert [lane for _cycle, lane, _ident in moves] == [word["lane"] for word in words]
     assert {word["lane"] for word in words} == set(range(8))
+
+
+def check_flag_and_zero_bits(word):
+    elided = (word >> 24) & 31
+    assert (word >> 46) & 1 == (1 if elided else 0)
+    assert (word >> 47) & 1 == 0
+    assert (word >> 37) & 7 == 0
+
+
+@pytest.mark.parametrize("elided", [0, 1, 24])
+def test_approximate_flag_follows_the_elided_count(elided):
+    # Every other field is at its widest, to show that none of them spills into the zero bits.
+    entries = [(MAX_DISTANCE, 2047, 0xFFFF)] * 4
+    word = pack_result(0xFFFF, entries, elided, 31, 3, 15)
+    assert (word >> 24) & 31 == elided
+    check_flag_and_zero_bits(word)
+
+
+def test_approximate_flag_on_random_queries(mixed_run):
+    flags = []
     for _cycle, word in mixed_run["results"]:
-        assert (word >> 37) & 7 == 0 and (word >> 46) & 3 == 0
+        check_flag_and_zero_bits(word)
+        flags.append((word >> 46) & 1)
+    assert 0 < sum(flags) < len(flags)
+
+
+def test_approximate_flag_under_contention():
+    """Contending queries at deferral limit 0 give words with none, one and
+    all 24 of their point reads elided."""
+    nodes, _buckets, beats, rng = make_tile(1, mixed=False)
+    queries = [(0, data) for data in contending_queries(nodes, rng, 16)]
+    bench = Bench()
+    results = bench.run(1600, queries, loads_of(beats), configure(limit=0), RESET)
+    assert len(results) == 16
+    assert {0, 1, 24} <= {(word >> 24) & 31 for _cycle, word in results}
+    for _cycle, word in results:
+        check_flag_and_zero_bits(word)
 
 
 def heavy_traffic(lanes, limit, cycles=2600):
@@ -426,7 +462,7 @@ def test_info_reads_lanes_and_revision():
     idle = {"hsel": 0, "htrans": 0, "hwrite": 0, "hsize": 2, "haddr": 0, "hwdata": 0}
     read = dict(idle, hsel=1, htrans=2, haddr=0x014)
     fabric.clock(read, 1, compute)
-    assert (fabric.hreadyout, fabric.hrdata) == (1, 0x1208)
+    assert (fabric.hreadyout, fabric.hrdata) == (1, 0x1408)
 
 
 def test_load_errors():

@@ -4,12 +4,13 @@
 module bachata_knn_lane_tb;
 
   localparam int LANES = 8;
-  localparam logic [31:0] INFO_VALUE = 32'h0000_1208;
+  localparam logic [31:0] INFO_VALUE = 32'h0000_1408;
   localparam int TILE_BEATS = 1088;
   localparam string TILE_FILE = "tests/cases/workload/load.hex";
 
   // Register addresses
   localparam logic [11:0] LANE_ENABLE = 12'h000;
+  localparam logic [11:0] DEFER_LIMIT = 12'h008;
   localparam logic [11:0] STATUS = 12'h00C;
   localparam logic [11:0] INFO = 12'h014;
 
@@ -231,6 +232,7 @@ module bachata_knn_lane_tb;
   logic [LANES-1:0] allowed_lanes [int];
   int result_order[$];
   int results_taken = 0;
+  int approximate_taken = 0;
   logic [LANES-1:0] lanes_seen = '0;
   logic [15:0] next_id = 16'h0100;
 
@@ -264,9 +266,14 @@ module bachata_knn_lane_tb;
     end
     if (lane < LANES)
       lanes_seen[lane] = 1'b1;
-    if (word[39:37] != 3'd0 || word[47:46] != 2'd0)
-      fail($sformatf("cycle %0d: query 0x%h has bits 39:37 = %b and 47:46 = %b, not zero",
-                     cycle, word[15:0], word[39:37], word[47:46]));
+    if (word[39:37] != 3'd0 || word[47] != 1'b0)
+      fail($sformatf("cycle %0d: query 0x%h has bits 39:37 = %b and 47 = %b, not zero",
+                     cycle, word[15:0], word[39:37], word[47]));
+    if (word[46] !== (|word[28:24]))
+      fail($sformatf("cycle %0d: query 0x%h has the approximate flag %b with %0d elided reads",
+                     cycle, word[15:0], word[46], word[28:24]));
+    if (word[46] === 1'b1)
+      approximate_taken++;
     if (result_order.size() > 0) begin
       if (id != result_order[0])
         fail($sformatf("cycle %0d: result of query 0x%h taken where query 0x%h was due", cycle, word[15:0],
@@ -725,7 +732,11 @@ module bachata_knn_lane_tb;
     if (result_order.size() != 0)
       fail($sformatf("%0d results missing from the ordered run", result_order.size()));
 
-    // All lanes at once, held until every lane has finished
+    // All lanes at once, held until every lane has finished. With a deferral
+    // limit of 0 every lost bank conflict elides a read, so approximate words
+    // come out as well.
+    bus_write(DEFER_LIMIT, 32'h0);
+    wait_configuration();
     set_lanes('1);
     ready_mode = READY_HELD;
     send_batch('1);
@@ -852,8 +863,8 @@ module bachata_knn_lane_tb;
     // Every run ends with a read of INFO
     hclk_step();
     bus_read(INFO, INFO_VALUE);
-    $display("Test %s: %0d results in %0d clk cycles, the last rising edge at %0d ps", test_name, results_taken, cycle,
-             clk_rise_time);
+    $display("Test %s: %0d results (%0d approximate) in %0d clk cycles, the last rising edge at %0d ps", test_name,
+             results_taken, approximate_taken, cycle, clk_rise_time);
     end_run();
   end
 

@@ -406,6 +406,9 @@ module bachata_knn_tb;
   bit result_stalled;
   logic [255:0] result_held;
   longint window_points;
+  int approximate_words;
+  int approximate_held_cycles;
+  logic [31:0] elided_counts_seen;
 
   function automatic bit ready_in_cycle(input longint cycle);
     logic [15:0] index;
@@ -437,12 +440,14 @@ module bachata_knn_tb;
     reserved[23:19] = '1;
     reserved[31:29] = '1;
     reserved[39:37] = '1;
-    reserved[47:42] = '1;
+    reserved[47] = 1'b1;
     show_field("query ID", 36'(expected[15:0]), 36'(actual[15:0]), 1'b1);
     show_field("neighbours", 36'(expected[18:16]), 36'(actual[18:16]), 1'b0);
     show_field("elided", 36'(expected[28:24]), 36'(actual[28:24]), 1'b0);
     show_field("evaluated", 36'(expected[36:32]), 36'(actual[36:32]), 1'b0);
     show_field("visited", 36'(expected[41:40]), 36'(actual[41:40]), 1'b0);
+    show_field("lane", 36'(expected[45:42]), 36'(actual[45:42]), 1'b0);
+    show_field("approximate", 36'(expected[46]), 36'(actual[46]), 1'b0);
     for (int i = 0; i < 4; i++) begin
       show_field($sformatf("neighbour %0d point ID", i), 36'(expected[52*i+48 +: 16]), 36'(actual[52*i+48 +: 16]), 1'b1);
       show_field($sformatf("neighbour %0d distance", i), expected[52*i+64 +: 36], actual[52*i+64 +: 36], 1'b0);
@@ -451,9 +456,25 @@ module bachata_knn_tb;
       $display("  * zero bits               expected 0x%h  got 0x%h", expected & reserved, actual & reserved);
   endtask
 
+  // The flag and the zero bits are judged on the word alone as well, so that
+  // an expected word with the same mistake cannot hide them.
+  task automatic check_word_fields(input longint cycle, input logic [255:0] word);
+    if (word[46] !== (|word[28:24]))
+      report_error($sformatf("result %0d (query ID 0x%h) taken in cycle %0d has the approximate flag %b with %0d elided reads",
+                             results_seen, word[15:0], cycle, word[46], word[28:24]));
+    if (word[47] !== 1'b0 || word[39:37] !== 3'b000)
+      report_error($sformatf("result %0d (query ID 0x%h) taken in cycle %0d has bit 47 %b and bits 39:37 %b, not zero",
+                             results_seen, word[15:0], cycle, word[47], word[39:37]));
+    if (word[46] === 1'b1)
+      approximate_words++;
+    if (!$isunknown(word[28:24]))
+      elided_counts_seen[word[28:24]] = 1'b1;
+  endtask
+
   task automatic take_result(input longint cycle, input logic [255:0] word);
     logic [287:0] record;
     longint expected_cycle;
+    check_word_fields(cycle, word);
     if (results_seen >= result_count) begin
       report_error($sformatf("result taken in cycle %0d (query ID 0x%h) beyond the %0d expected", cycle, word[15:0], result_count));
     end else begin
@@ -527,6 +548,8 @@ module bachata_knn_tb;
         report_error($sformatf("cycle %0d: result_tvalid or result_tdata changed before the word was taken", cycle));
       if (result_tvalid === 1'b1 && result_ready)
         take_result(cycle, result_tdata);
+      if (result_tvalid === 1'b1 && !result_ready && result_tdata[46] === 1'b1)
+        approximate_held_cycles++;
       result_stalled = result_tvalid === 1'b1 && !result_ready;
       result_held = result_tdata;
     end
@@ -546,6 +569,9 @@ module bachata_knn_tb;
     result_stalled = 1'b0;
     result_held = '0;
     window_points = 0;
+    approximate_words = 0;
+    approximate_held_cycles = 0;
+    elided_counts_seen = '0;
     wait (case_loaded);
     now = 0;
     edge_time = clk_first;
@@ -720,6 +746,15 @@ module bachata_knn_tb;
     end
   end
 
+  function automatic string count_list(input logic [31:0] seen);
+    string text;
+    text = "";
+    for (int count = 0; count < 32; count++)
+      if (seen[count])
+        text = {text, (text.len() == 0) ? "" : " ", $sformatf("%0d", count)};
+    return (text.len() == 0) ? "none" : text;
+  endfunction
+
   // End of run
   task automatic end_run(input bit completed);
     real figure;
@@ -740,6 +775,8 @@ module bachata_knn_tb;
 
     $display("Taken: %0d of %0d queries, %0d of %0d beats, %0d of %0d results, %0d of %0d AHB records",
              query_next, query_count, load_next, load_count, results_seen, result_count, bus_done, bus_count);
+    $display("Approximate: %0d of %0d results, held %0d cycles by result_tready, elided counts %s",
+             approximate_words, results_seen, approximate_held_cycles, count_list(elided_counts_seen));
 
     if (completed && window_end != 0) begin
       figure = real'(window_points) / (real'(window_lanes) * real'(window_end - window_first));
