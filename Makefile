@@ -115,17 +115,14 @@ $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
 $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
 
-# Release 1.2 database
-# Sign-off holds the outline and the pins to release 1.2, which a parent
-# already uses. Release 1.2 is built by the flow of its own commit in a folder
-# of its own, and must equal the release build byte for byte
-# (eco/release_1_2.sha256). That flow first rebuilds release 1.1 from commit
-# a520a25 with git archive, which fails in a tree without history, so the 1.1
-# sources are put beforehand where its rule would write them. The sub-make
+# Release 1.3 database
+# Sign-off holds the outline, the pins and their order to release 1.3, which
+# a parent already uses (release 1.4 is a metal-only change of it). Release
+# 1.3 is built by the flow of its own commit in a folder of its own, and must
+# equal the release build byte for byte (eco/release_1_3.sha256). The sub-make
 # gets none of this make's variables, and runs at the release build's thread
 # count, because the database depends on it.
-BASE_COMMIT := 1b5078c
-BASE_PARENT_COMMIT := a520a25
+BASE_COMMIT := b020f53
 BASE_THREADS := 8
 BASE_DIR := $(BUILD)/base
 BASE_SOURCE := $(BASE_DIR)/src
@@ -134,12 +131,9 @@ BASE_SOURCES_TAKEN := $(BASE_DIR)/$(BASE_COMMIT).taken
 .PHONY: base
 
 $(BASE_SOURCES_TAKEN):
-	@for commit in $(BASE_COMMIT) $(BASE_PARENT_COMMIT); do \
-	    git cat-file -e "$$commit^{commit}" 2>/dev/null || { echo "base: commit $$commit is not in this repository's history"; exit 1; }; \
-	done
+	@git cat-file -e '$(BASE_COMMIT)^{commit}' 2>/dev/null || { echo "base: commit $(BASE_COMMIT) is not in this repository's history"; exit 1; }
 	rm -rf $(BASE_SOURCE)
-	mkdir -p $(BASE_SOURCE)/build/base/src
-	git archive $(BASE_PARENT_COMMIT) | tar -x -C $(BASE_SOURCE)/build/base/src
+	mkdir -p $(BASE_SOURCE)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
 	touch $@
 
@@ -147,7 +141,7 @@ base: $(BASE_SOURCES_TAKEN)
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u TOP -u BUILD -u RTL -u THREADS -u LAYOUT -u LAYER_ADJUSTMENT \
 	    make -C $(BASE_SOURCE) THREADS=$(BASE_THREADS) BUILD=build eco > $(BASE_DIR)/build.log 2>&1 \
 	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
-	cd $(BASE_FINAL) && sha256sum --check --strict $(CURDIR)/eco/release_1_2.sha256
+	cd $(BASE_FINAL) && sha256sum --check --strict $(CURDIR)/eco/release_1_3.sha256
 
 # Timing ECO on the extracted wires, and the final database
 export ECO_START := $(ROUTE_DIR)/routed.odb

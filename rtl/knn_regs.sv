@@ -47,7 +47,7 @@ module knn_regs #(
   localparam logic [9:0] INFO        = 10'h005;
   localparam logic [9:0] COUNTERS    = 10'h008;
   localparam int         DATA_WIDTH  = LANES > 4 ? LANES : 4;
-  localparam logic [7:0] REVISION    = 8'h12;
+  localparam logic [7:0] REVISION    = 8'h14;
 
   // Every transfer is answered OKAY
   assign ahb_hresp = 1'b0;

@@ -136,9 +136,12 @@ module knn_results #(
     end
   end
 
+  // Bit 46 is the approximate flag: high when the word's elided count, bits
+  // 28:24, is not zero. It is formed from the selected word and loads with
+  // the rest of the output register, so a flop drives it like every other bit.
   always_ff @(posedge gclk) begin
     if (move) begin
-      result_tdata <= selected;
+      result_tdata <= {selected[255:47], |selected[28:24], selected[45:0]};
     end
   end
 

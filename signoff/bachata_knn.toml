@@ -9,12 +9,12 @@ synth = "$build/synth/bachata_knn.v"
 def = "$build/final/bachata_knn.def"
 gds = "$build/final/bachata_knn.gds"
 
-# Outline and pins of release 1.2
-# make base builds release 1.2 from its own commit before the sign-off run.
+# Outline and pins of release 1.3
+# make base builds release 1.3 from its own commit before the sign-off run.
 [frozen]
 start = "$build/base/src/build/final/bachata_knn.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "The layout is built again from the RTL on a new floorplan in the same footprint, and the parent already holds release 1.2's LEF and pin table, so the ports, the pin shapes, their order along each edge and the outline must stay as they are in release 1.2."
+reason = "The layout is built again from the RTL in the release 1.3 floorplan, and the parent already holds the LEF and pin table of release 1.3, which release 1.4 kept, so the ports, the pin shapes, their order along each edge and the outline must stay as they are in release 1.3."
 
 # Modes
 [[mode]]
@@ -61,6 +61,15 @@ top = "bachata_knn_lane_tb"
 files = ["tb/bachata_knn_lane_tb.sv"]
 plusargs = ["+test=info", "+test=single_lane", "+test=reenable", "+test=backpressure", "+test=compute_reset", "+test=fabric_reset", "+test=both_resets"]
 
+# Directed run of the approximate flag
+# The main bench already has the twelve runs that a bench may have, so this
+# case runs as a bench of its own with the same top.
+[[extra_bench]]
+top = "bachata_knn_tb"
+files = ["tb/bachata_knn_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=approximate"]
+
 # Port assumptions beyond the locked budgets
 # Every port is driven by a BUFx4 of the main Vt and sees 4 fF (Integration
 # notes, Port timing). hresetn is a synchronous input on hclk with the AHB-Lite
@@ -97,23 +106,21 @@ output_ns = [0.0, 1.0]
 
 # Hand-off views
 # make views writes them from the routed database before the sign-off run,
-# and the committed copies must equal them. The 1.3 layout's Liberty views
-# are kept in views/release-1.3, since views/ holds those of the released
-# revision 1.4 ECO, and the LEF is the same for both.
+# and the committed copies must equal them.
 [[rebuilt]]
 committed = "views/bachata_knn.lef"
 built = "$build/handoff/bachata_knn.lef"
 
 [[rebuilt]]
-committed = "views/release-1.3/bachata_knn_ss.lib"
+committed = "views/bachata_knn_ss.lib"
 built = "$build/handoff/bachata_knn_ss.lib"
 
 [[rebuilt]]
-committed = "views/release-1.3/bachata_knn_tt.lib"
+committed = "views/bachata_knn_tt.lib"
 built = "$build/handoff/bachata_knn_tt.lib"
 
 [[rebuilt]]
-committed = "views/release-1.3/bachata_knn_ff.lib"
+committed = "views/bachata_knn_ff.lib"
 built = "$build/handoff/bachata_knn_ff.lib"
 
 # Spare table
@@ -274,7 +281,7 @@ figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 40.64
 
-# Faults in the revision 1.2 logic
+# Faults in the lane field and the revision
 [[fault]]
 patch = "tests/faults/lane_six_index_bit.patch"
 fails = "bench"
@@ -298,3 +305,30 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/revision_wrong_bits.patch"
 fails = "bench"
+
+# Faults in the approximate flag and the revision 1.4 bits
+# Each names the main bench's run that must catch it. Only test=elision has
+# words with exactly 16 elided reads, which the four-bit fault marks exact.
+[[fault]]
+patch = "tests/faults/approximate_four_bits.patch"
+fails = "bench:run/test=elision"
+
+[[fault]]
+patch = "tests/faults/approximate_inverted.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/approximate_on_bit47.patch"
+fails = "bench:run/test=elision"
+
+[[fault]]
+patch = "tests/faults/approximate_one_late.patch"
+fails = "bench:run/test=elision"
+
+[[fault]]
+patch = "tests/faults/revision_bit9_high.patch"
+fails = "bench:run/test=regs"
+
+[[fault]]
+patch = "tests/faults/revision_bit10_low.patch"
+fails = "bench:run/test=regs"
