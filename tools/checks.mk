@@ -11,9 +11,6 @@ CELL_DIR = $(BUILD)/cells
 SCAN_DIR = $(BUILD)/scan
 RESET_DIR = $(BUILD)/reset
 POWER_DIR = $(BUILD)/power
-# The main bench and its cases, which the power runs replay
-POWER_BENCH ?= tb/bachata_knn_tb.sv
-CASE_DIR ?= tests/cases
 SRAM_MODELS = $(sort $(wildcard models/*.v))
 
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -92,11 +89,11 @@ power-reports: $(CELL_DIR)/cells.f
 	rm -f $(POWER_DIR)/*.rpt
 	@test -f $(CHECK_NETLIST) || { echo "POWER RATIOS FAIL: no $(CHECK_NETLIST)"; exit 1; }
 	for run in workload idle twolane; do \
-		read start_ps end_ps first end < <(python3 scripts/power_ratios.py window $$run --cases $(CASE_DIR)) || continue; \
+		read start_ps end_ps first end < <(python3 scripts/power_ratios.py window $$run) || continue; \
 		log=$(POWER_DIR)/$$run.sim.log; \
 		begin=$$(date +%s); \
 		$(call simulate,-nospecify -initreg random:$(POWER_SEED) -f $(CELL_DIR)/cells.f $(CHECK_NETLIST) \
-			$(POWER_BENCH) tb/power_tb.sv --top power_tb --cache $(POWER_DIR)/cache +test=$$run +window_end_ps=$$end_ps \
+			tb/bachata_knn_tb.sv tb/power_tb.sv --top power_tb --cache $(POWER_DIR)/cache +test=$$run +window_end_ps=$$end_ps \
 			--activity $(POWER_DIR)/$$run.nets.saif --activity-scope power_tb.bench.dut \
 			--activity-from $$start_ps,$$log); \
 		echo "$$run: simulated to clk cycle $$end in $$(( $$(date +%s) - begin )) s, exit $$status"; \

@@ -8,26 +8,21 @@ EQUIV_LIBS := $(shell echo 'source flow/settings.tcl; puts [dict get $$corner_li
 # the chains, are taken off the reference and off a copy of the netlist.
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with its inputs one folder below.
-# $(call equivalence,RTL,NETLIST,SYNTHESIS_FOLDER,FOLDER)
-define equivalence
-	rm -rf $(4)
-	mkdir -p $(4)/in
+equiv: $(FINAL_DIR)/$(TOP).def
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    --findings $(4)/in/reference.found -o $(4)/in/reference.v $(1) \
-	    > $(4)/reference.log 2>&1
+	    --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(RTL) \
+	    > $(EQUIV_DIR)/reference.log 2>&1
 	perl -0pe 's/,\s*scan_out(?=\s*\))//; s/\boutput\s+(\[\d+:\d+\]\s+)?scan_out;/wire $$1scan_out;/' \
-	    $(2) > $(4)/in/final.v
+	    $(FINAL_DIR)/$(TOP).v > $(EQUIV_DIR)/in/final.v
 	{ cat tools/equiv.yaml; \
 	  echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/final.v', 'in/reference.v.boxes']"; \
-	  echo "hints: ['$(realpath $(3))/hints']"; \
+	  echo "hints: ['$(realpath $(SYNTH_DIR))/hints']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "liberty_files:"; \
-	  printf "  - '%s'\n" $(EQUIV_LIBS); } > $(4)/job.yaml
-	cd $$(realpath $(4)) && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; }; \
+	  printf "  - '%s'\n" $(EQUIV_LIBS); } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; }; \
 	    grep -h 'Verdict:' eqcheck.out || tail -n 5 eqcheck.out; exit $${status:-0}
-endef
-
-equiv: $(FINAL_DIR)/$(TOP).def
-	$(call equivalence,$(RTL),$(FINAL_DIR)/$(TOP).v,$(SYNTH_DIR),$(EQUIV_DIR))

@@ -21,13 +21,6 @@ set_keep_hierarchy -all -across
 
 read_rtl -top $top {*}$::env(RTL)
 link_design $top
-
-# A metal-only ECO keeps flops that its change leaves unread. The synthesis
-# that its netlist is compared with holds the borders of the instances named
-# in DONT_TOUCH_INSTANCES, so that those registers stay there too.
-if {[info exists ::env(DONT_TOUCH_INSTANCES)] && $::env(DONT_TOUCH_INSTANCES) ne ""} {
-    set_dont_touch $::env(DONT_TOUCH_INSTANCES)
-}
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 # The inner stages and hints guide the equivalence check of the final netlist.
 synthesize -effort $synth_effort -stages $out/stages
