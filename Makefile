@@ -13,7 +13,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 export TOP BUILD THREADS RTL
-export DONT_TOUCH_INSTANCES ?=
 export SYNTH_DIR := $(BUILD)/synth
 export FLOORPLAN_DIR := $(BUILD)/floorplan
 export PLACE_DIR := $(BUILD)/place
@@ -45,7 +44,7 @@ endef
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sum: FORCE
-	$(call digest,$(RTL) constraints/func.sdc tools/synth.tcl tools/units.tcl $(SETTINGS),$(strip $(TOP) $(SYNTHESIS_VERSION) $(DONT_TOUCH_INSTANCES)))
+	$(call digest,$(RTL) constraints/func.sdc tools/synth.tcl tools/units.tcl $(SETTINGS),$(TOP) $(SYNTHESIS_VERSION))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sum
 	$(call synthesize,tools/units.tcl,$(SYNTH_DIR)/units.log)
@@ -166,85 +165,6 @@ include tools/equiv.mk
 # Scan shift, reset check, power reports, gating and SLVT shares
 include tools/checks.mk
 
-# Revision 1.4 sources
-# The 1.3 RTL, model, benches and cases stay as they are, so that the flow
-# still builds the 1.3 layout. The revision 1.4 change to them is a set of
-# patches, applied in this order to a copy in build/patched, and the patched
-# design file points at that copy. The patched benches read their cases from
-# build/patched/tests/cases, so the copy is made only in the folder named build.
-PATCHED_DIR := $(BUILD)/patched
-PATCHES := $(addprefix eco/release_1_4/,model.patch cases.patch bench.patch rtl.patch)
-PATCHED_FROM := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/*/*)) design.json
-PATCHED_RTL = $(addprefix $(PATCHED_DIR)/,$(RTL))
-.PHONY: patched patched-model
-
-patched: $(PATCHED_DIR)/design.json
-
-$(PATCHED_DIR)/inputs.sum: FORCE
-	$(call digest,$(PATCHED_FROM) $(PATCHES) scripts/patched_design.py,revision 1.4)
-
-$(PATCHED_DIR)/design.json: $(PATCHED_DIR)/inputs.sum
-	@test "$$(realpath $(BUILD))" = "$$(realpath build)" || { echo "patched: the patched benches read build/patched, so BUILD must be build"; exit 1; }
-	rm -rf $(PATCHED_DIR)/rtl $(PATCHED_DIR)/model $(PATCHED_DIR)/tb $(PATCHED_DIR)/tests
-	mkdir -p $(PATCHED_DIR)/tests
-	cp -r rtl model tb $(PATCHED_DIR)/
-	cp -r tests/cases $(PATCHED_DIR)/tests/
-	rm -rf $(PATCHED_DIR)/model/__pycache__
-	for patch in $(PATCHES); do \
-	    echo "applying $$patch"; \
-	    patch -p1 -f -s --no-backup-if-mismatch -d $(PATCHED_DIR) < $$patch || exit 1; \
-	done
-	python3 scripts/patched_design.py --design design.json --root $(PATCHED_DIR) --out $@
-
-# The patched model's tests, and its cases against the patched copy's
-patched-model: $(PATCHED_DIR)/design.json
-	cd $(PATCHED_DIR) && python3 model/gen_cases.py --check
-	cd $(PATCHED_DIR) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
-
-# Revision 1.4 layout
-# The ECO runs on a copy of the release 1.3 database, which the flow above
-# rebuilds and which must first match the release hashes
-# (eco/release_1_3.sha256). Its synthesis of the patched RTL is what
-# sign-off and the equivalence check compare the ECO'd netlist with.
-export ECO14_DIR := $(BUILD)/eco14
-ECO14_FINAL := $(ECO14_DIR)/final
-ECO14_SYNTH_DIR := $(ECO14_DIR)/synth
-.PHONY: eco14 eco14-synth eco14-equiv
-
-eco14: $(ECO14_FINAL)/$(TOP).gds
-
-$(ECO14_DIR)/inputs.sum: $(FINAL_DIR)/$(TOP).def FORCE
-	$(call digest,$(addprefix $(FINAL_DIR)/$(TOP).,odb def v) eco/release_1_3.sha256 eco/release_1_4.tcl eco/spare_group.txt $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION))
-
-$(ECO14_FINAL)/$(TOP).def: $(ECO14_DIR)/inputs.sum
-	cd $(FINAL_DIR) && sha256sum --check --strict $(CURDIR)/eco/release_1_3.sha256
-	rm -rf $(ECO14_FINAL)
-	mkdir -p $(ECO14_FINAL)
-	cp $(FINAL_DIR)/$(TOP).odb $(ECO14_DIR)/start.odb
-	$(call layout,eco/release_1_4.tcl,$(ECO14_DIR)/eco.log)
-
-$(ECO14_FINAL)/gds.sum: $(ECO14_FINAL)/$(TOP).def FORCE
-	$(call digest,$< flow/gds.py,)
-
-$(ECO14_FINAL)/$(TOP).gds: $(ECO14_FINAL)/gds.sum
-	python3 flow/gds.py --def $(ECO14_FINAL)/$(TOP).def --top $(TOP) --out $@
-
-# The patched RTL goes through the flow's own synthesis stage in a build
-# folder of its own.
-# The collector's border is held, so that the flops of result bit 46 in the
-# collector and the lanes, which the change leaves unread and the ECO keeps,
-# stay in this synthesis too.
-eco14-synth: $(PATCHED_DIR)/design.json
-	$(MAKE) --no-print-directory BUILD=$(ECO14_DIR) RTL="$(PATCHED_RTL)" DONT_TOUCH_INSTANCES=u_results synth
-
-# The patched RTL against its synthesis, with that synthesis's hints. The
-# ECO'd netlist is taken on from that synthesis by the sign-off equivalence
-# check of the ECO configuration: neither synthesis's hints describe the
-# ECO'd netlist, and without them the search ends with no answer.
-eco14-equiv: eco14-synth
-	$(call equivalence,$(PATCHED_RTL),$(ECO14_SYNTH_DIR)/$(TOP).v,$(ECO14_SYNTH_DIR),$(ECO14_DIR)/equiv)
-
-
 # Layout stream
 gds: $(FINAL_DIR)/$(TOP).gds
 
@@ -261,79 +181,58 @@ picture: $(FINAL_DIR)/$(TOP).def
 	convert $(FINAL_DIR)/layout_full.png -resize 720x -colors 32 PNG8:doc/layout.png
 
 # Views for chip integration
-# The released layout is the revision 1.4 ECO of the 1.3 layout. make views
-# writes the 1.3 layout's views, which the main sign-off configuration holds
-# to views/release-1.3, and make eco14-views writes the ECO'd layout's, which
-# its own configuration holds to views/. Both have the same LEF.
 # The commit whose flow built the database, named in the generated tables
 BUILD_COMMIT ?= $(shell git log -1 --format=%h 2>/dev/null)
 VIEW_CORNERS := ss tt ff
-ECO14_HANDOFF := $(ECO14_DIR)/handoff
-view_files = $(1)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib)
-.PHONY: eco14-views
+VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
-# LEF and Liberty of the database in FINAL, written to HANDOFF
+# LEF and Liberty, which sign-off compares with the committed copies in views/
 # Each timing view is written in a session with its corner alone, from the
 # functional constraints without the driving cells, which would otherwise be
 # counted into every arc of the view.
-# $(call view_rules,FINAL,HANDOFF)
-define view_rules
-$(2)/views.sum: $(1)/$(TOP).def FORCE
-	$$(call digest,$(1)/$(TOP).odb $(1)/$(TOP).spef flow/handoff.tcl flow/finish_views.py constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+views: $(VIEWS)
 
-$(call view_files,$(2)) &: $(2)/views.sum
-	mkdir -p $(2)/work
-	grep -v '^set_driving_cell' constraints/func.sdc > $(2)/work/view.sdc
+$(HANDOFF_DIR)/views.sum: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call digest,$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef flow/handoff.tcl flow/finish_views.py constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+
+$(VIEWS) &: $(HANDOFF_DIR)/views.sum
+	mkdir -p $(HANDOFF_DIR)/work
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/work/view.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    FINAL_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_CORNER=$$$${corner^^} $$(call layout,flow/handoff.tcl,$(2)/work/view_$$$$corner.log); \
-	    python3 flow/finish_views.py liberty $(2)/work/$(TOP)_$$$$corner.lib $(2)/$(TOP)_$$$$corner.lib; \
+	    HANDOFF_CORNER=$${corner^^} $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/view_$$corner.log); \
+	    python3 flow/finish_views.py liberty $(HANDOFF_DIR)/work/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib; \
 	done
-	python3 flow/finish_views.py lef $(2)/work/$(TOP).lef $(2)/$(TOP).lef
-endef
+	python3 flow/finish_views.py lef $(HANDOFF_DIR)/work/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
 
-$(eval $(call view_rules,$(FINAL_DIR),$(HANDOFF_DIR)))
-$(eval $(call view_rules,$(ECO14_FINAL),$(ECO14_HANDOFF)))
-
-views: $(call view_files,$(HANDOFF_DIR))
-
-eco14-views: $(call view_files,$(ECO14_HANDOFF))
-
-# The rest of the hand-off is that of the released layout.
 # Pin table by edge
-pins: $(ECO14_FINAL)/$(TOP).def
-	mkdir -p $(ECO14_HANDOFF)
-	python3 scripts/pin_table.py --def $< --csv $(ECO14_HANDOFF)/$(TOP)_pins.csv --rst doc/pins.rst --commit "$(BUILD_COMMIT)"
+pins: $(FINAL_DIR)/$(TOP).def
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/pin_table.py --def $< --csv $(HANDOFF_DIR)/$(TOP)_pins.csv --rst doc/pins.rst --commit "$(BUILD_COMMIT)"
 
 # Clock insertion delays and port register skew, one session a corner
-clocks: $(ECO14_FINAL)/$(TOP).def
-	mkdir -p $(ECO14_HANDOFF)/work
+clocks: $(FINAL_DIR)/$(TOP).def
+	mkdir -p $(HANDOFF_DIR)/work
 	for corner in $(VIEW_CORNERS); do \
-	    FINAL_DIR=$(ECO14_FINAL) HANDOFF_DIR=$(ECO14_HANDOFF) HANDOFF_CORNER=$${corner^^} $(call layout,flow/clock_report.tcl,$(ECO14_HANDOFF)/work/clocks_$$corner.log); \
-	    cp $(ECO14_HANDOFF)/work/clocks_$$corner.csv $(ECO14_HANDOFF)/$(TOP)_clocks_$$corner.csv; \
+	    HANDOFF_CORNER=$${corner^^} $(call layout,flow/clock_report.tcl,$(HANDOFF_DIR)/work/clocks_$$corner.log); \
+	    cp $(HANDOFF_DIR)/work/clocks_$$corner.csv $(HANDOFF_DIR)/$(TOP)_clocks_$$corner.csv; \
 	done
-	python3 scripts/clock_table.py --reports $(ECO14_HANDOFF)/work --rst doc/clocks.rst --commit "$(BUILD_COMMIT)"
+	python3 scripts/clock_table.py --reports $(HANDOFF_DIR)/work --rst doc/clocks.rst --commit "$(BUILD_COMMIT)"
 
-# Constraints, netlists, layout and power. The power reports come from make
-# own-checks-eco14, which make signoff runs, on the same build.
-handoff: eco14-views pins clocks $(ECO14_FINAL)/$(TOP).gds
+# The rest of the hand-off. The power reports come from make own-checks,
+# which make signoff runs, on the same build.
+handoff: views pins clocks $(FINAL_DIR)/$(TOP).gds
 	for mode in func shift; do \
-	    FINAL_DIR=$(ECO14_FINAL) HANDOFF_DIR=$(ECO14_HANDOFF) HANDOFF_MODE=$$mode $(call layout,flow/handoff_sdc.tcl,$(ECO14_HANDOFF)/work/sdc_$$mode.log); \
+	    HANDOFF_MODE=$$mode $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/work/sdc_$$mode.log); \
 	done
-	FINAL_DIR=$(ECO14_FINAL) HANDOFF_DIR=$(ECO14_HANDOFF) $(call layout,flow/handoff_netlist.tcl,$(ECO14_HANDOFF)/work/netlist.log)
-	cp $(ECO14_FINAL)/$(TOP).gds $(ECO14_FINAL)/$(TOP).v $(ECO14_FINAL)/$(TOP).spef $(ECO14_HANDOFF)/
+	$(call layout,flow/handoff_netlist.tcl,$(HANDOFF_DIR)/work/netlist.log)
+	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/
 	for run in workload idle twolane; do \
-	    test -f $(ECO14_DIR)/power/$$run.rpt || { echo "no $(ECO14_DIR)/power/$$run.rpt: run make own-checks-eco14 first"; exit 1; }; \
-	    cp $(ECO14_DIR)/power/$$run.rpt $(ECO14_HANDOFF)/$(TOP)_power_$$run.rpt; \
+	    test -f $(BUILD)/power/$$run.rpt || { echo "no $(BUILD)/power/$$run.rpt: run make own-checks first"; exit 1; }; \
+	    cp $(BUILD)/power/$$run.rpt $(HANDOFF_DIR)/$(TOP)_power_$$run.rpt; \
 	done
-	cp $(ECO14_DIR)/power/summary.rpt $(ECO14_HANDOFF)/$(TOP)_power_summary.rpt
-	python3 scripts/power_table.py --reports $(ECO14_DIR)/power --rst doc/power.rst --commit "$(BUILD_COMMIT)"
-	ls -l $(ECO14_HANDOFF)
-
-# Own checks of the ECO'd layout, on the patched RTL and benches
-.PHONY: own-checks-eco14
-own-checks-eco14: $(PATCHED_DIR)/design.json $(ECO14_FINAL)/$(TOP).def
-	$(MAKE) --no-print-directory own-checks BUILD=$(ECO14_DIR) RTL="$(PATCHED_RTL)" \
-	    POWER_BENCH=$(PATCHED_DIR)/tb/bachata_knn_tb.sv CASE_DIR=$(PATCHED_DIR)/tests/cases
+	cp $(BUILD)/power/summary.rpt $(HANDOFF_DIR)/$(TOP)_power_summary.rpt
+	python3 scripts/power_table.py --reports $(BUILD)/power --rst doc/power.rst --commit "$(BUILD_COMMIT)"
+	ls -l $(HANDOFF_DIR)
 
 # Sign-off
 # Both parts run whatever the first gives, and the target fails if either fails.
@@ -344,33 +243,21 @@ SIGNOFF_JOBS ?= 4
 # once, on inputs that were the same as in every passing run.
 SIGNOFF_LOCK = flock $(BUILD)/signoff.lock
 
-ECO14_CONFIG := signoff/$(TOP)_eco14.toml
-SIGNOFF_13_INPUTS := base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
-SIGNOFF_14_INPUTS := $(PATCHED_DIR)/design.json $(ECO14_FINAL)/$(TOP).gds eco14-views eco14-synth
-
-# The 1.3 layout under the main configuration, then the ECO'd layout under
-# its own, each followed by the project's own checks
-signoff: $(SIGNOFF_13_INPUTS) $(SIGNOFF_14_INPUTS)
+signoff: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
 	status=0; \
 	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF_LOCK) signoff run $(ECO14_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/eco14-whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco14 || status=1; \
 	exit $$status
 
-# The release runs, one configuration after the other, on a build that make
-# signoff has finished
+# The release run, on a build that make signoff has finished
 .PHONY: release-run
-release-run: $(SIGNOFF_13_INPUTS) $(SIGNOFF_14_INPUTS)
-	status=0; \
-	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml --release -D build=$(BUILD) --out $(BUILD)/signoff/release -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF_LOCK) signoff run $(ECO14_CONFIG) --release -D build=$(BUILD) --out $(BUILD)/signoff/eco14-release -j $(SIGNOFF_JOBS) || status=1; \
-	exit $$status
+release-run: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
+	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml --release -D build=$(BUILD) --out $(BUILD)/signoff/release -j $(SIGNOFF_JOBS)
 
 # Margin builds
 # Two builds from scratch on the same floorplan and flow, each in a folder of
 # its own: the release 1.1 RTL through the whole flow to the routed database,
-# and the 1.2 RTL with the global-route layer adjustment raised to 0.30, up to
+# and the current RTL with the global-route layer adjustment raised to 0.30, up to
 # the route stage's global route and its repair, without detailed routing.
 # Their congestion and route reports give the margins of the floorplan.
 MARGIN_RTL11_DIR := $(BUILD)/margin-rtl11

@@ -35,22 +35,6 @@ function_checks() {
     verdict_ok "$logs/function.out"
 }
 
-# Revision 1.4: the patched benches on the patched RTL
-eco_function_checks() {
-    signoff run signoff/bachata_knn_eco14.toml --only design,bench,coverage \
-        --out "$build/signoff/ci-eco14-function" -j 8 | tee "$logs/eco14-function.out"
-    verdict_ok "$logs/eco14-function.out"
-}
-
-# Revision 1.4: the ECO script on the flow's database, and its netlist taken
-# to the patched RTL through the patched RTL's synthesis
-eco_equivalence() {
-    make BUILD="$build" eco14 eco14-equiv || return 1
-    signoff run signoff/bachata_knn_eco14.toml --only equiv \
-        --out "$build/signoff/ci-eco14-equiv" -j 8 | tee "$logs/eco14-equiv.out"
-    verdict_ok "$logs/eco14-equiv.out"
-}
-
 early_checks() {
     signoff run signoff/bachata_knn.toml --early "$build/place/placed.def" \
         --out "$build/signoff/ci-early" -j 8 | tee "$logs/early.out"
@@ -65,9 +49,6 @@ step signoff-early early_checks
 step floorplan-check make BUILD="$build" check-floorplan
 step flow-check make BUILD="$build" check-flow
 step equivalence make BUILD="$build" equiv
-step eco14-model make BUILD="$build" patched-model
-step eco14-function eco_function_checks
-step eco14-equivalence eco_equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,318 +1,0 @@
-include = "signoff/bachata_knn.limits.toml"
-name = "bachata_knn-eco14"
-design = "$build/patched/design.json"
-
-[vars]
-build = "build"
-
-[files]
-synth = "$build/eco14/synth/bachata_knn.v"
-def = "$build/eco14/final/bachata_knn.def"
-gds = "$build/eco14/final/bachata_knn.gds"
-
-# Release 1.3 base layers
-# The parent has frozen the base layers of release 1.3, so revision 1.4 may
-# change only metal. make eco14 checks the 1.3 database against its release
-# hashes before the ECO runs on it.
-[frozen]
-start = "$build/final/bachata_knn.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "Revision 1.4 is a metal-only ECO on the release 1.3 layout, whose base layers the parent has frozen. Every cell, spare and fill cells included, keeps its type and place, and the ports, the pin shapes, their order along each edge and the outline stay as the parent holds them. Signal nets are routed on M2 to M7 only, so V7, M8, V8 and M9 carry nothing but the power mesh and its vias, which the ECO must leave as they are."
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# SRAM behavioural models
-# The kit's point-bank model ORs each write into the old word and the node
-# bank ships only a stub, so both are replaced by the project's own models.
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["models/fakeram7_64x28.v"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after the floorplan, and functional mode holds scan_en and test_mode low"
-
-# Port assumptions beyond the locked budgets
-# Every port is driven by a BUFx4 of the main Vt and sees 4 fF (Integration
-# notes, Port timing). hresetn is a synchronous input on hclk with the AHB-Lite
-# budget. Scan ports and the functional ports in shift mode get 1 ns, a fifth
-# of the 5 ns shift period, for the tester's own delays. In functional mode the
-# scan ports carry no data, and 150 ps is kept on them so that they stay timed.
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.15]
-output_ns = [0.0, 0.15]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-
-# Patched testbenches
-# make patched writes the revision 1.4 benches into build/patched, and they
-# read their cases from build/patched/tests/cases whatever build is set to, so
-# their files are named there directly.
-
-# The power checks around the patched main bench, with its twelve runs
-[[extra_bench]]
-top = "bachata_knn_power_tb"
-files = ["build/patched/tb/bachata_knn_tb.sv", "build/patched/tb/bachata_knn_power_tb.sv"]
-inc = ["build/patched/tb"]
-plusargs = ["+test=workload", "+test=idle", "+test=twolane", "+test=elision", "+test=empty", "+test=config", "+test=backpressure", "+test=loaderr", "+test=fourthbest", "+test=resets", "+test=resetsweep", "+test=regs"]
-
-# Lane field, approximate flag and INFO at the ports, without the model
-[[extra_bench]]
-top = "bachata_knn_lane_tb"
-files = ["build/patched/tb/bachata_knn_lane_tb.sv"]
-plusargs = ["+test=info", "+test=single_lane", "+test=reenable", "+test=backpressure", "+test=compute_reset", "+test=fabric_reset", "+test=both_resets"]
-
-# Directed run of the approximate flag
-# The main bench already has the twelve runs that a bench may have, so this
-# case runs as a bench of its own with the same top.
-[[extra_bench]]
-top = "bachata_knn_tb"
-files = ["build/patched/tb/bachata_knn_tb.sv"]
-inc = ["build/patched/tb"]
-plusargs = ["+test=approximate"]
-
-# Faults in the revision 1.4 logic
-# Each patch changes the patched copy's RTL, so its paths begin with
-# build/patched. Sign-off counts only the main bench for a fault, and each
-# names the run that must catch it.
-# Only test=elision has words with exactly 16 elided reads, which this fault
-# marks exact.
-[[fault]]
-patch = "tests/faults/eco14_flag_four_bits.patch"
-fails = "bench:run/test=elision"
-
-[[fault]]
-patch = "tests/faults/eco14_flag_inverted.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-patch = "tests/faults/eco14_flag_on_bit47.patch"
-fails = "bench:run/test=elision"
-
-[[fault]]
-patch = "tests/faults/eco14_flag_one_late.patch"
-fails = "bench:run/test=elision"
-
-[[fault]]
-patch = "tests/faults/eco14_revision_bit9.patch"
-fails = "bench:run/test=regs"
-
-[[fault]]
-patch = "tests/faults/eco14_revision_bit10.patch"
-fails = "bench:run/test=regs"
-
-# Hand-off views of the ECO'd layout
-# make eco14-views writes them from the ECO'd database, and the copies in
-# views/ must equal them. The LEF is release 1.3's, byte for byte.
-[[rebuilt]]
-committed = "views/bachata_knn.lef"
-built = "$build/eco14/handoff/bachata_knn.lef"
-
-[[rebuilt]]
-committed = "views/bachata_knn_ss.lib"
-built = "$build/eco14/handoff/bachata_knn_ss.lib"
-
-[[rebuilt]]
-committed = "views/bachata_knn_tt.lib"
-built = "$build/eco14/handoff/bachata_knn_tt.lib"
-
-[[rebuilt]]
-committed = "views/bachata_knn_ff.lib"
-built = "$build/eco14/handoff/bachata_knn_ff.lib"
-
-# ECO records
-# The ECO writes its change list and the spare table, marked with the cells
-# that it used, and the copies in eco/ must equal them.
-[[rebuilt]]
-committed = "eco/release_1_4_changes.txt"
-built = "$build/eco14/changes.txt"
-
-[[rebuilt]]
-committed = "eco/spare_cells_1_4.csv"
-built = "$build/eco14/final/spare_cells.csv"
-
-# Structure
-[[allow]]
-what = "constant_output"
-names = ["ahb_hresp"]
-reason = "the subordinate answers every transfer with OKAY, so HRESP is tied low"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "registers are decoded on word addresses and hold at most eight bits, and only HTRANS[1] tells NONSEQ and SEQ from IDLE and BUSY"
-
-# Crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
-modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_sync.stage2"]
-modes = ["func"]
-reason = "the synchronized compute reset, released on clk, drives the synchronous resets and the root gates' test enable"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_snapshot_cdc.request", "u_snapshot_cdc.acknowledge", "u_dispatch.busy", "u_loader.load_error", "u_loader.tile_valid"]
-reason = "four-phase handshake request and acknowledge, and the status bits, each a single flop's output into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_cdc.held"]
-to = ["cfg_bound", "cfg_limit", "dispatch_mask", "mask_open"]
-reason = "held configuration word, stable while the request is high, taken on clk only when the synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_snapshot_cdc.held"]
-to = ["u_regs.snapshot"]
-reason = "held counter snapshot, stable while the acknowledge is high, taken on hclk only when the synchronized acknowledge rises"
-
-# The synchronizer's flops clear asynchronously, so the timing graph carries
-# the assertion of rst_n through them to every flop that the synchronized reset
-# reaches. Those flops use it as a synchronous reset, and its release comes
-# from the second stage on clk.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion through the reset synchronizer's clear; release synchronized on clk, used as a synchronous reset"
-
-# Feed points of release 1.3, whose grid the ECO keeps
-[power]
-sources.VDD = [
-    ["M9", 6.75, 5.6], ["M9", 6.75, 10.8], ["M9", 6.75, 16], ["M9", 12.15, 5.6], ["M9", 12.15, 10.8], ["M9", 12.15, 16],
-    ["M9", 6.75, 48.8], ["M9", 6.75, 54], ["M9", 6.75, 59.2], ["M9", 12.15, 48.8], ["M9", 12.15, 54], ["M9", 12.15, 59.2],
-    ["M9", 6.75, 92], ["M9", 6.75, 97.2], ["M9", 6.75, 102.4], ["M9", 12.15, 92], ["M9", 12.15, 97.2], ["M9", 12.15, 102.4],
-    ["M9", 28.35, 27.2], ["M9", 28.35, 32.4], ["M9", 28.35, 37.6], ["M9", 33.75, 27.2], ["M9", 33.75, 32.4], ["M9", 33.75, 37.6],
-    ["M9", 28.35, 70.4], ["M9", 28.35, 75.6], ["M9", 28.35, 80.8], ["M9", 33.75, 70.4], ["M9", 33.75, 75.6], ["M9", 33.75, 80.8],
-    ["M9", 28.35, 113.6], ["M9", 28.35, 118.8], ["M9", 28.35, 124], ["M9", 33.75, 113.6], ["M9", 33.75, 118.8], ["M9", 33.75, 124],
-    ["M9", 49.95, 5.6], ["M9", 49.95, 10.8], ["M9", 49.95, 16], ["M9", 55.35, 5.6], ["M9", 55.35, 10.8], ["M9", 55.35, 16],
-    ["M9", 49.95, 48.8], ["M9", 49.95, 54], ["M9", 49.95, 59.2], ["M9", 55.35, 48.8], ["M9", 55.35, 54], ["M9", 55.35, 59.2],
-    ["M9", 49.95, 92], ["M9", 49.95, 97.2], ["M9", 49.95, 102.4], ["M9", 55.35, 92], ["M9", 55.35, 97.2], ["M9", 55.35, 102.4],
-    ["M9", 71.55, 27.2], ["M9", 71.55, 32.4], ["M9", 71.55, 37.6], ["M9", 76.95, 27.2], ["M9", 76.95, 32.4], ["M9", 76.95, 37.6],
-    ["M9", 71.55, 70.4], ["M9", 71.55, 75.6], ["M9", 71.55, 80.8], ["M9", 76.95, 70.4], ["M9", 76.95, 75.6], ["M9", 76.95, 80.8],
-    ["M9", 71.55, 113.6], ["M9", 71.55, 118.8], ["M9", 71.55, 124], ["M9", 76.95, 113.6], ["M9", 76.95, 118.8], ["M9", 76.95, 124],
-    ["M9", 93.15, 5.6], ["M9", 93.15, 10.8], ["M9", 93.15, 16], ["M9", 98.55, 5.6], ["M9", 98.55, 10.8], ["M9", 98.55, 16],
-    ["M9", 93.15, 48.8], ["M9", 93.15, 54], ["M9", 93.15, 59.2], ["M9", 98.55, 48.8], ["M9", 98.55, 54], ["M9", 98.55, 59.2],
-    ["M9", 93.15, 92], ["M9", 93.15, 97.2], ["M9", 93.15, 102.4], ["M9", 98.55, 92], ["M9", 98.55, 97.2], ["M9", 98.55, 102.4],
-    ["M9", 114.75, 27.2], ["M9", 114.75, 32.4], ["M9", 114.75, 37.6], ["M9", 120.15, 27.2], ["M9", 120.15, 32.4], ["M9", 120.15, 37.6],
-    ["M9", 114.75, 70.4], ["M9", 114.75, 75.6], ["M9", 114.75, 80.8], ["M9", 120.15, 70.4], ["M9", 120.15, 75.6], ["M9", 120.15, 80.8],
-    ["M9", 114.75, 113.6], ["M9", 114.75, 118.8], ["M9", 114.75, 124], ["M9", 120.15, 113.6], ["M9", 120.15, 118.8], ["M9", 120.15, 124],
-    ["M9", 136.35, 5.6], ["M9", 136.35, 10.8], ["M9", 136.35, 16], ["M9", 141.75, 5.6], ["M9", 141.75, 10.8], ["M9", 141.75, 16],
-    ["M9", 136.35, 48.8], ["M9", 136.35, 54], ["M9", 136.35, 59.2], ["M9", 141.75, 48.8], ["M9", 141.75, 54], ["M9", 141.75, 59.2],
-    ["M9", 136.35, 92], ["M9", 136.35, 97.2], ["M9", 136.35, 102.4], ["M9", 141.75, 92], ["M9", 141.75, 97.2], ["M9", 141.75, 102.4],
-    ["M9", 157.95, 27.2], ["M9", 157.95, 32.4], ["M9", 157.95, 37.6], ["M9", 163.35, 27.2], ["M9", 163.35, 32.4], ["M9", 163.35, 37.6],
-    ["M9", 157.95, 70.4], ["M9", 157.95, 75.6], ["M9", 157.95, 80.8], ["M9", 163.35, 70.4], ["M9", 163.35, 75.6], ["M9", 163.35, 80.8],
-    ["M9", 157.95, 113.6], ["M9", 157.95, 118.8], ["M9", 157.95, 124], ["M9", 163.35, 113.6], ["M9", 163.35, 118.8], ["M9", 163.35, 124],
-    ["M9", 179.55, 5.6], ["M9", 179.55, 10.8], ["M9", 179.55, 16], ["M9", 184.95, 5.6], ["M9", 184.95, 10.8], ["M9", 184.95, 16],
-    ["M9", 179.55, 48.8], ["M9", 179.55, 54], ["M9", 179.55, 59.2], ["M9", 184.95, 48.8], ["M9", 184.95, 54], ["M9", 184.95, 59.2],
-    ["M9", 179.55, 92], ["M9", 179.55, 97.2], ["M9", 179.55, 102.4], ["M9", 184.95, 92], ["M9", 184.95, 97.2], ["M9", 184.95, 102.4],
-]
-sources.VSS = [
-    ["M9", 9.45, 27.2], ["M9", 9.45, 32.4], ["M9", 9.45, 37.6], ["M9", 14.85, 27.2], ["M9", 14.85, 32.4], ["M9", 14.85, 37.6],
-    ["M9", 9.45, 70.4], ["M9", 9.45, 75.6], ["M9", 9.45, 80.8], ["M9", 14.85, 70.4], ["M9", 14.85, 75.6], ["M9", 14.85, 80.8],
-    ["M9", 9.45, 113.6], ["M9", 9.45, 118.8], ["M9", 9.45, 124], ["M9", 14.85, 113.6], ["M9", 14.85, 118.8], ["M9", 14.85, 124],
-    ["M9", 31.05, 5.6], ["M9", 31.05, 10.8], ["M9", 31.05, 16], ["M9", 36.45, 5.6], ["M9", 36.45, 10.8], ["M9", 36.45, 16],
-    ["M9", 31.05, 48.8], ["M9", 31.05, 54], ["M9", 31.05, 59.2], ["M9", 36.45, 48.8], ["M9", 36.45, 54], ["M9", 36.45, 59.2],
-    ["M9", 31.05, 92], ["M9", 31.05, 97.2], ["M9", 31.05, 102.4], ["M9", 36.45, 92], ["M9", 36.45, 97.2], ["M9", 36.45, 102.4],
-    ["M9", 52.65, 27.2], ["M9", 52.65, 32.4], ["M9", 52.65, 37.6], ["M9", 58.05, 27.2], ["M9", 58.05, 32.4], ["M9", 58.05, 37.6],
-    ["M9", 52.65, 70.4], ["M9", 52.65, 75.6], ["M9", 52.65, 80.8], ["M9", 58.05, 70.4], ["M9", 58.05, 75.6], ["M9", 58.05, 80.8],
-    ["M9", 52.65, 113.6], ["M9", 52.65, 118.8], ["M9", 52.65, 124], ["M9", 58.05, 113.6], ["M9", 58.05, 118.8], ["M9", 58.05, 124],
-    ["M9", 74.25, 5.6], ["M9", 74.25, 10.8], ["M9", 74.25, 16], ["M9", 79.65, 5.6], ["M9", 79.65, 10.8], ["M9", 79.65, 16],
-    ["M9", 74.25, 48.8], ["M9", 74.25, 54], ["M9", 74.25, 59.2], ["M9", 79.65, 48.8], ["M9", 79.65, 54], ["M9", 79.65, 59.2],
-    ["M9", 74.25, 92], ["M9", 74.25, 97.2], ["M9", 74.25, 102.4], ["M9", 79.65, 92], ["M9", 79.65, 97.2], ["M9", 79.65, 102.4],
-    ["M9", 95.85, 27.2], ["M9", 95.85, 32.4], ["M9", 95.85, 37.6], ["M9", 101.25, 27.2], ["M9", 101.25, 32.4], ["M9", 101.25, 37.6],
-    ["M9", 95.85, 70.4], ["M9", 95.85, 75.6], ["M9", 95.85, 80.8], ["M9", 101.25, 70.4], ["M9", 101.25, 75.6], ["M9", 101.25, 80.8],
-    ["M9", 95.85, 113.6], ["M9", 95.85, 118.8], ["M9", 95.85, 124], ["M9", 101.25, 113.6], ["M9", 101.25, 118.8], ["M9", 101.25, 124],
-    ["M9", 117.45, 5.6], ["M9", 117.45, 10.8], ["M9", 117.45, 16], ["M9", 122.85, 5.6], ["M9", 122.85, 10.8], ["M9", 122.85, 16],
-    ["M9", 117.45, 48.8], ["M9", 117.45, 54], ["M9", 117.45, 59.2], ["M9", 122.85, 48.8], ["M9", 122.85, 54], ["M9", 122.85, 59.2],
-    ["M9", 117.45, 92], ["M9", 117.45, 97.2], ["M9", 117.45, 102.4], ["M9", 122.85, 92], ["M9", 122.85, 97.2], ["M9", 122.85, 102.4],
-    ["M9", 139.05, 27.2], ["M9", 139.05, 32.4], ["M9", 139.05, 37.6], ["M9", 144.45, 27.2], ["M9", 144.45, 32.4], ["M9", 144.45, 37.6],
-    ["M9", 139.05, 70.4], ["M9", 139.05, 75.6], ["M9", 139.05, 80.8], ["M9", 144.45, 70.4], ["M9", 144.45, 75.6], ["M9", 144.45, 80.8],
-    ["M9", 139.05, 113.6], ["M9", 139.05, 118.8], ["M9", 139.05, 124], ["M9", 144.45, 113.6], ["M9", 144.45, 118.8], ["M9", 144.45, 124],
-    ["M9", 160.65, 5.6], ["M9", 160.65, 10.8], ["M9", 160.65, 16], ["M9", 166.05, 5.6], ["M9", 166.05, 10.8], ["M9", 166.05, 16],
-    ["M9", 160.65, 48.8], ["M9", 160.65, 54], ["M9", 160.65, 59.2], ["M9", 166.05, 48.8], ["M9", 166.05, 54], ["M9", 166.05, 59.2],
-    ["M9", 160.65, 92], ["M9", 160.65, 97.2], ["M9", 160.65, 102.4], ["M9", 166.05, 92], ["M9", 166.05, 97.2], ["M9", 166.05, 102.4],
-    ["M9", 182.25, 27.2], ["M9", 182.25, 32.4], ["M9", 182.25, 37.6], ["M9", 187.65, 27.2], ["M9", 187.65, 32.4], ["M9", 187.65, 37.6],
-    ["M9", 182.25, 70.4], ["M9", 182.25, 75.6], ["M9", 182.25, 80.8], ["M9", 187.65, 70.4], ["M9", 187.65, 75.6], ["M9", 187.65, 80.8],
-    ["M9", 182.25, 113.6], ["M9", 182.25, 118.8], ["M9", 182.25, 124], ["M9", 187.65, 113.6], ["M9", 187.65, 118.8], ["M9", 187.65, 124],
-]
-
-# Bounds from release 1.0
-# A later layout must keep the outline, the setup margin at SS in both modes,
-# the cell area and the standard-cell power of the sign-off workload. The
-# power figure is the sign-off run's total less its macros, which was
-# 40.63 mW in the third whole sign-off run.
-[[goal]]
-figure = "die_width_um"
-min = 194.39
-max = 194.41
-
-[[goal]]
-figure = "die_height_um"
-min = 129.59
-max = 129.61
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.030
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.030
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0
-
-[[goal]]
-figure = "cell_area_um2"
-max = 11797.8
-
-[[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 40.64
