@@ -337,9 +337,9 @@ One result word is sent for every accepted query, in completion order
      - Lane that served the query, 0 to ``LANES`` - 1 (from revision 1.2;
        zero before)
    * - 46
-     - Approximate flag (from revision 1.4; zero before): high when bits
-       28:24 are not zero, that is when at least one point read of the
-       query was elided
+     - Approximate flag: high when bits 28:24 are not zero, that is when at
+       least one point read of the query was elided (from revision 1.4;
+       zero before)
    * - 47
      - Zero
    * - 52i+63:52i+48
@@ -484,3 +484,22 @@ Where requests meet
    * - ``hresetn`` alone
      - The registers return to their reset values, which are then sent to
        the compute side. Queries and loads go on
+
+Revision history
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``INFO``
+     - Change at the ports
+   * - 1.0 and 1.1
+     - 0x0008
+     - First release. Result bits 47:42 read zero
+   * - 1.2 and 1.3
+     - 0x1208
+     - Result bits 45:42 give the lane that served the query
+   * - 1.4
+     - 0x1408
+     - Result bit 46 is the approximate flag

@@ -191,21 +191,16 @@ lane's result register is empty from ``c+1``.
 Each lane writes its own index, 0 to ``LANES`` - 1, into bits 45:42 of every
 result that it loads, so the host can tell which lane served each query.
 
-From revision 1.4, bit 46 of the result word is the approximate flag: it is
-high when the query's elided count (bits 28:24) is not zero, so that a
-result router can tell exact answers from approximate ones on one bit. The
-flag is formed from the word that moves into the output register, and its
-flip-flop loads at the same edge as the output register, so it always
-belongs to the word beside it. Like every other output, it is driven by a
-flip-flop through at most an inverter and the port buffer. Bits 39:37 and 47
-stay zero (bit 46 also, up to revision 1.3).
+Bit 46 of the result word is the approximate flag. It is high when the
+query's elided count (bits 28:24) is not zero, so that a result router can
+tell exact answers from approximate ones on one bit. The collector forms it
+from the word that moves into the output register and loads it into that
+register's bit 46 at the same edge, so it always belongs to the word beside
+it. Bits 39:37 and 47 stay zero.
 
 The block's revision reads in ``INFO`` bits 15:8, major in 15:12 and minor in
-11:8: 0x14 for revision 1.4, 0x12 for revisions 1.2 and 1.3 (1.3 changed
-only the layout), and zero up to revision 1.1. Each of the eight bits comes
-from a tie cell of its own, so that a later metal-only change can set or
-clear it. Revision 1.4 clears bit 9 and sets bit 10 with spare ties, and
-bit 9's low tie also holds the unused inputs of its spare group.
+11:8, and is 0x14. Each of the eight bits comes from a tie cell of its own,
+so that a later metal-only change can set or clear it.
 
 Arbiter
 -------
@@ -533,11 +528,38 @@ side: the lane field of the result word and the revision in ``INFO``
 
 Revision 1.4 changes the function once more, for a change request from the
 result router's side: the approximate flag in bit 46 of the result word and
-the revision in ``INFO`` (Result collector). The 1.3 layout's base layers
-are frozen in the parent, so the change is a metal-only ECO on the 1.3
-layout, made with its spare cells and ties. The 1.3 RTL, model, benches,
-cases and flow stay as they are, and still build the 1.3 layout. The
-change to the RTL, model, benches and cases is a patch in the ECO folder
-that the build applies to a copy, and the patched copy is what the ECO'd
-layout is checked against. The run records give the request, the commits
-and the gate-level plan.
+the revision in ``INFO`` (Result collector). It was released first as a
+metal-only ECO on the 1.3 layout, whose base layers the parent had frozen,
+with the RTL change kept as a patch. The change now stands in the RTL
+itself, which the flow builds from scratch in the 1.3 floorplan. The run
+records give the request, the commits and the ECO's gate-level plan.
+
+Revision history
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``INFO`` bits 15:8
+     - Change
+   * - 1.0
+     - 0x00
+     - First release
+   * - 1.1
+     - 0x00
+     - Layout only: fewer hold buffers and less routing overflow
+   * - 1.2
+     - 0x12
+     - Serving lane in result bits 45:42, revision in ``INFO``, spare cells.
+       Released as an ECO on the 1.1 layout
+   * - 1.3
+     - 0x12
+     - Layout only: the floorplan of the Floorplan section, built from the
+       RTL
+   * - 1.4
+     - 0x14
+     - Approximate flag in result bit 46. Released as a metal-only ECO on the
+       1.3 layout (bit 46 from a spare flop, ``INFO`` bits 9 and 10 from
+       spare ties). In the RTL since, where the output register's own bit
+       46 holds the flag
