@@ -13,6 +13,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 export TOP BUILD THREADS RTL
+# Functional constraints of the flow's stages. A survey of another compute
+# period names its own copy of them here.
+export FUNC_SDC ?= constraints/func.sdc
 export SYNTH_DIR := $(BUILD)/synth
 export FLOORPLAN_DIR := $(BUILD)/floorplan
 export PLACE_DIR := $(BUILD)/place
@@ -44,12 +47,12 @@ endef
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sum: FORCE
-	$(call digest,$(RTL) constraints/func.sdc tools/synth.tcl tools/units.tcl $(SETTINGS),$(TOP) $(SYNTHESIS_VERSION))
+	$(call digest,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/units.tcl $(SETTINGS),$(TOP) $(SYNTHESIS_VERSION))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sum
 	$(call synthesize,tools/units.tcl,$(SYNTH_DIR)/units.log)
 	$(call synthesize,tools/synth.tcl,$(SYNTH_DIR)/synth.log)
-	cp constraints/func.sdc $(SYNTH_DIR)/$(TOP).sdc
+	cp $(FUNC_SDC) $(SYNTH_DIR)/$(TOP).sdc
 	python3 flow/cell_mix.py $(SYNTH_DIR)/$(TOP).v | tee $(SYNTH_DIR)/cell_mix.rpt
 
 # Floorplan, taps, power grid and scan flops
@@ -60,7 +63,7 @@ OUTLINE := views/$(TOP).lef
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
 $(FLOORPLAN_DIR)/inputs.sum: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call digest,$< $(SYNTH_DIR)/units.tsv $(OUTLINE) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< $(SYNTH_DIR)/units.tsv $(OUTLINE) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC) $(SETTINGS),$(LAYOUT_VERSION))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sum
 	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --units $(SYNTH_DIR)/units.tsv --outline $(OUTLINE) --out $(FLOORPLAN_DIR)
@@ -70,7 +73,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sum
 place: $(PLACE_DIR)/placed.def
 
 $(PLACE_DIR)/inputs.sum: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl eco/spare_group.txt flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
+	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl eco/spare_group.txt flow/loops.tcl flow/reports.tcl $(FUNC_SDC) $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
@@ -79,7 +82,7 @@ $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
 groute: $(GROUTE_DIR)/congestion.rpt
 
 $(GROUTE_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
-	$(call digest,$< flow/groute.tcl flow/picture.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
+	$(call digest,$< flow/groute.tcl flow/picture.tcl flow/reports.tcl $(FUNC_SDC) $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(GROUTE_DIR)/congestion.rpt: $(GROUTE_DIR)/inputs.sum
 	$(call layout,flow/groute.tcl,$(GROUTE_DIR)/groute.log)
@@ -100,7 +103,7 @@ congestion: $(CONGESTION_DB)
 cts: $(CTS_DIR)/cts.odb
 
 $(CTS_DIR)/inputs.sum: $(PLACE_DIR)/placed.def FORCE
-	$(call digest,$< flow/cts.tcl flow/electrical.tcl flow/margins.tcl flow/loops.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION))
+	$(call digest,$< flow/cts.tcl flow/electrical.tcl flow/margins.tcl flow/loops.tcl flow/reports.tcl $(FUNC_SDC) $(SETTINGS),$(LAYOUT_VERSION))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
@@ -109,7 +112,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 route: $(ROUTE_DIR)/routed.odb
 
 $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl constraints/func.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
+	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl $(FUNC_SDC) $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
@@ -149,7 +152,7 @@ HOLD_STAGES := place=$(PLACE_DIR)/added_cells.txt cts=$(CTS_DIR)/added_cells.txt
 eco: $(FINAL_DIR)/$(TOP).def
 
 $(ECO_DIR)/inputs.sum: $(ECO_START) FORCE
-	$(call digest,$< flow/eco.tcl flow/eco_procs.tcl flow/margins.tcl flow/reports.tcl eco/spare_group.txt scripts/eco_changes.py scripts/hold_buffers.py $(WIRING_CHECK) constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
+	$(call digest,$< flow/eco.tcl flow/eco_procs.tcl flow/margins.tcl flow/reports.tcl eco/spare_group.txt scripts/eco_changes.py scripts/hold_buffers.py $(WIRING_CHECK) $(FUNC_SDC) constraints/shift.sdc $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(FINAL_DIR)/$(TOP).def: $(ECO_DIR)/inputs.sum
 	mkdir -p $(FINAL_DIR)

@@ -20,7 +20,7 @@ read_db $stage_db
 # propagated in every database that holds a tree, which is all but the placed one.
 set block [ord::get_db_block]
 set ::clock_tree_built [expr {[file tail $stage_db] ne "placed.odb"}]
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 if {$::clock_tree_built} {
     set_wire_rc -clock -layer $clock_wire_layer

@@ -17,7 +17,7 @@ foreach corner {SS FF} {
 }
 read_db $::env(PLACE_DIR)/placed.odb
 set stage_cells [instance_names]
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $layout_dont_use
@@ -32,7 +32,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 # are taken on estimated wires.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # Electrical repair
 # Legalizing the tree's buffers moves cells, and the repair of placement sized
@@ -44,7 +44,7 @@ repair_electrical
 # Timing repair
 estimate_parasitics -placement
 repair_timing -setup
-add_bank_hold_margin constraints/func.sdc
+add_bank_hold_margin $::env(FUNC_SDC)
 repair_timing -hold -hold_margin $hold_margin
 remove_bank_hold_margin
 detailed_placement

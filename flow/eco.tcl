@@ -27,13 +27,14 @@ remove_fillers
 # Modes
 # The corners SS and FF time the functional mode. The shift mode gets two
 # scenes of its own on the same libraries.
+set mode_sdc [dict create func $::env(FUNC_SDC) shift constraints/shift.sdc]
 set_mode func
-read_sdc constraints/func.sdc
+read_sdc [dict get $mode_sdc func]
 set_mode shift
 foreach corner {SS FF} {
     define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
 }
-read_sdc constraints/shift.sdc
+read_sdc [dict get $mode_sdc shift]
 set_mode func
 set scenes {SS FF shift_SS shift_FF}
 
@@ -55,14 +56,14 @@ proc time_routed {spef} {
         read_spef -corner $scene $spef
     }
     foreach mode {func shift} {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode [dict get $::mode_sdc $mode]
     }
     foreach scene $::scenes {
         read_spef -corner $scene $spef
     }
     foreach mode {func shift} {
         set_mode $mode
-        add_bank_hold_margin constraints/$mode.sdc
+        add_bank_hold_margin [dict get $::mode_sdc $mode]
     }
     set_mode func
 }

@@ -12,7 +12,7 @@ foreach lib [dict get $corner_libs SS] {
 }
 read_verilog $::env(SYNTH_DIR)/$top.v
 link_design $top
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
 

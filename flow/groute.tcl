@@ -12,7 +12,7 @@ foreach lib [dict get $corner_libs SS] {
     read_liberty -corner SS $lib
 }
 read_db $::env(PLACE_DIR)/placed.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 source $::env(FLOORPLAN_DIR)/plan.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer

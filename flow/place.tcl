@@ -14,7 +14,7 @@ foreach lib [dict get $corner_libs SS] {
 }
 read_db $::env(FLOORPLAN_DIR)/floorplan.odb
 set stage_cells [instance_names]
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer

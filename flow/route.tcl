@@ -17,7 +17,7 @@ foreach corner {SS FF} {
 read_db $::env(CTS_DIR)/cts.odb
 set stage_cells [instance_names]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $layout_dont_use
@@ -66,7 +66,7 @@ foreach corner {SS FF} {
 # The budgets are read again on the extracted wires, so that the reference
 # pins are the registers nearest the mean arrival as routed. A port load read
 # after the SPEF is timed wrongly until the SPEF is read again.
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 foreach corner {SS FF} {
     read_spef -corner $corner $out/routed.spef
 }

@@ -19,7 +19,7 @@ foreach corner {SS FF} {
 read_db $::env(CTS_DIR)/cts.odb
 set stage_cells [instance_names]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $layout_dont_use
