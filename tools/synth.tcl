@@ -21,7 +21,7 @@ set_keep_hierarchy -all -across
 
 read_rtl -top $top {*}$::env(RTL)
 link_design $top
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 # The inner stages and hints guide the equivalence check of the final netlist.
 synthesize -effort $synth_effort -stages $out/stages
 write_hints $out/hints
