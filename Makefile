@@ -117,6 +117,34 @@ $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
 $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
 
+# Setup paths by class after the clock tree
+# The tree folder builds the tree on the placed database as the clock tree
+# stage does and stops before its timing repair, and the cts folder times
+# that stage's database. make paths-trial repairs the database again with
+# PATHS_MARGIN ps of setup in hand and the cells of PATHS_DONT_USE barred.
+PATHS_DIR := $(BUILD)/paths
+PATHS_MARGIN ?= 40
+PATHS_DONT_USE ?=
+PATHS_TRIAL := margin-$(PATHS_MARGIN)$(if $(PATHS_DONT_USE),-barred)
+.PHONY: paths paths-trial
+
+# $(call path_survey,STAGE,FOLDER)
+define path_survey
+	mkdir -p $(2)
+	PATH_SURVEY_STAGE=$(1) PATH_SURVEY_DIR=$(2) $(call layout,flow/path_survey.tcl,$(2)/survey.log)
+	python3 scripts/path_survey.py --folder $(2) --sdc $(FUNC_SDC) --picture $(2)/paths.png > $(2)/paths.rpt
+	python3 scripts/vt_share.py --netlist $(2)/netlist.v --lef $(LAYOUT_LEFS) > $(2)/vt_share.rpt
+endef
+
+paths: $(CTS_DIR)/cts.odb
+	$(call path_survey,tree,$(PATHS_DIR)/tree)
+	$(call path_survey,cts,$(PATHS_DIR)/cts)
+
+paths-trial: export PATH_SURVEY_MARGIN = $(PATHS_MARGIN)
+paths-trial: export PATH_SURVEY_DONT_USE = $(PATHS_DONT_USE)
+paths-trial: $(CTS_DIR)/cts.odb
+	$(call path_survey,cts,$(PATHS_DIR)/$(PATHS_TRIAL))
+
 # Release 1.3 database
 # Sign-off holds the outline, the pins and their order to release 1.3, which
 # a parent already uses (release 1.4 is a metal-only change of it). Release
