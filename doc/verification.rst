@@ -278,14 +278,15 @@ lane served in the cycle before is left out. For example, with
 ``LANE_ENABLE`` at 0xA5 a run of four queries goes to lanes 0, 2, 5 and 7. The
 testbench therefore sends at most one query per enabled lane at a time, or
 enables one lane alone, and knows the lane of every query ID. Every result
-must come from a query in flight, carry its lane in bits 45:42 and have zeros
-in bits 39:37 and 47:46. A mask takes effect once the compute side has taken
-it, which the testbench waits for by reading ``STATUS`` from the third
+must come from a query in flight, carry its lane in bits 45:42, have zeros
+in bits 39:37 and 47, and have bit 46 high when bits 28:24 are not zero and
+low otherwise (revision 1.4). A mask takes effect once the compute side has
+taken it, which the testbench waits for by reading ``STATUS`` from the third
 ``hclk`` cycle after the write until bit 4 is clear. While ``result_tready``
 is low a word on the stream must not change, and from the third ``clk`` edge
 of a compute reset ``query_tready``, ``load_tready`` and ``result_tvalid``
 must be low. Every run ends with a read of ``INFO``, which must return
-0x00001208. A mismatch prints a ``BENCH FAIL`` line, and the run stops after
+0x00001408. A mismatch prints a ``BENCH FAIL`` line, and the run stops after
 five.
 
 Resets are applied at their minimum lengths and change away from clock
@@ -341,11 +342,16 @@ top-level testbench. The same holds for the other fields of the result word.
 Faults
 ~~~~~~
 
-Each fault below is a patch in ``tests/faults/`` that breaks one part of the
-revision 1.2 logic, and ``signoff/bachata_knn.toml`` lists it as a
-``[[fault]]`` that the top-level testbench must catch. Sign-off gives an
-extra bench no item of its own that a fault can name, so the lane testbench
-was run on each patched copy separately.
+The fault patches in ``tests/faults/`` fall into two groups. The six below
+break the revision 1.2 logic, the lane field and the revision in ``INFO``
+(``revision_bit_flipped`` was written again for revision 0x14). The six in
+Revision 1.4 break the approximate flag and the ``INFO`` bits that revision
+1.4 changed. ``signoff/bachata_knn.toml`` lists all twelve as
+``[[fault]]`` entries that the top-level testbench must catch, and the
+function run on commit 9f4d7f1 (``build/signoff/function-9f4d7f1``) caught
+all twelve. Sign-off gives an extra bench no item of its own that a fault can
+name, so the other columns come from the ``--only bench`` runs on patched
+copies of commit 9f4d7f1 that Revision 1.4 describes (``build/faults/``).
 
 .. list-table::
    :header-rows: 1
@@ -353,34 +359,45 @@ was run on each patched copy separately.
    * - Patch
      - Change
      - Top-level testbench
+     - ``test=approximate``
      - Lane testbench
    * - ``lane_six_index_bit``
      - Lane 6 sets bit 42, so its results name lane 7
-     - ``test=workload``
+     - every run but ``test=idle``, which has no query, and
+       ``test=twolane``, ``test=resetsweep`` and ``test=regs``, whose lane
+       masks leave lane 6 out
+     - fails
      - every run but ``test=info``
    * - ``lane_field_zero``
      - Every lane writes zero into bits 45:42
-     - ``test=workload``
+     - every run but ``test=idle``
+     - fails
      - every run but ``test=info``
    * - ``lane_field_moved``
      - The lane index is written into bits 47:44
-     - ``test=workload``
-     - every run but ``test=info``, also by the zero check of bits 47:46
+     - every run but ``test=idle``
+     - fails
+     - every run but ``test=info``
    * - ``lane_order_reversed``
      - Lane ``i`` writes ``7 - i``
-     - ``test=workload``
+     - every run but ``test=idle``
+     - fails
      - every run but ``test=info``
    * - ``revision_bit_flipped``
-     - Revision bit 0 tied high, so ``INFO`` reads 0x00001308
+     - Revision bit 0 tied high, so ``INFO`` reads 0x00001508
      - ``test=regs``
+     - fails
      - all seven runs
    * - ``revision_wrong_bits``
-     - The revision is read in ``INFO`` bits 23:16 (0x00120008)
+     - The revision is read in ``INFO`` bits 23:16 (0x00140008)
      - ``test=regs``
+     - fails
      - all seven runs
 
-The top-level testbench column names the run through which the fault check
-saw each fault.
+The lane testbench reports the lane faults as a result served by a lane
+outside the expected mask (for ``lane_six_index_bit``, ``query 0x011e served
+by lane 7, expected a lane of mask 0x40`` in ``test=single_lane``), and the
+revision faults at the first read of ``INFO`` in each run.
 
 The other checks of the lane testbench were each seen to fail once on an
 altered copy of the RTL, built outside the repository:
@@ -414,36 +431,59 @@ Revision 1.4: approximate flag
 ------------------------------
 
 Revision 1.4 sets bit 46 of every result word whose elided count (bits 28:24)
-is not zero, and ``INFO`` reads 0x1408. The change is made as a metal-only
-ECO on the 1.3 layout, so the 1.3 benches and cases stay as they are and
-still check the 1.3 RTL. The patches in ``eco/release_1_4/`` change a copy of
-the model, cases, benches and RTL in ``build/patched``, and the ECO
-configuration (``signoff/bachata_knn_eco14.toml``) runs the patched benches
-on the patched RTL and on the ECO'd netlist.
+is not zero, and ``INFO`` reads 0x1408. The change is part of the RTL, the
+model, the cases and both testbenches, so the main configuration
+(``signoff/bachata_knn.toml``) checks it on the RTL itself like any other
+function, with no patched copy and no configuration of its own.
 
-The patched model sets the flag in its expected words, and its tests check
-the flag against the count for 0, 1 and 24 elisions and for random queries,
-with bits 47 and 39:37 zero. The regenerated cases carry the flag in
-``test=elision`` (494 of 800 words), ``test=resetsweep`` (8) and
-``test=resets`` (1), as the patched generator counts them. The patched top-level testbench reads the patched cases
-and checks on every word, besides the model's expected word, that bit 46
-equals (bits 28:24 != 0) and that bits 47 and 39:37 are zero, so that a wrong
-expected word cannot hide a fault. The patched lane testbench expects
-``INFO`` 0x1408, checks the flag against the count in every result, and runs
-its all-lanes batch of ``test=backpressure`` at a deferral limit of 0 so that
-it sees approximate words (7 of 16).
+The model sets the flag in its expected words. Its tests check the flag
+against the count for 0, 1 and 24 elided reads with every other field at its
+widest, on random queries and on contending queries at deferral limit 0, and
+check that bits 47 and 39:37 stay zero. The top-level testbench checks on
+every word, besides the model's expected word, that bit 46 equals
+(bits 28:24 != 0) and that bits 47 and 39:37 are zero, so that a wrong
+expected word cannot hide a fault. The lane testbench expects ``INFO``
+0x1408, checks the flag against the count in every result, and runs its
+all-lanes batch of ``test=backpressure`` at a deferral limit of 0 so that it
+sees approximate words (7 of 16 in the unpatched run of ``build/faults/``).
 
-A directed case, ``test=approximate``, runs in the top-level testbench as an
-extra bench, since that testbench already has twelve runs. It sends bursts of
-16 queries whose home buckets lie in consecutive banks to idle lanes, so that
-they contend for the same bank in every cycle:
+Only four cases have elided reads, and so flagged words. The counts below
+are those that ``python3 model/gen_cases.py`` prints at commit 9f4d7f1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Results
+     - Flagged
+   * - ``elision``
+     - 800
+     - 494
+   * - ``resets``
+     - 477
+     - 1
+   * - ``resetsweep``
+     - 33
+     - 8
+   * - ``approximate``
+     - 114
+     - 40
+
+Directed case
+~~~~~~~~~~~~~
+
+The directed case ``test=approximate`` runs in the top-level testbench as an
+extra bench of the main configuration, since that testbench already has
+twelve runs. It sends bursts of 16 queries whose home buckets lie in
+consecutive banks to idle lanes, so that they contend for the same bank in
+every cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - Burst
      - Setting
-     - Elided counts (model)
+     - Elided counts (model, commit 9f4d7f1)
    * - 0
      - limit 15
      - 0 for all 16
@@ -461,7 +501,7 @@ they contend for the same bank in every cycle:
      - 0 (8), 1, 1, 22, 23, 23, 23, 24, 24
    * - 5
      - limit 0, ``hresetn`` in mid-burst
-     - 0 (4), 5 to 24
+     - 0 (4), 5, 6, 6, 8, 9, 12, 12, 15, 23, 23, 24, 24
    * - 6
      - limit 15, restored by ``hresetn``
      - 0 for all 16
@@ -475,11 +515,28 @@ they contend for the same bank in every cycle:
 ``test=elision`` catches that fault instead. ``rst_n`` never falls while a
 word is held back.
 
-In the release runs of the ECO configuration (run records, Release 1.4),
-coverage of the patched RTL is 100% of lines and 99.4% of branches, with the
-same two branches missed as in 1.3. The mutant draw gave 29 of 30 and 20 of
-20, with the 1.3 survivor, and none of its mutants fell in the flag logic, so
-the faults below stand in for them.
+Coverage, mutants and faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures here come from the function run on commit 9f4d7f1
+(``--only lock,design,bench,coverage,mutants,faults``, in
+``build/signoff/function-9f4d7f1``), which passed every check it ran.
+Coverage of the RTL is 100% of lines and 99.4% of branches. The two branches
+missed are the taken arms of ``cfg_bound == 2'd3`` in
+``rtl/knn_descent.sv`` (line 79) and of ``test_mode`` in
+``rtl/knn_reset_sync.sv`` (line 24). The mutant draw gave 29 of 30 and 20 of
+20. Its one survivor is ``raw_level == 3'd7`` stuck at 1 in
+``rtl/knn_descent.sv`` (line 188), and none of its mutants fell in the flag
+logic or the revision, so the faults below stand in for them.
+
+Each fault is a patch in ``tests/faults/``. The configuration names for each
+the run of the top-level testbench that must catch it, and the function run
+caught all six. The table gives every run that failed. These columns come
+from ``--only bench`` runs on copies of commit 9f4d7f1, one for each patch,
+kept in ``build/faults/``. Sign-off's bench check runs only the bench of
+``design.json``, so in each copy a second and a third run had
+``design.json`` name the directed run and the lane testbench instead. All
+twenty runs passed on an unpatched copy.
 
 .. list-table::
    :header-rows: 1
@@ -489,41 +546,72 @@ the faults below stand in for them.
      - Top-level testbench
      - ``test=approximate``
      - Lane testbench
-   * - ``eco14_flag_four_bits``
+   * - ``approximate_four_bits``
      - Flag from bits 27:24 only
      - ``test=elision``
-     - not caught
-     - not caught
-   * - ``eco14_flag_inverted``
+     - passes
+     - passes
+   * - ``approximate_inverted``
      - Flag inverted
-     - every run with results
-     - caught
-     - six of seven runs
-   * - ``eco14_flag_on_bit47``
-     - Flag on bit 47
+     - every run but ``test=idle``
+     - fails
+     - every run but ``test=info``
+   * - ``approximate_on_bit47``
+     - Flag loaded into bit 47, bit 46 zero
      - ``test=elision``, ``test=resets``, ``test=resetsweep``
-     - caught
+     - fails
      - ``test=backpressure``
-   * - ``eco14_flag_one_late``
+   * - ``approximate_one_late``
      - Flag from the output register's own count, one result late
      - ``test=elision``, ``test=resets``, ``test=resetsweep``
-     - caught
+     - fails
      - ``test=backpressure``
-   * - ``eco14_revision_bit9``
+   * - ``revision_bit9_high``
      - ``INFO`` bit 9 left high (0x1608)
      - ``test=regs``
-     - caught
+     - fails
      - all seven runs
-   * - ``eco14_revision_bit10``
+   * - ``revision_bit10_low``
      - ``INFO`` bit 10 left low (0x1008)
      - ``test=regs``
-     - caught
+     - fails
      - all seven runs
 
-Sign-off's fault check of the ECO configuration names the top-level
-testbench's run for each fault, and caught all six in the release runs. The
-other columns come from runs of the patched benches on each faulted copy,
-made apart from sign-off when the faults were written, on the first RTL
-patch. The flag faults were written again for the revised patch (run
-records, change request for revision 1.4), and only the sign-off column was
-run on them since.
+The top-level testbench reports each flag fault by its own check of bit 46
+before the comparison with the expected word. The first error of each
+faulted run of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Run
+     - First error
+   * - ``approximate_four_bits``
+     - ``test=elision``
+     - result 141 (query ID 0x008d) taken in cycle 1592 has the approximate
+       flag 0 with 16 elided reads
+   * - ``approximate_inverted``
+     - ``test=workload``
+     - result 0 (query ID 0x0000) taken in cycle 1165 has the approximate
+       flag 1 with 0 elided reads
+   * - ``approximate_on_bit47``
+     - ``test=elision``
+     - result 0 (query ID 0x0002) taken in cycle 1158 has the approximate
+       flag 0 with 8 elided reads
+   * - ``approximate_one_late``
+     - ``test=elision``
+     - as ``approximate_on_bit47``
+   * - ``revision_bit9_high``
+     - ``test=regs``
+     - AHB record 5 (read of 0x0014) returned 0x00001608, expected
+       0x00001408
+   * - ``revision_bit10_low``
+     - ``test=regs``
+     - as ``revision_bit9_high``, with 0x00001008
+
+In the lane testbench only ``test=backpressure`` has approximate words, so
+it alone sees the faults that move or delay the flag. Its first error names
+query 0x0108 with 4 elided reads, as ``bits 39:37 = 000 and 47 = 1, not
+zero`` for ``approximate_on_bit47`` and as ``approximate flag 0 with 4 elided
+reads`` for ``approximate_one_late``.
