@@ -998,9 +998,30 @@ def case_approximate():
     set_limit(after + 850, 0)
     burst(after + 900)
 
+    # rst_n while a flagged word is held back, then the tile again. The
+    # results are held from cycle 61 of the burst, in which its first flagged
+    # word reaches the output register, so that the 14 results after it wait
+    # behind it until the reset drops them all.
+    burst(after + 1200)
+    release = case.reset(bench.clk_time(after + 1300), RESET_LENGTH, 1)
+    held_reset = bench.clk_cycle_at(case.resets[-1][0])
+    case.hold_ready(after + 1261, case.clk_cycle(release), 0)
+    reload = case.clk_cycle(release) - 1
+    case.load(beats, earliest=reload)
+
+    # The limit goes back to 15 in the middle of two bursts at limit 0, after
+    # the lanes that lose the most have had 4 and 16 reads elided.
+    last = reload + 1100
+    burst(last)
+    set_limit(last + 19, 15)
+    set_limit(last + 250, 0)
+    burst(last + 300)
+    set_limit(last + 331, 15)
+
     watch = FlagWatch(case)
-    case.run(after + 1300, observe=watch)
-    assert watch.waiting > 0
+    case.run(last + 700, observe=watch)
+    assert watch.cycles
+    assert held_reset - 1 in watch.cycles
 
     # Each burst at limit 0 sent to idle lanes, before and after the resets,
     # gives words with none, one and all 24 of their reads elided.
@@ -1011,22 +1032,23 @@ def case_approximate():
     assert max(elided[0] + elided[6]) == 0
     for index in (1, 4, 7):
         assert {0, 1, 24} <= set(elided[index]), (index, elided[index])
+    assert 4 in elided[9] and 16 in elided[10], (elided[9], elided[10])
     return case
 
 
 class FlagWatch:
-    """Counts the cycles in which a word with the approximate flag waits
-    on result_tready."""
+    """Lists the cycles in which a word with the approximate flag waits on
+    result_tready."""
 
     def __init__(self, case):
         self.case = case
-        self.waiting = 0
+        self.cycles = []
 
     def __call__(self, bench, cycle):
         compute = bench.compute
         ready = self.case.ready[cycle] if cycle < len(self.case.ready) else 1
         if compute.result_valid and (compute.result_data >> 46) & 1 and not ready:
-            self.waiting += 1
+            self.cycles.append(cycle)
 
 
 def generate():
