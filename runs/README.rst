@@ -379,6 +379,17 @@ and are estimates.
      - 11,490
      - 76,381
 
+   * - `speed-1.5-survey`_ (1.5 GHz)
+     - ec348d6
+     - clock tree and its repair, clk at 666.7 ps
+     - +3.95
+     - 0
+     - +5.91
+     - n/a
+     - n/a
+     - 11,510
+     - 76,851
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -407,3 +418,4 @@ sign-off command's figure.
 .. _change-1.4: change-1.4.rst
 .. _eco-1.4-trials: eco-1.4-trials.rst
 .. _release-1.4: release-1.4.rst
+.. _speed-1.5-survey: speed-1.5-survey.rst
