@@ -234,7 +234,11 @@ interface document and the 1.3 netlist before the ECO script ran on the
 release database. The reading traced the flag's inputs, the clock gates'
 enable, the port path and the revision pins through the netlist, and timed
 the change again in a placement estimate. Rows 23 to 31 are its findings.
-Each fix went into the plan before the script ran.
+Each fix went into the plan before the script ran. The ECO configuration,
+the patched copy in ``build/patched`` and the ECO script that the rows name
+belong to release 1.4 and build from commit c980aac. The mainline sources
+now carry the change in the RTL, model, cases and both benches, and the main
+configuration checks it.
 
 .. list-table::
    :header-rows: 1
