@@ -6,15 +6,16 @@ Bachata-KNN is delivered as one hard macro, ``bachata_knn``, 194.4 um wide and
 the same GDS, LEF and Liberty. This page gives what the parent level must
 provide and what it can rely on.
 
-Release 1.4 is a metal-only ECO on the release 1.3 layout. Every cell, the
-spare cells included, keeps its type and place, so the base layers are those
-of release 1.3, which the parent has frozen. The outline, the pins, their
-order and shapes, and the LEF are unchanged. Only wiring, vias and the
-connections of spare cells and ties changed. The timing views, the netlists,
-the parasitics and the GDS are new. The figures below come from the release
-1.4 layout (run records, Release 1.4). The tables are generated from the
-routed database by ``make handoff`` and are written again whenever the
-layout changes.
+This page describes the revision 1.4 layout that the flow builds from the
+RTL in the release 1.3 floorplan. Its function at the ports is that of
+release 1.4, which is the part in the parent. Release 1.4 is a metal-only
+ECO on the release 1.3 layout and builds from commit c980aac, whose own
+views and tables go with it. The outline, the pins, their order and shapes,
+and the LEF are those of releases 1.3 and 1.4 byte for byte. The cells, the
+timing views, the netlists, the parasitics and the GDS are new. The figures
+below come from the seventh whole sign-off run (run records, Seventh whole
+sign-off run). The tables are generated from the routed database by ``make
+handoff`` and are written again whenever the layout changes.
 
 Revision 1.4
 ------------
@@ -23,25 +24,19 @@ Two things change for the host:
 
 - ``result_tdata[46]`` is the approximate flag. It is high when the query's
   elided count in ``result_tdata[28:24]`` is not zero, so a result router can
-  tell exact answers from approximate ones on one bit. It comes from a flop
-  that loads with the output register, through an inverter and the port
-  buffer, and its clock-to-output arc is in the new timing views.
+  tell exact answers from approximate ones on one bit. It is bit 46 of the
+  result collector's output register, and keeps that register's
+  clock-to-output timing like every other result bit.
 - ``INFO`` reads 0x1408 (revision 0x14).
 
-Inside the block:
-
-- The base layers equal release 1.3's, and the ECO configuration's
-  ``[frozen]`` table holds them, with the ports, pins, pin order, outline and
-  the layers V7, M8, V8 and M9 of the supply mesh.
-- The flag uses seven spare cells: six gates of group 03 and the flop of
-  group 02, which now sits in scan chain 13 (1,059 flops, odd parity, the
-  other chains unchanged). The revision bits 9 and 10 take group 10's low
-  and high ties. ``eco/spare_cells_1_4.csv`` marks the cells used, and
-  387 spare cells, 35 of them flops, are left.
-- The old ties of ``INFO`` bits 9 and 10 (``u_regs._1390__291``, high, and
-  ``u_regs._1391__271``, low) stay in place with their outputs open. So does
-  the old bit-46 flop of the output register, which is still in its scan
-  chain and which nothing reads in functional mode.
+In release 1.4, the flag came from spare cells next to the 1.3 output
+register, the revision bits 9 and 10 from spare ties, and the old ties and
+the old bit-46 flop stayed in place with their outputs open. In the layout
+built from the RTL, none of that remains. Every spare cell is unused, and
+``eco/spare_cells.csv`` gives their places, which are not those of release
+1.4. The clock arrivals and the ports' timing are new, so the parent's
+clock balancing and budgets must be checked against the new timing views
+and the clock table below before this layout replaces release 1.4.
 
 Revision 1.3
 ------------
@@ -80,12 +75,10 @@ Two things changed for the host in revision 1.2, and one for a later fix.
 Views
 -----
 
-``make signoff`` first runs ``make eco14-views``, which writes the abstract
-and the timing views of the ECO'd layout, and the ECO configuration's
-sign-off run then checks that the copies committed in ``views/`` equal them.
-``make handoff``, run after ``make signoff``, writes the rest into
-``build/eco14/handoff/``. The 1.3 layout's timing views, which the main
-configuration still checks, stay in ``views/release-1.3/``.
+``make signoff`` first runs ``make views``, which writes the abstract and
+the timing views, and the sign-off run then checks that the copies committed
+in ``views/`` equal them. ``make handoff``, run after ``make signoff``,
+writes the rest into ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +231,11 @@ The parent joins only its own rail's two straps under each pad, and the IR
 drop check feeds each of those straps at three points along the pad.
 
 Static IR drop is limited to 3% per rail over both levels, because the drops
-of the block and the parent add. At the sign-off run's workload power
-(113.2 mW at TT), the block itself drops 1.38% on VDD (9.7 mV) and 1.78% on
-VSS (12.5 mV) from the pads to the cells. The parent may therefore use 1.62%
-of VDD and 1.22% of VSS (11.3 mV and 8.5 mV at 0.7 V) between its supply and
-the pads. A parent with another bump plan must run the block's drop check
+of the block and the parent add. At the workload power of the seventh whole
+sign-off run (112.9 mW at TT), the block itself drops 1.38% on VDD (9.6 mV) and
+1.68% on VSS (11.7 mV) from the pads to the cells. The parent may therefore
+use 1.62% of VDD and 1.32% of VSS (11.4 mV and 9.3 mV at 0.7 V) between its
+supply and the pads. A parent with another bump plan must run the block's drop check
 again. The SRAM power assumed there is 3.0 mW for each point bank and 1.0 mW
 for each node bank.
 

@@ -379,6 +379,17 @@ and are estimates.
      - 11,490
      - 76,381
 
+   * - `signoff-7`_
+     - ffd6fdb
+     - whole sign-off of the revision 1.4 RTL's layout, SIGNOFF PASS, own checks, equivalence with the RTL, hand-off
+     - +44.3
+     - 0
+     - +2.5
+     - 49 / 17 (first, repaired)
+     - 0 (deck)
+     - 11,416
+     - 75,430
+
    * - `speed-1.5-survey`_ (1.5 GHz)
      - ec348d6
      - clock tree and its repair, clk at 666.7 ps
@@ -418,4 +429,5 @@ sign-off command's figure.
 .. _change-1.4: change-1.4.rst
 .. _eco-1.4-trials: eco-1.4-trials.rst
 .. _release-1.4: release-1.4.rst
+.. _signoff-7: signoff-7.rst
 .. _speed-1.5-survey: speed-1.5-survey.rst
