@@ -348,10 +348,12 @@ break the revision 1.2 logic, the lane field and the revision in ``INFO``
 Revision 1.4 break the approximate flag and the ``INFO`` bits that revision
 1.4 changed. ``signoff/bachata_knn.toml`` lists all twelve as
 ``[[fault]]`` entries that the top-level testbench must catch, and the
-function run on commit 9f4d7f1 (``build/signoff/function-9f4d7f1``) caught
-all twelve. Sign-off gives an extra bench no item of its own that a fault can
-name, so the other columns come from the ``--only bench`` runs on patched
-copies of commit 9f4d7f1 that Revision 1.4 describes (``build/faults/``).
+whole sign-off run signoff-7 caught all twelve. Sign-off gives an extra bench
+no item of its own that a fault can name, so the other columns come from
+``--only bench`` runs on patched copies: the top-level and lane testbench
+columns from copies of commit 9f4d7f1 that Revision 1.4 describes
+(``build/faults/``), and the ``test=approximate`` column from copies of
+commit ffd6fdb, whose directed case is longer.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +450,7 @@ all-lanes batch of ``test=backpressure`` at a deferral limit of 0 so that it
 sees approximate words (7 of 16 in the unpatched run of ``build/faults/``).
 
 Only four cases have elided reads, and so flagged words. The counts below
-are those that ``python3 model/gen_cases.py`` prints at commit 9f4d7f1:
+are those that ``python3 model/gen_cases.py`` prints at commit ffd6fdb:
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +468,8 @@ are those that ``python3 model/gen_cases.py`` prints at commit 9f4d7f1:
      - 33
      - 8
    * - ``approximate``
-     - 114
-     - 40
+     - 148
+     - 49
 
 Directed case
 ~~~~~~~~~~~~~
@@ -483,7 +485,7 @@ every cycle:
 
    * - Burst
      - Setting
-     - Elided counts (model, commit 9f4d7f1)
+     - Elided counts (model, commit ffd6fdb)
    * - 0
      - limit 15
      - 0 for all 16
@@ -508,19 +510,32 @@ every cycle:
    * - 7
      - limit 0
      - 0 (8), 1, 19, 23 (4), 24, 24
+   * - 8
+     - limit 0, results held back from the cycle in which the first flagged
+       word reaches the output register, and ``rst_n`` while it waits; the
+       tile loaded again
+     - 0, 0 (the other 14, the held flagged word among them, lost to the
+       reset)
+   * - 9
+     - limit 0, back to 15 in the burst's first cycles
+     - 0 (11), 1, 4, 5, 7, 7
+   * - 10
+     - limit 0, back to 15 in mid-burst
+     - 0 (12), 2, 16, 17, 19
 
 ``INFO`` is read at power-up and in the first ``hclk`` cycle after
-``hresetn``, and must read 0x00001408. No query of this case has exactly 4 or
-16 elided reads, so a flag that leaves out bit 26 or bit 28 passes it, and
-``test=elision`` catches that fault instead. ``rst_n`` never falls while a
-word is held back.
+``hresetn``, and must read 0x00001408. Bursts 9 and 10 give words with
+exactly 4 and exactly 16 elided reads, so a flag that leaves out bit 26 or
+bit 28 fails this run, and the generator asserts both counts. In burst 8 the
+generator asserts that a flagged word waits on ``result_tready`` in the cycle
+before ``rst_n`` falls, so the run checks that the reset drops a held
+flagged word and that no result of the burst appears after it.
 
 Coverage, mutants and faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures here come from the function run on commit 9f4d7f1
-(``--only lock,design,bench,coverage,mutants,faults``, in
-``build/signoff/function-9f4d7f1``), which passed every check it ran.
+The figures here come from the seventh whole sign-off run (run records,
+Seventh whole sign-off run), on commit ffd6fdb, which gave SIGNOFF PASS.
 Coverage of the RTL is 100% of lines and 99.4% of branches. The two branches
 missed are the taken arms of ``cfg_bound == 2'd3`` in
 ``rtl/knn_descent.sv`` (line 79) and of ``test_mode`` in
@@ -530,13 +545,16 @@ missed are the taken arms of ``cfg_bound == 2'd3`` in
 logic or the revision, so the faults below stand in for them.
 
 Each fault is a patch in ``tests/faults/``. The configuration names for each
-the run of the top-level testbench that must catch it, and the function run
-caught all six. The table gives every run that failed. These columns come
-from ``--only bench`` runs on copies of commit 9f4d7f1, one for each patch,
-kept in ``build/faults/``. Sign-off's bench check runs only the bench of
-``design.json``, so in each copy a second and a third run had
-``design.json`` name the directed run and the lane testbench instead. All
-twenty runs passed on an unpatched copy.
+the run of the top-level testbench that must catch it, and the sign-off run
+caught all six. The table gives every run that failed. The top-level and
+lane testbench columns come from ``--only bench`` runs on copies of commit
+9f4d7f1, one for each patch, kept in ``build/faults/``. Sign-off's bench
+check runs only the bench of ``design.json``, so in each copy a second and a
+third run had ``design.json`` name the directed run and the lane testbench
+instead. All twenty runs passed on an unpatched copy. The
+``test=approximate`` column comes from the same kind of run on copies of
+commit ffd6fdb, whose directed case has the bursts 8 to 10 above, and the
+unpatched copy passed it.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +567,7 @@ twenty runs passed on an unpatched copy.
    * - ``approximate_four_bits``
      - Flag from bits 27:24 only
      - ``test=elision``
-     - passes
+     - fails (result 135, query ID 0x0a00, flag 0 with 16 elided reads)
      - passes
    * - ``approximate_inverted``
      - Flag inverted
