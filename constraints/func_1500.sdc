@@ -78,7 +78,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 # rst_n is asserted asynchronously and released through the reset
 # synchronizer, so it has no clock. Its assertion is bounded to one compute
 # period, and hold is not checked because the release is resynchronized.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 666.7 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock domain crossings
@@ -87,9 +87,9 @@ set_false_path -hold -from [get_ports rst_n]
 # stable for several destination cycles. The delay is bounded to one compute
 # period so that held data settles before the synchronized request is seen,
 # and hold is not checked because the two clocks have no fixed phase.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 666.7 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 666.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # On-chip variation
