@@ -320,3 +320,80 @@ configuration checks it.
      - Corrected. Nets left with a driver alone are removed, and the
        integration notes give the chain's length.
      - Plan, integration notes
+
+Speed grade at 1.5 GHz
+----------------------
+
+The plan for the 1.5 GHz grade (specification, Speed grade at 1.5 GHz) was
+read by a reviewer who had only the requirements, the grade's targets and
+the plan, before any RTL change. Its seven findings and what changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - With the take selecting at ``open_queries``, the grant would pass a
+       second select. Both reach the flops within 5 ps of each other (survey),
+       so the grant class (+26.65 ps after the tree's repair) could fall to
+       +6 to +10 ps, under the grade's 20 ps. The 50 ps gain was also above
+       the survey's own 35 ps estimate.
+     - medium
+     - Each bit is formed as one AND-OR level with the grant and the take as
+       single terms, and the grant paths into ``open_queries`` are timed at
+       the tree stage before the change lands. The gain is stated as 35 ps.
+     - Run records, Release 1.5, scanner trial; equivalence with the
+       revision 1.4 RTL
+   * - 33
+     - The hold multiplexer on the collector's output register has no need
+       shown (routed enables above +36 ps), puts a select before the
+       ``result_tdata[46]`` D pin (+35.27 ps to about +15 ps) and clocks the
+       256 flops whenever the root gate is open, about 0.28 mW more in the
+       two-lane run against 0.21 mW at full load.
+     - medium
+     - The gates stay unless a trial build gains slack without losing power.
+       The trial measures both paths, the idle and two-lane ratios and the
+       gating share.
+     - Run records, Release 1.5, collector trial
+   * - 34
+     - The node bank read's failure formula used zero slack, while the grade
+       keeps 30 ps there. At +52.5 ps the margin is lost at a Liberty access
+       of 238.5 ps, not 265.7 ps.
+     - medium
+     - The specification gives both thresholds, ``218 + (S - 30) / 1.1`` for
+       the margin and ``218 + S / 1.1`` for failure, and lists the 20 ps and
+       30 ps margins.
+     - Run records, Release 1.5, node bank read
+   * - 35
+     - An IR split set per rating fails when both levels scale. A split that
+       totals 3% at 1.35 GHz totals 3.33% at 1.5 GHz, because the parent's
+       current rises by 1.11 too.
+     - medium
+     - The split is set once, at the 1.5 GHz currents, and holds at
+       1.35 GHz, where the total stays under about 2.7%.
+     - Integration notes, IR drop; grade's sign-off ``ir``
+   * - 36
+     - The root gates' enable times (450 and 525 ps) did not follow from the
+       plan's own arrivals, which give 365 to 420 ps and 435 to 490 ps.
+     - low
+     - Restated.
+     - Specification, Budgets
+   * - 37
+     - Routability was not covered. The survey did not measure congestion at
+       1.5 GHz, and its build had 353 more hold buffers.
+     - medium
+     - The plan states the overflow bounds of 49 and 17 tracks and no router
+       violation, and the record gives both figures for each 1.5 GHz build.
+     - Run records, Release 1.5, routability
+   * - 38
+     - The plan named no power reports at 1.5 GHz, no SLVT check, no way of
+       holding the LEF, and no equivalence run against the revision 1.4 RTL.
+     - low
+     - One line each in the plan.
+     - Project's own power, SLVT and gating checks on the grade's cases;
+       ``[[rebuilt]]`` LEF; equivalence with the revision 1.4 RTL

@@ -514,6 +514,190 @@ stand half a pitch apart, so that the two nets' stacks fall in different
 columns of the global route's grid. Each node bank keeps its own finer
 straps on M5 to M7.
 
+Speed grade at 1.5 GHz
+----------------------
+
+The block has two ratings on one layout. The 1.5 GHz grade runs ``clk`` at
+666.7 ps and the 1.35 GHz rating at 740.7 ps. The function, the ports in
+every cycle, ``INFO`` (0x1408), the outline, the pins and the LEF are the
+same at both. Uncertainty (22 ps setup, 8 ps hold), the 5% derate on cells and
+nets, the 10% derate on the typical-only SRAM views, the port budgets in
+absolute time, ``hclk`` at 450 MHz and the 200 MHz shift mode do not change
+with the rating. The two ratings have their own functional constraints
+(``constraints/func.sdc`` and ``constraints/func_1500.sdc``), sign-off
+configurations and bench cases, and the flow builds the layout with the
+1.5 GHz constraints.
+
+Budgets
+~~~~~~~
+
+A port budget is counted from the mean clock arrival at the registers, so
+the time left inside the block is the period less the budget and the setup
+uncertainty. The 5% late derate then takes one part in 21 of the path, and
+the early derate on the capturing clock (about 240 ps of latency at SS) about
+12 ps more. The time inside includes the capturing flop's setup for an input
+and the launching flop's clock-to-output for an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.35 GHz
+     - 1.5 GHz
+   * - Query stream, 300 ps: inside, and path delay after OCV
+     - 418.7 ps, about 387 ps
+     - 344.7 ps, about 317 ps
+   * - Result stream, 330 ps
+     - 388.7 ps, about 359 ps
+     - 314.7 ps, about 288 ps
+   * - Load stream, 370 ps
+     - 348.7 ps, about 320 ps
+     - 274.7 ps, about 250 ps
+   * - AHB-Lite, 1,000 ps on ``hclk``
+     - 1,200 ps, about 1,131 ps
+     - as at 1.35 GHz
+   * - Root clock gate enable, from its flop on the free clock
+     - 435 to 490 ps
+     - 365 to 420 ps
+   * - Unit clock gate enable from ``result_tready``
+     - about 300 ps
+     - about 225 ps
+   * - Node bank read, access as timed (239.8 ps) in the period
+     - 32.4%
+     - 36.0%
+   * - Reset and crossing bounds (``set_max_delay``)
+     - 740.7 ps
+     - 666.7 ps
+   * - ``rst_n`` minimum length
+     - 8.9 ns
+     - 8.9 ns
+
+A root gate sits near the clock root, and its clock arrives 105 to 200 ps
+before the registers' (87 to 110 ps against 215 to 288 ps at SS in the
+routed build of the unchanged RTL at 666.7 ps). Its enable flop launches at
+the registers' arrival, and the gate's setup at SS is 53 to 61 ps, against 13
+to 36 ps at a flop. A root gate's enable therefore has 150 to 240 ps less
+than a flop's D pin, which still leaves the single wire behind the enable
+flop more than enough. A gate that synthesis infers for a register's enable sits
+beside its registers, so its clock arrives 10 to 30 ps before theirs and its
+enable has about 60 ps less than a D pin. The collector's output register has
+37 such gates, whose enable is the move term formed from ``result_tready``,
+so they get the result stream's time less 60 ps and the buffering of the
+move term.
+
+The node bank read is timed with the macro's typical access time of 218 ps
+and the 10% derate, 239.8 ps, 36% of the 1.5 GHz period. The word must be
+compared in the cycle in which it arrives (Descent), so the read cannot be
+pipelined without moving the result port's cycles. The grade keeps 30 ps of
+setup on this read at SS, and 20 ps on every other path in ``func``. A read
+path with slack ``S`` at 1.5 GHz loses that margin when the access as timed
+exceeds ``239.8 + S - 30`` ps, which is a Liberty access time of
+``218 + (S - 30) / 1.1`` ps under the 10% derate, or ``(209.8 + S) / 1.05``
+ps under the 5% derate of a real SS view. It fails outright at
+``218 + S / 1.1`` and ``(239.8 + S) / 1.05`` ps. At 1.35 GHz the same path has
+74 ps more. The run records give the figures of the signed-off layout.
+
+The bounds that follow the period are the reset's and the crossings'
+``set_max_delay`` of one compute period. The minimum length of ``rst_n`` is
+four ``hclk`` periods and eight ``clk`` periods (Resets), and the four
+``hclk`` periods decide it at both ratings. Cycle counts in the crossings
+and the counters do not change.
+
+Static IR drop is limited to 3% per rail over the block and the parent
+together. Both drops rise with the clock rate, by 1.5 / 1.35 = 1.11 at the
+same activity, so the split is set once, at 1.5 GHz. The block's share is its
+drop at the 1.5 GHz workload power, with the banks at 3.34 mW and 1.12 mW,
+and the parent gets 3% less that share with its own 1.5 GHz currents. At
+1.35 GHz both drops are lower, and the total stays under about 2.7%. The
+integration notes give the split and the block's drop at both ratings.
+
+Other targets of the grade are held as at 1.35 GHz. SLVT is at most 35% of
+the cells (the project's own count on the final netlist), the outline, pins
+and pin order are those of release 1.3 (sign-off's frozen check), and the LEF
+is written from the routed database and compared byte for byte with the
+committed release 1.4 view. Routing overflow must be no worse than at
+1.35 GHz, 49 tracks at the route stage's first global route and 17 when
+detailed routing starts, with no violation left by the router. The three
+power reports at TT come from the grade's own cases at 666.7 ps, and idle
+and two-lane power are judged against the 1.5 GHz workload.
+
+Changes for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The survey of the paths at 1.5 GHz (run records, Paths at 1.5 GHz) took the
+unchanged RTL through the clock tree stage. The routed build of the same RTL
+at 666.7 ps (run records, Release 1.5, Baseline) then met with +27.51 ps at
+SS on extracted wires, with the node bank read worst (+27.51 ps), then the
+result port (+33.93 ps), the descent (+34.76 ps), the distance pipeline
+(+34.92 ps) and the descent's clock-gate enables (+36.31 ps). Each change
+below keeps every register's next state in every cycle, unless it says
+otherwise. An equivalence run with every register matched proves the changed
+RTL equal to the revision 1.4 RTL of commit d87c579.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Path that calls for it
+     - Expected gain
+   * - Scanner: ``open_queries`` prepared for the four combinations of the
+       grant and the take, and each bit formed as one AND-OR level in which
+       ``point_gnt`` and ``result_take`` are single terms, so that neither
+       late input passes two selects
+     - ``result_tready`` to ``open_queries``: -15.90 ps before the tree's
+       repair in the survey, +33.93 ps routed. 86 ps of logic follow the take
+       into the lane. The grant reaches the same flops at about the same
+       time (survey, arbiter grant +26.65 ps), so it must not lose a select
+     - About 35 ps on the result port (the survey's estimate), with the
+       grant paths into ``open_queries`` no worse, timed at the tree stage
+       before the change lands
+   * - Collector's output register: a hold multiplexer on the move term in
+       place of its 37 inferred gates, behind the collector's root gate, is
+       measured in a trial build against the gates. The gates stay unless
+       the trial gains slack without losing power
+     - ``result_tready`` to ``u_results.clockgate$_4``: -89.57 ps before the
+       tree's repair in the survey. Routed at 666.7 ps, these enables are no
+       longer among the worst paths (above +36 ps)
+     - The multiplexer would gain up to 45 ps on the enables, but it loads
+       the move term with 256 selects, puts a select before the
+       ``result_tdata[46]`` flag's D pin (+35.27 ps in the survey), and
+       clocks the 256 flops in every cycle in which the collector's root
+       gate is open, which raises the two-lane ratio by about two points
+   * - Collector and dispatcher counters: none. ``queued``, ``head`` and
+       ``older`` already select at the flop between prepared values on the
+       move term, and the dispatcher's flight count selects between
+       ``flight_added`` and ``flight_added - 1`` on ``result_taken``
+     - Survey, result port class
+     - None needed
+   * - Clock tree: each node bank's clock pin is moved from its leaf net to
+       the net that drives that leaf's buffer, so the bank is clocked about one
+       buffer (25 to 35 ps) earlier
+     - Node bank read +27.51 ps routed. The bank is clocked about 30 ps after
+       the descent's flops (arrival 269 ps against about 240 ps). Node bank
+       address paths have +75.24 ps, and the banks' input hold needs buffers
+     - About 25 ps on the node bank read, paid by the node bank address paths
+       (+75 to about +50 ps). The earlier clock also adds hold margin at
+       the banks' inputs
+   * - Descent compare: none. The three dimensions are already compared at
+       once and the word's dimension selects the result, and 15 of the 16
+       cells of the worst read path are SLVT
+     - Node bank read
+     - None in RTL
+   * - Timing repair: the tree stage's setup repair asks for 30 ps in hand
+     - Survey trials: +24.75 ps at 24.2% SLVT with 40 ps asked
+     - 5 to 15 ps on the distance pipeline and the descent, within the 35%
+       SLVT bound
+   * - Floorplan: none. The collector's output register already sits by
+       the west pins (its flops at x 17.5 um on average) and the
+       dispatcher's flight count at x 11 um. The take reaches all eight
+       lanes across the lane field, which placement cannot shorten
+     - Result port, survey picture
+     - None
+   * - Constraints: the clock period and the reset and crossing bounds at
+       666.7 ps in ``constraints/func_1500.sdc``, nothing else
+     - Budgets above
+     - None
+
 RTL freeze
 ----------
 

@@ -18,10 +18,13 @@ source flow/electrical.tcl
 # Stage
 # cts times the clock tree stage's database. tree builds the tree on the
 # placed database as that stage does, and stops before its timing repair,
-# to show what the tree alone leaves.
+# to show what the tree alone leaves. final times the routed database of the
+# ECO stage on its extracted wires.
 set stage $::env(PATH_SURVEY_STAGE)
 if {$stage eq "cts"} {
     read_db $::env(CTS_DIR)/cts.odb
+} elseif {$stage eq "final"} {
+    read_db $::env(FINAL_DIR)/$::env(TOP).odb
 } else {
     read_db $::env(PLACE_DIR)/placed.odb
 }
@@ -36,11 +39,21 @@ if {$stage eq "tree"} {
 
 # Port budgets
 # As in the clock tree stage, the constraints are read again once the tree's
-# wires are estimated, so that the budgets count from the mean arrival.
-estimate_parasitics -placement
+# wires are estimated or extracted, so that the budgets count from the mean
+# arrival.
+proc survey_parasitics {stage} {
+    if {$stage eq "final"} {
+        foreach corner {SS FF} {
+            read_spef -corner $corner $::env(FINAL_DIR)/$::env(TOP).spef
+        }
+    } else {
+        estimate_parasitics -placement
+    }
+}
+survey_parasitics $stage
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-estimate_parasitics -placement
+survey_parasitics $stage
 if {$stage eq "tree"} {
     repair_electrical
     estimate_parasitics -placement
