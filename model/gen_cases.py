@@ -13,8 +13,10 @@ from knn_model import (TILE_BEATS, AhbRecord, Bench, pack_node, pack_point, squa
                        unpack_result)
 
 CLK_PERIOD = 741
+CLK_PERIOD_1500 = 667
 HCLK_PERIOD = 2222
-RESET_LENGTH = max(4 * HCLK_PERIOD, 8 * CLK_PERIOD)
+# folder suffix of each rating's cases, by clk period
+SUFFIXES = {CLK_PERIOD: "", CLK_PERIOD_1500: "_1500"}
 HRESET_LENGTH = 2 * HCLK_PERIOD
 RANGE = 30000
 DRAIN = 64
@@ -330,11 +332,17 @@ def contending_queries(nodes, rng, count, first_id=0):
     return queries
 
 
+def reset_length(clk_period):
+    return max(4 * HCLK_PERIOD, 8 * clk_period)
+
+
 class Case:
-    def __init__(self, name, clk_first, hclk_first, lanes=8):
-        self.name = name
+    def __init__(self, name, clk_period, clk_first, hclk_first, lanes=8):
+        self.name = name + SUFFIXES[clk_period]
         self.lanes = lanes
-        self.bench = Bench(lanes, CLK_PERIOD, clk_first, HCLK_PERIOD, hclk_first)
+        self.period = clk_period
+        self.reset_length = reset_length(clk_period)
+        self.bench = Bench(lanes, clk_period, clk_first, HCLK_PERIOD, hclk_first)
         self.queries = []
         self.loads = []
         self.ahb = []
@@ -366,7 +374,7 @@ class Case:
         return release
 
     def power_up(self):
-        release = self.reset(0, RESET_LENGTH, 3)
+        release = self.reset(0, self.reset_length, 3)
         self.first_hclk = self.bench.hclk_cycle_at(release)
         self.first_clk = self.clk_cycle(release)
         return release
@@ -455,9 +463,9 @@ class Case:
 
 # cases
 
-def case_workload():
+def case_workload(period=CLK_PERIOD):
     rng = random.Random(101)
-    case = Case("workload", 370, 1111)
+    case = Case("workload", period, 370, 1111)
     case.power_up()
     nodes, buckets = full_tile(rng)
     case.load(tile_beats(nodes, buckets, rng))
@@ -480,9 +488,9 @@ def case_workload():
     return case
 
 
-def case_idle():
+def case_idle(period=CLK_PERIOD):
     rng = random.Random(102)
-    case = Case("idle", 500, 300)
+    case = Case("idle", period, 500, 300)
     case.power_up()
     nodes, buckets = full_tile(rng)
     case.load(tile_beats(nodes, buckets, rng))
@@ -493,9 +501,9 @@ def case_idle():
     return case
 
 
-def case_twolane(rate):
+def case_twolane(rate, period=CLK_PERIOD):
     rng = random.Random(103)
-    case = Case("twolane", 200, 2000)
+    case = Case("twolane", period, 200, 2000)
     case.power_up()
     case.write(case.first_hclk, 0x000, 0x3)
     nodes, buckets = full_tile(rng)
@@ -510,9 +518,9 @@ def case_twolane(rate):
     return case
 
 
-def case_elision():
+def case_elision(period=CLK_PERIOD):
     rng = random.Random(104)
-    case = Case("elision", 700, 50)
+    case = Case("elision", period, 700, 50)
     case.power_up()
     case.write(case.first_hclk, 0x008, 0)
     nodes, buckets = full_tile(rng)
@@ -531,9 +539,9 @@ def case_elision():
     return case
 
 
-def case_empty():
+def case_empty(period=CLK_PERIOD):
     rng = random.Random(105)
-    case = Case("empty", 123, 1234)
+    case = Case("empty", period, 123, 1234)
     case.power_up()
 
     # a tile with no points at all
@@ -562,10 +570,16 @@ def case_empty():
     return case
 
 
-def case_config():
+def case_config(period=CLK_PERIOD):
     rng = random.Random(106)
     clk_first = 600
-    case = Case("config", clk_first, clk_first + 1000)
+
+    # hclk starts 1000 ps after clk or later, so that hclk edge 1000 is also
+    # a clk edge
+    offset = 1000
+    while (offset + 1000 * HCLK_PERIOD) % period:
+        offset += 1
+    case = Case("config", period, clk_first, clk_first + offset)
     case.power_up()
     nodes, buckets = full_tile(rng)
     chosen = rng.sample(range(256), 64)
@@ -636,9 +650,9 @@ def mixed_tile(rng, empty_share=0.15):
     return tile_beats(nodes, buckets, rng, fills)
 
 
-def case_backpressure():
+def case_backpressure(period=CLK_PERIOD):
     rng = random.Random(107)
-    case = Case("backpressure", 41, 777)
+    case = Case("backpressure", period, 41, 777)
     case.power_up()
     nodes, buckets, fills = mixed_buckets(rng)
     anchors = duplicate_slots(buckets, rng.sample(range(256), 96))
@@ -656,9 +670,9 @@ def case_backpressure():
     return case
 
 
-def case_loaderr():
+def case_loaderr(period=CLK_PERIOD):
     rng = random.Random(108)
-    case = Case("loaderr", 300, 900)
+    case = Case("loaderr", period, 300, 900)
     case.power_up()
     nodes, buckets = full_tile(rng)
     case.load(tile_beats(nodes, buckets, rng))
@@ -685,7 +699,7 @@ def case_loaderr():
     # rst_n alone with the tile invalid and nothing in flight, so that no
     # event keeps the counters' clock running, then a snapshot of zeros
     quiet = status + 40
-    release = case.reset(case.bench.hclk_time(quiet) + 300, RESET_LENGTH, 1)
+    release = case.reset(case.bench.hclk_time(quiet) + 300, case.reset_length, 1)
     after = case.bench.hclk_cycle_at(release)
     case.read(after + 2, 0x00C)
     case.write(after + 4, 0x010, 1)
@@ -700,9 +714,9 @@ def case_loaderr():
     return case
 
 
-def case_fourthbest():
+def case_fourthbest(period=CLK_PERIOD):
     rng = random.Random(109)
-    case = Case("fourthbest", 450, 1800)
+    case = Case("fourthbest", period, 450, 1800)
     case.power_up()
     case.write(case.first_hclk, 0x000, 0x01)
     nodes, buckets = full_tile(rng)
@@ -766,9 +780,9 @@ def case_fourthbest():
     return case
 
 
-def case_resets():
+def case_resets(period=CLK_PERIOD):
     rng = random.Random(110)
-    case = Case("resets", 250, 1300)
+    case = Case("resets", period, 250, 1300)
     case.power_up()
     case.write(case.first_hclk, 0x000, 0x7F)
     case.write(case.first_hclk + 1, 0x004, 1)
@@ -790,7 +804,7 @@ def case_resets():
     # rst_n alone during the transfer of a configuration write
     write_at = first + 100
     case.write(write_at, 0x000, 0x0F)
-    release = case.reset(bench.hclk_time(write_at + 4) + 900, RESET_LENGTH, 1)
+    release = case.reset(bench.hclk_time(write_at + 4) + 900, case.reset_length, 1)
     case.read(bench.hclk_cycle_at(release), 0x00C)
     reload = case.clk_cycle(release) - 1
     case.load(tile_beats(nodes, buckets, rng), earliest=reload)
@@ -805,22 +819,38 @@ def case_resets():
     return case
 
 
-def case_resetsweep():
+def case_resetsweep(period=CLK_PERIOD):
     rng = random.Random(111)
     clk_first = 77
-    case = Case("resetsweep", clk_first, clk_first + 600)
+    case = Case("resetsweep", period, clk_first, clk_first + 600)
     case.power_up()
     bench = case.bench
     hclk = case.first_hclk + 10
+    swept = set()
+    longest = 0
     for step in range(22):
         # the request rises at hclk edge hclk + 4
         case.write(hclk, 0x000, 0x80 | step)
-        assertion = bench.hclk_time(hclk + 4) + 50 + step * CLK_PERIOD
-        release = case.reset(assertion, RESET_LENGTH, 3)
+        rise = bench.hclk_time(hclk + 4)
+
+        # Reset step clk edges after the rise. Where the first clk edge comes
+        # less than 100 ps after the rise, the reset goes halfway to it, so
+        # that it still falls before that edge.
+        phase = bench.clk_time(bench.clk_cycle_at(rise) + 1) - rise
+        assertion = rise + min(50, phase // 2) + step * case.period
+        release = case.reset(assertion, case.reset_length, 3)
+        swept.add(bench.clk_cycle_at(case.resets[-1][0]) - bench.clk_cycle_at(rise))
+
+        # Undisturbed, and with no clk edge on the rise, the handshake is idle
+        # again at hclk edge hclk + 9, once the low acknowledge has passed the
+        # fabric's synchronizer.
+        longest = max(longest, bench.clk_cycle_at(bench.hclk_time(hclk + 9))
+                      - bench.clk_cycle_at(rise))
         first = bench.hclk_cycle_at(release)
         case.read(first + 12, 0x00C)
         case.read(first + 13, 0x000)
         hclk = first + 16
+    assert swept >= set(range(longest + 1)), (sorted(swept), longest)
     sweep_end = case.clk_cycle(bench.hclk_time(hclk))
 
     # traffic on lane 0 alone leaves every pointer it used on lane 1
@@ -842,7 +872,7 @@ def case_resetsweep():
     for offset in range(-2, 6):
         case.read(status_edge + offset, 0x00C)
     case.reset_assertion = bench.clk_cycle_at(assertion)
-    release = case.reset(assertion, RESET_LENGTH, 1)
+    release = case.reset(assertion, case.reset_length, 1)
     case.reset_release = case.clk_cycle(release)
     case.load(beats, earliest=case.clk_cycle(release))
 
@@ -875,9 +905,9 @@ class PointerWatch:
             self.before_reset = list(bench.compute.pointers)
 
 
-def case_regs():
+def case_regs(period=CLK_PERIOD):
     rng = random.Random(112)
-    case = Case("regs", 500, 500)
+    case = Case("regs", period, 500, 500)
     case.power_up()
     hclk = case.first_hclk
 
@@ -938,13 +968,13 @@ def case_regs():
     for offset in range(8):
         case.read(late + 20 + offset, 0x020 + 4 * offset)
     case.read(late + 28, 0x00C)
-    case.run(case.first_clk + 3400)
+    case.run(case.clk_cycle(case.bench.hclk_time(late + 60)))
     return case
 
 
-def case_approximate():
+def case_approximate(period=CLK_PERIOD):
     rng = random.Random(113)
-    case = Case("approximate", 160, 1450)
+    case = Case("approximate", period, 160, 1450)
     case.power_up()
     bench = case.bench
     case.read(case.first_hclk, 0x014)
@@ -965,6 +995,20 @@ def case_approximate():
         case.write(hclk, 0x008, value)
         case.read(hclk + 1, 0x008)
 
+    # A write issued in hclk cycle h raises the request at hclk edge h + 4,
+    # and the limit lands at the third clk edge after that. The burst starts
+    # at the first cycle from earliest on that lies exactly delay cycles
+    # before an edge at which a limit can land.
+    def burst_then_limit(earliest, delay, value):
+        hclk = bench.hclk_cycle_at(bench.clk_time(earliest)) - 4
+        while bench.clk_cycle_at(bench.hclk_time(hclk + 4)) + 3 < earliest + delay:
+            hclk += 1
+        first = bench.clk_cycle_at(bench.hclk_time(hclk + 4)) + 3 - delay
+        burst(first)
+        case.write(hclk, 0x008, value)
+        case.read(hclk + 1, 0x008)
+        return first
+
     # deferral limit 15, under which no read is elided
     start = case.first_clk + 1100
     burst(start)
@@ -981,7 +1025,7 @@ def case_approximate():
     # rst_n in the middle of a burst at limit 0, then the tile again
     set_limit(start + 850, 0)
     burst(start + 900)
-    release = case.reset(bench.clk_time(start + 960), RESET_LENGTH, 1)
+    release = case.reset(bench.clk_time(start + 960), case.reset_length, 1)
     reload = case.clk_cycle(release) - 1
     case.load(beats, earliest=reload)
     after = reload + 1100
@@ -1003,20 +1047,18 @@ def case_approximate():
     # word reaches the output register, so that the 14 results after it wait
     # behind it until the reset drops them all.
     burst(after + 1200)
-    release = case.reset(bench.clk_time(after + 1300), RESET_LENGTH, 1)
+    release = case.reset(bench.clk_time(after + 1300), case.reset_length, 1)
     held_reset = bench.clk_cycle_at(case.resets[-1][0])
     case.hold_ready(after + 1261, case.clk_cycle(release), 0)
     reload = case.clk_cycle(release) - 1
     case.load(beats, earliest=reload)
 
-    # The limit goes back to 15 in the middle of two bursts at limit 0, after
-    # the lanes that lose the most have had 4 and 16 reads elided.
-    last = reload + 1100
-    burst(last)
-    set_limit(last + 19, 15)
+    # The limit goes back to 15 in the middle of two bursts at limit 0, 36
+    # and 48 cycles after their start, when the lanes that lose the most
+    # have had 4 and 16 reads elided.
+    last = burst_then_limit(reload + 1100, 36, 15)
     set_limit(last + 250, 0)
-    burst(last + 300)
-    set_limit(last + 331, 15)
+    burst_then_limit(last + 300, 48, 15)
 
     watch = FlagWatch(case)
     case.run(last + 700, observe=watch)
@@ -1051,17 +1093,18 @@ class FlagWatch:
             self.cycles.append(cycle)
 
 
-def generate():
-    workload = case_workload()
-    cases = [workload, case_idle(), case_twolane(workload.rate), case_elision(), case_empty(),
-             case_config(), case_backpressure(), case_loaderr(), case_fourthbest(),
-             case_resets(), case_resetsweep(), case_regs(), case_approximate()]
-    return cases
+def generate(period):
+    workload = case_workload(period)
+    return [workload, case_idle(period), case_twolane(workload.rate, period),
+            case_elision(period), case_empty(period), case_config(period),
+            case_backpressure(period), case_loaderr(period), case_fourthbest(period),
+            case_resets(period), case_resetsweep(period), case_regs(period),
+            case_approximate(period)]
 
 
 def summary(case):
     words = [unpack_result(word) for _cycle, word in case.results]
-    line = "%-13s results %5d  cycles %6d  elided %5d  approximate %4d" % (
+    line = "%-17s results %5d  cycles %6d  elided %5d  approximate %4d" % (
         case.name, len(words), case.length, sum(word["elided"] for word in words),
         sum(word["approximate"] for word in words))
     if case.window[1]:
@@ -1106,7 +1149,7 @@ def main():
                         help="generate into a temporary folder and compare with tests/cases")
     parser.add_argument("--output", default=CASES_DIR)
     arguments = parser.parse_args()
-    cases = generate()
+    cases = [case for period in SUFFIXES for case in generate(period)]
     for case in cases:
         print(summary(case))
     if arguments.check:
