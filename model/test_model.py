@@ -8,14 +8,18 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import (build_tree, case_fourthbest, contending_queries,  # noqa: E402
-                       duplicate_slots, plane_tie_query, random_points, random_query,
-                       tile_beats)
+from gen_cases import (CASES_DIR, build_tree, case_fourthbest,  # noqa: E402
+                       contending_queries, duplicate_slots, plane_tie_query, random_points,
+                       random_query, tile_beats)
 from knn_model import (MAX_DISTANCE, AhbRecord, Bench, FabricDomain, arbitrate,  # noqa: E402
                        pack_point, pack_result, unpack_point, unpack_result)
 
 RESET = [(0, 8888, 3)]
 SNAPSHOT_READS = [0x020 + 4 * index for index in range(8)]
+CASE_NAMES = ["workload", "idle", "twolane", "elision", "empty", "config", "backpressure",
+              "loaderr", "fourthbest", "resets", "resetsweep", "regs", "approximate"]
+CASE_FILES = ["query", "load", "ahb", "reset", "expect", "ready"]
+RATINGS = [("", 741), ("_1500", 667)]
 
 
 def descend(nodes, coords):
@@ -502,3 +506,73 @@ def test_full_load_throughput():
     first, end = 1700, 4400
     points = sum(unpack_result(word)["points"] for cycle, word in results if first <= cycle < end)
     assert points / 8 / (end - first) >= 0.65
+
+
+# committed cases of both ratings
+
+def read_case(name):
+    """Header and records of a case in tests/cases, as lists of hex strings."""
+    folder = os.path.join(CASES_DIR, name)
+    records = {}
+    for file in ["case"] + CASE_FILES:
+        with open(os.path.join(folder, file + ".hex")) as handle:
+            records[file] = handle.read().split()
+    header = [int(word, 16) for word in records.pop("case")]
+    return header, records
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_both_ratings_have_the_same_records(name):
+    header, records = read_case(name)
+    rated_header, rated_records = read_case(name + "_1500")
+    assert header[0:4:2] == [741, 2222]
+    assert rated_header[0:4:2] == [667, 2222]
+
+    # query, load, AHB and reset records, results, ready words, then lanes
+    assert rated_header[5:11] + rated_header[13:] == header[5:11] + header[13:]
+    for counts, files in ((header, records), (rated_header, rated_records)):
+        assert [len(files[file]) for file in CASE_FILES] == counts[5:11]
+
+
+@pytest.mark.parametrize("suffix, period", RATINGS)
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_resets_keep_their_minimum_lengths(name, suffix, period):
+    header, records = read_case(name + suffix)
+    clk_period, clk_first, hclk_period, hclk_first = header[:4]
+    assert clk_period == period
+    shortest = max(4 * hclk_period, 8 * clk_period)
+    for record in records["reset"]:
+        assertion, release, which = int(record[:8], 16), int(record[8:16], 16), int(record[16:], 16)
+        for time in (assertion, release):
+            assert (time - clk_first) % clk_period and (time - hclk_first) % hclk_period
+        if which & 1:
+            assert release - assertion >= shortest, (record, shortest)
+        else:
+            edges = ((release - hclk_first) // hclk_period
+                     - (assertion - hclk_first) // hclk_period)
+            assert edges >= 2, record
+
+
+def lane_evals(name):
+    header, records = read_case(name)
+    first, end, lanes = header[11:14]
+    taken = [(int(record[:8], 16), unpack_result(int(record[8:], 16)))
+             for record in records["expect"]]
+    points = sum(word["points"] for cycle, word in taken if first <= cycle < end)
+    results = sum(1 for cycle, _word in taken if first <= cycle < end)
+    return points / lanes / (end - first), results / (end - first)
+
+
+@pytest.mark.parametrize("suffix", ["", "_1500"])
+def test_workload_sustains_the_evaluation_rate(suffix):
+    figure, _rate = lane_evals("workload" + suffix)
+    assert figure >= 0.6
+
+
+@pytest.mark.parametrize("suffix", ["", "_1500"])
+def test_two_lanes_get_a_quarter_of_the_peak_rate(suffix):
+    _figure, rate = lane_evals("workload" + suffix)
+    _header, records = read_case("twolane" + suffix)
+    earliest = [int(record[:8], 16) for record in records["query"]]
+    spacing = (earliest[-1] - earliest[0]) / (len(earliest) - 1)
+    assert spacing * rate == pytest.approx(4, rel=0.02)
