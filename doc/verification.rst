@@ -126,6 +126,193 @@ Runs
      - Every register, counter snapshots, byte writes, unmapped addresses and
        back-to-back write and read
 
+Cases of the 1.5 GHz rating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.5 GHz rating (``signoff/bachata_knn_1500.toml``) has the same twelve
+runs and the directed case, on cases named ``NAME_1500``.
+``model/gen_cases.py`` writes them beside the 1.35 GHz cases from the same
+case functions and seeds, with ``clk`` at 667 ps and ``hclk`` at 2,222 ps.
+``python3 model/gen_cases.py --check`` compares both sets, and the 1.35 GHz
+files have stayed the same byte for byte. Because the testbench takes both
+periods from ``case.hex`` and fails a run whose ``+period_ns`` is more than
+1% off, a 1.35 GHz case cannot pass under the 1.5 GHz rating by mistake.
+
+Stimulus given in ``clk`` cycles keeps its cycles, and AHB records keep their
+``hclk`` cycles, so everything that crosses between the clocks lands on other
+``clk`` cycles. Power-up takes 13 ``clk`` cycles instead of 12, and most
+cases give the same result words one or two cycles later. The minimum reset
+lengths are unchanged: 8,888 ps for ``rst_n`` (four ``hclk`` periods are
+longer than eight ``clk`` periods at both rates) and two ``hclk`` periods for
+``hresetn``. Four cases needed changes to keep what they test:
+
+``config``
+   The ``hclk`` clock starts 1,111 ps after ``clk`` rather than 1,000 ps, so
+   that the request of the 0x81 mask still rises at ``hclk`` edge 1000 on a
+   ``clk`` edge (3333). Across the case's eleven transfers, the first
+   ``clk`` edge comes 0 to 658 ps after the request rises (0 to 488 ps at
+   741 ps).
+
+``resetsweep``
+   A configuration transfer lasts five ``hclk`` periods, which hold 16 or 17
+   ``clk`` edges at 667 ps and 15 at 741 ps, and the 22 steps still cover
+   it. At 741 ps the phase between the clocks moves 1 ps per ``hclk``
+   period, but at 667 ps it jumps from step to step, and step 11 sees the
+   first ``clk`` edge 13 ps after the request. A reset 50 ps after the
+   request would skip cycle 11 there, so a reset now goes halfway to the
+   first edge wherever that edge comes less than 100 ps after the request.
+   The generator asserts that the steps put a reset in every ``clk`` cycle
+   of the transfer, cycles 0 to 17.
+
+``approximate``
+   Bursts 9 and 10 must see the limit return to 15 exactly 36 and 48 cycles
+   after they start. At 667 ps no write lands exactly 36 cycles after the
+   earliest start of burst 9, so the generator starts each of the two bursts
+   at the first cycle from which one does (2 and 1 cycles later). Their
+   elided counts are those of the table in Directed case. In burst 5,
+   ``hresetn`` lands the reset limit 72 cycles into the burst instead of 69,
+   and its counts above zero are 5, 6, 6, 11, 12, 15, 15, 18, 23, 23, 24,
+   24.
+
+``regs``
+   The model's run ends 60 ``hclk`` cycles after the last snapshot rather
+   than at a fixed ``clk`` cycle, which came too early at 667 ps.
+
+The ``rst_n`` of ``test=resets`` that falls 900 ps after a configuration
+request rises is left in picoseconds. It still falls before the
+configuration lands, now after the second synchronizer stage has taken the
+request rather than the first. The two-lane case sends a query every 14.71
+cycles, a quarter of the 0.2720 queries per cycle of the workload case, at
+both rates.
+
+``python3 model/gen_cases.py`` at commit 14b6e1d prints these summaries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Results
+     - Flagged
+     - Elided, 741 ps
+     - Elided, 667 ps
+     - Cycles, 741 ps
+     - Cycles, 667 ps
+   * - ``workload``
+     - 3,300
+     - 0
+     - 0
+     - 0
+     - 13,338
+     - 13,339
+   * - ``idle``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3,087
+     - 3,289
+   * - ``twolane``
+     - 204
+     - 0
+     - 0
+     - 0
+     - 4,235
+     - 4,237
+   * - ``elision``
+     - 800
+     - 494
+     - 3,596
+     - 3,596
+     - 3,810
+     - 3,811
+   * - ``empty``
+     - 400
+     - 0
+     - 0
+     - 0
+     - 3,487
+     - 3,541
+   * - ``config``
+     - 798
+     - 0
+     - 0
+     - 0
+     - 4,991
+     - 5,145
+   * - ``backpressure``
+     - 700
+     - 0
+     - 0
+     - 0
+     - 4,415
+     - 4,417
+   * - ``loaderr``
+     - 300
+     - 0
+     - 0
+     - 0
+     - 5,937
+     - 5,938
+   * - ``fourthbest``
+     - 224
+     - 0
+     - 0
+     - 0
+     - 4,273
+     - 4,274
+   * - ``resets``
+     - 477
+     - 1
+     - 1
+     - 1
+     - 4,723
+     - 4,679
+   * - ``resetsweep``
+     - 33
+     - 8
+     - 48
+     - 48
+     - 5,269
+     - 5,452
+   * - ``regs``
+     - 250
+     - 0
+     - 0
+     - 0
+     - 3,369
+     - 3,582
+   * - ``approximate``
+     - 148
+     - 49
+     - 708
+     - 723
+     - 6,051
+     - 6,060
+
+The workload's ``lane_evals_per_cycle`` is 0.8035 at both rates, over the
+window from cycle 1606 to 13198 (1607 to 13199 at 667 ps). The model's tests
+read the committed cases of both ratings, and check the periods and record
+counts in each header, the reset lengths, this figure against 0.6 and the
+two-lane rate.
+
+On commit 7ac0d6d, ``signoff run signoff/bachata_knn_1500.toml --only
+lock,design,bench --out /var/cache/bachata/cases15/bench -j 4`` passed all
+twelve runs of the top-level testbench with ``+period_ns=0.6667``, and
+``lane_evals_per_cycle`` read 0.803485. The bench check runs the top-level
+testbench alone, and the extra benches run only for coverage and mutants.
+``signoff run signoff/bachata_knn_1500.toml --only coverage --out
+/var/cache/bachata/cases15/coverage -j 4`` ran them all, and every run gave
+``BENCH PASS``: the twelve runs of the power testbench, the seven runs of the
+lane testbench and ``test=approximate_1500``. Coverage was 100% of lines and
+99.4% of branches, with the same two branches missed as at 1.35 GHz.
+
+The power testbench judges its gate rules only in runs named exactly
+``idle`` and ``twolane``, so ``idle_1500`` and ``twolane_1500`` run without
+them, and the rating has no idle gate check of its own. A copy of that
+testbench with the two new names added, built outside the repository, passed
+both runs on the RTL. With the arbiter gate enable tied high it failed both,
+at cycles 1108 and 1109 (arbiter clock runs while the unit is idle).
+
 Clock gating, bank enables and operand isolation
 ------------------------------------------------
 
