@@ -10,7 +10,10 @@ CHECK_NETLIST = $(BUILD)/final/$(TOP).v
 CELL_DIR = $(BUILD)/cells
 SCAN_DIR = $(BUILD)/scan
 RESET_DIR = $(BUILD)/reset
-POWER_DIR = $(BUILD)/power
+# The power runs of a rating take its cases (tests/cases/NAME$(RATING)) and
+# functional constraints, and keep their reports apart.
+POWER_DIR = $(BUILD)/power$(RATING)
+POWER_SDC = constraints/func$(RATING).sdc
 SRAM_MODELS = $(sort $(wildcard models/*.v))
 
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -88,7 +91,7 @@ power-reports: $(CELL_DIR)/cells.f
 	mkdir -p $(POWER_DIR)
 	rm -f $(POWER_DIR)/*.rpt
 	@test -f $(CHECK_NETLIST) || { echo "POWER RATIOS FAIL: no $(CHECK_NETLIST)"; exit 1; }
-	for run in workload idle twolane; do \
+	for run in workload$(RATING) idle$(RATING) twolane$(RATING); do \
 		read start_ps end_ps first end < <(python3 scripts/power_ratios.py window $$run) || continue; \
 		log=$(POWER_DIR)/$$run.sim.log; \
 		begin=$$(date +%s); \
@@ -107,11 +110,11 @@ power-reports: $(CELL_DIR)/cells.f
 		TOP=$(TOP) FINAL_DIR=$(BUILD)/final POWER_RUN=$$run POWER_SAIF=$(POWER_DIR)/$$run.pins.saif \
 		POWER_SCOPE=power_tb/bench/dut POWER_WINDOW="$$first-$$end ($$start_ps-$$end_ps ps)" \
 		POWER_START="random flop values, seed $(POWER_SEED)" \
-		POWER_REPORT=$(POWER_DIR)/$$run.rpt POWER_SPEF=$(wildcard $(BUILD)/final/$(TOP).spef) \
+		POWER_REPORT=$(POWER_DIR)/$$run.rpt POWER_SDC=$(POWER_SDC) POWER_SPEF=$(wildcard $(BUILD)/final/$(TOP).spef) \
 			openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/power.tcl \
 			> $(POWER_DIR)/$$run.log 2>&1 || { echo "$$run: the power report failed, see $(POWER_DIR)/$$run.log"; rm -f $(POWER_DIR)/$$run.rpt; }; \
 	done
-	python3 scripts/power_ratios.py ratios --reports $(POWER_DIR)
+	python3 scripts/power_ratios.py ratios --reports $(POWER_DIR) --rating '$(RATING)'
 
 # Clock gating and threshold voltage shares
 gating-share:
