@@ -13,9 +13,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 export TOP BUILD THREADS RTL
-# Functional constraints of the flow's stages. A survey of another compute
-# period names its own copy of them here.
-export FUNC_SDC ?= constraints/func.sdc
+# Functional constraints of the flow's stages. The layout is built for the
+# 1.5 GHz grade, and the 1.35 GHz rating signs off the same layout.
+export FUNC_SDC ?= constraints/func_1500.sdc
 export SYNTH_DIR := $(BUILD)/synth
 export FLOORPLAN_DIR := $(BUILD)/floorplan
 export PLACE_DIR := $(BUILD)/place
@@ -126,7 +126,7 @@ PATHS_DIR := $(BUILD)/paths
 PATHS_MARGIN ?= 40
 PATHS_DONT_USE ?=
 PATHS_TRIAL := margin-$(PATHS_MARGIN)$(if $(PATHS_DONT_USE),-barred)
-.PHONY: paths paths-trial
+.PHONY: paths paths-trial paths-final
 
 # $(call path_survey,STAGE,FOLDER)
 define path_survey
@@ -139,6 +139,9 @@ endef
 paths: $(CTS_DIR)/cts.odb
 	$(call path_survey,tree,$(PATHS_DIR)/tree)
 	$(call path_survey,cts,$(PATHS_DIR)/cts)
+
+paths-final: $(FINAL_DIR)/$(TOP).def
+	$(call path_survey,final,$(PATHS_DIR)/final)
 
 paths-trial: export PATH_SURVEY_MARGIN = $(PATHS_MARGIN)
 paths-trial: export PATH_SURVEY_DONT_USE = $(PATHS_DONT_USE)
@@ -249,25 +252,35 @@ clocks: $(FINAL_DIR)/$(TOP).def
 	done
 	python3 scripts/clock_table.py --reports $(HANDOFF_DIR)/work --rst doc/clocks.rst --commit "$(BUILD_COMMIT)"
 
-# The rest of the hand-off. The power reports come from make own-checks,
-# which make signoff runs, on the same build.
+# The rest of the hand-off. The power reports of both ratings come from make
+# own-checks, which make signoff runs for each rating, on the same build.
 handoff: views pins clocks $(FINAL_DIR)/$(TOP).gds
-	for mode in func shift; do \
+	for mode in func func_1500 shift; do \
 	    HANDOFF_MODE=$$mode $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/work/sdc_$$mode.log); \
 	done
 	$(call layout,flow/handoff_netlist.tcl,$(HANDOFF_DIR)/work/netlist.log)
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(HANDOFF_DIR)/
-	for run in workload idle twolane; do \
-	    test -f $(BUILD)/power/$$run.rpt || { echo "no $(BUILD)/power/$$run.rpt: run make own-checks first"; exit 1; }; \
-	    cp $(BUILD)/power/$$run.rpt $(HANDOFF_DIR)/$(TOP)_power_$$run.rpt; \
+	for rating in '' _1500; do \
+	    for run in workload idle twolane; do \
+	        report=$(BUILD)/power$$rating/$$run$$rating.rpt; \
+	        test -f $$report || { echo "no $$report: run make signoff for both ratings first"; exit 1; }; \
+	        cp $$report $(HANDOFF_DIR)/$(TOP)_power_$$run$$rating.rpt; \
+	    done; \
+	    cp $(BUILD)/power$$rating/summary.rpt $(HANDOFF_DIR)/$(TOP)_power_summary$$rating.rpt; \
 	done
-	cp $(BUILD)/power/summary.rpt $(HANDOFF_DIR)/$(TOP)_power_summary.rpt
-	python3 scripts/power_table.py --reports $(BUILD)/power --rst doc/power.rst --commit "$(BUILD_COMMIT)"
+	python3 scripts/power_table.py --rating '1.35 GHz' $(BUILD)/power '' --rating '1.5 GHz' $(BUILD)/power_1500 _1500 \
+	    --rst doc/power.rst --commit "$(BUILD_COMMIT)"
 	ls -l $(HANDOFF_DIR)
 
 # Sign-off
+# One layout carries two ratings. SIGNOFF_CONFIG names the configuration that
+# judges it: bachata_knn at 1.35 GHz (the default) or bachata_knn_1500 at
+# 1.5 GHz. The rating's suffix also picks the cases and constraints of the
+# project's own power checks and the folders of both.
 # Both parts run whatever the first gives, and the target fails if either fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after the run.
+# SIGNOFF_FLAGS=--record renews the configuration's rows of runs/signoff.csv.
+SIGNOFF_CONFIG ?= $(TOP)
+export RATING := $(patsubst $(TOP)%,%,$(SIGNOFF_CONFIG))
 SIGNOFF_JOBS ?= 4
 # Sign-off runs on one build take a lock and run one at a time. A release run
 # of 1.2 made side by side with the whole run failed its equivalence check
@@ -276,14 +289,14 @@ SIGNOFF_LOCK = flock $(BUILD)/signoff.lock
 
 signoff: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
 	status=0; \
-	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF_LOCK) signoff run signoff/$(SIGNOFF_CONFIG).toml -D build=$(BUILD) --out $(BUILD)/signoff/whole$(RATING) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
 # The release run, on a build that make signoff has finished
 .PHONY: release-run
 release-run: base $(FINAL_DIR)/$(TOP).gds views $(SYNTH_DIR)/$(TOP).v
-	$(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml --release -D build=$(BUILD) --out $(BUILD)/signoff/release -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_LOCK) signoff run signoff/$(SIGNOFF_CONFIG).toml --release -D build=$(BUILD) --out $(BUILD)/signoff/release$(RATING) -j $(SIGNOFF_JOBS)
 
 # Margin builds
 # Two builds from scratch on the same floorplan and flow, each in a folder of
@@ -315,7 +328,7 @@ route-global: $(CTS_DIR)/cts.odb
 
 # Checks on the placed design
 early: $(PLACE_DIR)/placed.def
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run signoff/$(TOP)_1500.toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/early -j $(THREADS)
 
 check-floorplan: $(PLACE_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $< --plan $(FLOORPLAN_DIR)/plan.json --settings $(SETTINGS) \

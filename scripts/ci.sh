@@ -35,8 +35,15 @@ function_checks() {
     verdict_ok "$logs/function.out"
 }
 
+grade_checks() {
+    signoff run signoff/bachata_knn_1500.toml --only lock,design,bench \
+        --out "$build/signoff/ci-function-1500" -j 8 | tee "$logs/function-1500.out"
+    verdict_ok "$logs/function-1500.out"
+}
+
+# The flow builds the layout with the 1.5 GHz constraints.
 early_checks() {
-    signoff run signoff/bachata_knn.toml --early "$build/place/placed.def" \
+    signoff run signoff/bachata_knn_1500.toml --early "$build/place/placed.def" \
         --out "$build/signoff/ci-early" -j 8 | tee "$logs/early.out"
     verdict_ok "$logs/early.out"
 }
@@ -44,6 +51,7 @@ early_checks() {
 step cases python3 model/gen_cases.py --check
 step model-tests python3 -m pytest -q model/test_model.py
 step signoff-function function_checks
+step signoff-function-1500 grade_checks
 step flow make BUILD="$build" eco groute
 step signoff-early early_checks
 step floorplan-check make BUILD="$build" check-floorplan

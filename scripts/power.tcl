@@ -16,7 +16,7 @@ foreach lib [dict get $corner_libs TT] {
 }
 read_def $final/$top.def
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(POWER_SDC)
 
 # Parasitics
 # The flow writes no SPEF, so without one the wires are priced from the

@@ -39,7 +39,9 @@ def window(run, case_dir):
     if len(words) < 14:
         raise ReportError("%s has %d words, 14 are needed" % (path, len(words)))
     period, first_edge, length = words[0], words[1], words[4]
-    cycles = WINDOWS.get(run, "missing")
+    # A rating's cases carry its suffix (idle_1500) and keep the windows of
+    # their 1.35 GHz twins, whose cycles they repeat.
+    cycles = WINDOWS.get(re.sub(r"_\d+$", "", run), "missing")
     if cycles == "missing":
         raise ReportError("no power window for run %s" % run)
     if cycles is None:
@@ -215,7 +217,8 @@ def ratios(args):
     faults = []
     estimate = False
     starts = set()
-    for run in RUNS:
+    for base in RUNS:
+        run = base + args.rating
         path = os.path.join(args.reports, run + ".rpt")
         groups, facts = read_report(path)
         if facts["run"] != run:
@@ -228,16 +231,16 @@ def ratios(args):
             faults.append("%s: only %.1f%% of pins have simulated activity" % (run, 100 * annotated))
         estimate = estimate or not facts["wire"].startswith("extracted")
         cells = [total - macro - pad for total, macro, pad in zip(groups["Total"], groups["Macro"], groups["Pad"])]
-        figures[run] = cells[3]
+        figures[base] = cells[3]
         starts.add(facts["start"])
         lines.append((run, facts["window"].split()[0], cells, groups["Macro"], groups["Total"][3], 100 * annotated,
                       unknown))
 
     text = ["Power at TT, 0.7 V, 25 C in mW, over each run's window in clk cycles", ""]
-    text.append("%-9s %-11s %9s %9s %9s %9s %9s %9s %9s %8s" % ("run", "window", "internal", "switching", "leakage",
+    text.append("%-14s %-11s %9s %9s %9s %9s %9s %9s %9s %8s" % ("run", "window", "internal", "switching", "leakage",
                                                                "cells", "macros", "total", "annotated", "unknown"))
     for run, span, cells, macros, total, annotated, unknown in lines:
-        text.append("%-9s %-11s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %8.1f%% %7.1f%%"
+        text.append("%-14s %-11s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %8.1f%% %7.1f%%"
                     % (run, span, cells[0], cells[1], cells[2], cells[3], macros[3], total, annotated, unknown))
     text.append("")
     text.append("Internal, switching and leakage are of the standard cells. Windows are in clk cycles.")
@@ -253,7 +256,8 @@ def ratios(args):
         verdict = "PASS" if share <= limit else "FAIL"
         if verdict == "FAIL":
             faults.append("%s/workload is %.1f%%, over %.0f%%" % (run, 100 * share, 100 * limit))
-        text.append("  %-13s %5.1f%%  limit %2.0f%%  %s" % (run + "/full", 100 * share, 100 * limit, verdict))
+        text.append("  %-13s %5.1f%%  limit %2.0f%%  %s" % (run + args.rating + "/full", 100 * share, 100 * limit,
+                                                            verdict))
     text.append("")
     if estimate:
         text.append("Estimates: wire load is from placement, not from an extracted SPEF.")
@@ -283,6 +287,7 @@ def main():
     activity.add_argument("--out", required=True)
     summary = commands.add_parser("ratios", help="judge the three power reports")
     summary.add_argument("--reports", required=True)
+    summary.add_argument("--rating", default="", help="suffix of the rating's cases, such as _1500")
     args = parser.parse_args()
 
     try:
