@@ -26,6 +26,47 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # Clock tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
 
+# Node banks one buffer early
+# The node bank read into the descent is the tightest path at 1.5 GHz, while
+# the paths into the node banks have slack to spare. The two node banks of
+# each stack therefore share one leaf buffer, which moves up to the net that
+# drives their branch buffer, so they are clocked one buffer earlier. The
+# branch keeps its other loads, so the registers on it keep their arrival,
+# and no clock wire crosses the gap between the stacks, whose horizontal
+# tracks the node words already fill. The other leaf buffer of each stack
+# goes.
+set block [ord::get_db_block]
+set stack_buffers [dict create]
+foreach bank [get_cells g_node_bank*.u_ram.u_macro] {
+    set macro [$block findInst [get_full_name $bank]]
+    set clock_pin [$macro findITerm clk]
+    set leaf_net [$clock_pin getNet]
+    set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+    set branch_buffer [[[[$leaf_buffer findITerm A] getNet] getFirstOutput] getInst]
+    foreach buffer [list $leaf_buffer $branch_buffer] {
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            error "node bank [get_full_name $bank]: [$buffer getName] in its clock path is not a buffer"
+        }
+    }
+    set root_net [[$branch_buffer findITerm A] getNet]
+    set stack [lindex [$macro getLocation] 0]
+    if {![dict exists $stack_buffers $stack]} {
+        set shared_input [$leaf_buffer findITerm A]
+        $shared_input disconnect
+        $shared_input connect $root_net
+        dict set stack_buffers $stack $leaf_net
+        puts "node bank [get_full_name $bank]: leaf buffer [$leaf_buffer getName] now driven from [$root_net getName]"
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [dict get $stack_buffers $stack]
+    puts "node bank [get_full_name $bank]: clock from [[dict get $stack_buffers $stack] getName]"
+    if {[llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy $leaf_buffer
+        odb::dbNet_destroy $leaf_net
+    }
+}
+
 # Port budgets
 # The constraints are read again with the tree built, so that the port
 # delays count from the mean clock arrival at the registers. The arrivals
