@@ -631,8 +631,17 @@ SS on extracted wires, with the node bank read worst (+27.51 ps), then the
 result port (+33.93 ps), the descent (+34.76 ps), the distance pipeline
 (+34.92 ps) and the descent's clock-gate enables (+36.31 ps). Each change
 below keeps every register's next state in every cycle, unless it says
-otherwise. An equivalence run with every register matched proves the changed
-RTL equal to the revision 1.4 RTL of commit d87c579.
+otherwise. An equivalence run with every register matched proves the RTL
+equal to the revision 1.4 RTL of commit d87c579.
+
+The routed builds decided what was kept (run records, Release 1.5). The
+node banks' earlier clock is kept. The scanner's change was built three
+times and each build ended 24 to 27 ps worse than the same flow without it,
+because synthesis then chose a netlist with less SLVT (21.9% of its cells
+against 27.7%), and the result port already keeps more than 40 ps without
+it, so the scanner is unchanged. The tree stage's 30 ps margin raised the
+routing overflow to twice the bound and is not kept. The collector keeps
+its inferred gates.
 
 .. list-table::
    :header-rows: 1
@@ -669,12 +678,14 @@ RTL equal to the revision 1.4 RTL of commit d87c579.
        ``flight_added`` and ``flight_added - 1`` on ``result_taken``
      - Survey, result port class
      - None needed
-   * - Clock tree: each node bank's clock pin is moved from its leaf net to
-       the net that drives that leaf's buffer, so the bank is clocked about one
-       buffer (25 to 35 ps) earlier
+   * - Clock tree: the two node banks of each stack share one leaf buffer,
+       moved up to the net that drives their branch buffer (the arbiter
+       gate's output), so the banks are clocked one buffer earlier. The
+       branch keeps its other loads, and no clock wire crosses the gap
+       between the stacks
      - Node bank read +27.51 ps routed. The bank is clocked about 30 ps after
        the descent's flops (arrival 269 ps against about 240 ps). Node bank
-       address paths have +75.24 ps, and the banks' input hold needs buffers
+       address paths have +75.24 ps
      - About 25 ps on the node bank read, paid by the node bank address paths
        (+75 to about +50 ps). The earlier clock also adds hold margin at
        the banks' inputs
@@ -686,7 +697,7 @@ RTL equal to the revision 1.4 RTL of commit d87c579.
    * - Timing repair: the tree stage's setup repair asks for 30 ps in hand
      - Survey trials: +24.75 ps at 24.2% SLVT with 40 ps asked
      - 5 to 15 ps on the distance pipeline and the descent, within the 35%
-       SLVT bound
+       SLVT bound, if routing overflow does not grow
    * - Floorplan: none. The collector's output register already sits by
        the west pins (its flops at x 17.5 um on average) and the
        dispatcher's flight count at x 11 um. The take reaches all eight
