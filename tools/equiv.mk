@@ -26,3 +26,27 @@ equiv: $(FINAL_DIR)/$(TOP).def
 	  printf "  - '%s'\n" $(EQUIV_LIBS); } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; }; \
 	    grep -h 'Verdict:' eqcheck.out || tail -n 5 eqcheck.out; exit $${status:-0}
+
+# Equivalence of the RTL with the revision 1.4 RTL, by eqcheck
+# Both revisions are read into gatesyn's generic gates before optimisation,
+# since eqcheck takes word-level cells on the golden side alone, and pairs
+# registers only where the golden holds no x. make equiv-rtl RTL="FILES"
+# checks another copy of the sources.
+EQUIV_RTL_COMMIT := d87c579
+EQUIV_RTL_DIR := $(BUILD)/equiv-rtl
+.PHONY: equiv-rtl
+
+equiv-rtl:
+	rm -rf $(EQUIV_RTL_DIR)
+	mkdir -p $(EQUIV_RTL_DIR)/base $(EQUIV_RTL_DIR)/in
+	git archive $(EQUIV_RTL_COMMIT) rtl | tar -x -C $(EQUIV_RTL_DIR)/base
+	gatesyn tools/equiv_rtl.tcl $(EQUIV_RTL_DIR)/in/base.gates.v $(EQUIV_RTL_DIR)/base/rtl/*.sv \
+	    > $(EQUIV_RTL_DIR)/base.log 2>&1
+	gatesyn tools/equiv_rtl.tcl $(EQUIV_RTL_DIR)/in/rtl.gates.v $(RTL) > $(EQUIV_RTL_DIR)/rtl.log 2>&1
+	{ cat tools/equiv_rtl.yaml; \
+	  echo "input_paths: ['in/base.gates.v', 'in/rtl.gates.v']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "liberty_files:"; \
+	  printf "  - '%s'\n" $(EQUIV_LIBS); } > $(EQUIV_RTL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_RTL_DIR)) && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; }; \
+	    grep -h 'Verdict:' eqcheck.out || tail -n 5 eqcheck.out; exit $${status:-0}
