@@ -347,8 +347,10 @@ the plan, before any RTL change. Its seven findings and what changed:
      - Each bit is formed as one AND-OR level with the grant and the take as
        single terms, and the grant paths into ``open_queries`` are timed at
        the tree stage before the change lands. The gain is stated as 35 ps.
-     - Run records, Release 1.5, scanner trial; equivalence with the
-       revision 1.4 RTL
+       The grant did not lose, but the take ended 8 to 31 ps worse after the
+       tree's repair, so the change was left out.
+     - Run records, Release 1.5, Scanner; equivalence with the revision 1.4
+       RTL
    * - 33
      - The hold multiplexer on the collector's output register has no need
        shown (routed enables above +36 ps), puts a select before the
@@ -359,7 +361,7 @@ the plan, before any RTL change. Its seven findings and what changed:
      - The gates stay unless a trial build gains slack without losing power.
        The trial measures both paths, the idle and two-lane ratios and the
        gating share.
-     - Run records, Release 1.5, collector trial
+     - Run records, Release 1.5, Collector
    * - 34
      - The node bank read's failure formula used zero slack, while the grade
        keeps 30 ps there. At +52.5 ps the margin is lost at a Liberty access
@@ -368,7 +370,7 @@ the plan, before any RTL change. Its seven findings and what changed:
      - The specification gives both thresholds, ``218 + (S - 30) / 1.1`` for
        the margin and ``218 + S / 1.1`` for failure, and lists the 20 ps and
        30 ps margins.
-     - Run records, Release 1.5, node bank read
+     - Run records, Release 1.5, Node bank read
    * - 35
      - An IR split set per rating fails when both levels scale. A split that
        totals 3% at 1.35 GHz totals 3.33% at 1.5 GHz, because the parent's
@@ -389,7 +391,7 @@ the plan, before any RTL change. Its seven findings and what changed:
      - medium
      - The plan states the overflow bounds of 49 and 17 tracks and no router
        violation, and the record gives both figures for each 1.5 GHz build.
-     - Run records, Release 1.5, routability
+     - Run records, Release 1.5, Routability
    * - 38
      - The plan named no power reports at 1.5 GHz, no SLVT check, no way of
        holding the LEF, and no equivalence run against the revision 1.4 RTL.

@@ -6,16 +6,34 @@ Bachata-KNN is delivered as one hard macro, ``bachata_knn``, 194.4 um wide and
 the same GDS, LEF and Liberty. This page gives what the parent level must
 provide and what it can rely on.
 
-This page describes the revision 1.4 layout that the flow builds from the
-RTL in the release 1.3 floorplan. Its function at the ports is that of
-release 1.4, which is the part in the parent. Release 1.4 is a metal-only
-ECO on the release 1.3 layout and builds from commit c980aac, whose own
-views and tables go with it. The outline, the pins, their order and shapes,
-and the LEF are those of releases 1.3 and 1.4 byte for byte. The cells, the
-timing views, the netlists, the parasitics and the GDS are new. The figures
-below come from the seventh whole sign-off run (run records, Seventh whole
-sign-off run). The tables are generated from the routed database by ``make
-handoff`` and are written again whenever the layout changes.
+This page describes release 1.5, the layout that the flow builds from the
+revision 1.4 RTL in the release 1.3 floorplan. It is rated at 1.5 GHz and at
+1.35 GHz, and both ratings are signed off on the same layout. Its function at
+the ports is that of release 1.4, and the outline, the pins, their order and
+shapes, and the LEF are those of releases 1.3 and 1.4 byte for byte. The
+cells, the timing views, the netlists, the parasitics and the GDS are new.
+The figures below come from the whole sign-off runs of both ratings (run
+records, Release 1.5). The tables are generated from the routed database by
+``make handoff`` and are written again whenever the layout changes.
+
+Release 1.5
+-----------
+
+Nothing changes for the host, and a parent that holds release 1.4 can place
+release 1.5 without a change to its floorplan, pin plan or LEF. What the
+parent must check again before it does:
+
+- Clock arrivals. The registers' mean ``clk`` arrival at SS is 254 ps, and
+  the node banks are clocked one buffer earlier than the other macros
+  (Clocks). The parent balances its tree against the new table and views.
+- Port timing. The budgets are unchanged in absolute time, so at 1.5 GHz the
+  block keeps 74 ps less of each ``clk`` period (Port timing). The parent's
+  paths must meet the same budgets at either rating.
+- Bank power. The SRAMs are assumed at 3.34 mW for each point bank and
+  1.12 mW for each node bank at 1.5 GHz, against 3.0 and 1.0 mW at 1.35 GHz.
+- IR drop. The split with the parent is set at 1.5 GHz (Power), and the
+  parent must run its own drop with four copies at its 1.5 GHz currents.
+- Power. The three runs are given at both ratings (Power).
 
 Revision 1.4
 ------------
@@ -107,18 +125,22 @@ writes the rest into ``build/handoff/``.
      - Parasitics of the routed block. The PDK has one set of extraction
        rules, so there is one extraction corner, and this file serves every
        timing corner.
-   * - ``bachata_knn_func.sdc``, ``bachata_knn_shift.sdc``
-     - Constraints of the functional and scan shift modes, with the port
-       budgets resolved against their reference registers
+   * - ``bachata_knn_func_1500.sdc``, ``bachata_knn_func.sdc``,
+       ``bachata_knn_shift.sdc``
+     - Constraints of the functional mode at 1.5 GHz and at 1.35 GHz, and of
+       the scan shift mode, with the port budgets resolved against their
+       reference registers
    * - ``bachata_knn_power_*.rpt``
-     - Power of the workload, idle and two-lane runs at TT, and their ratios
-       (``bachata_knn_power_summary.rpt``)
+     - Power of the workload, idle and two-lane runs at TT at 1.35 GHz, the
+       same with ``_1500`` at 1.5 GHz, and their ratios
+       (``bachata_knn_power_summary.rpt``, ``_summary_1500.rpt``)
    * - ``bachata_knn_pins.csv``, ``bachata_knn_clocks_*.csv``
      - Every pin with its edge, layer and centre, and the clock arrivals of
        each corner
 
 Each timing view is written in a session with its corner alone, from the
-functional constraints without the driving cells. The arcs are therefore
+1.35 GHz functional constraints without the driving cells. The arcs do not
+depend on the period, so the same views serve both ratings. The arcs are therefore
 indexed by the slew that the parent actually drives. The views were written
 with the block's own derates in force (5% on cells and wires, 10% on the
 SRAMs), so the parent should not derate the block's arcs again. Every figure
@@ -168,6 +190,10 @@ on-chip-variation derates. The Liberty views give the same insertion delay as
 a function of the input slew (``min_clock_tree_path`` and
 ``max_clock_tree_path``).
 
+The four node banks are clocked one buffer earlier than the point banks, to
+give their read into the lanes more of the period (specification, Speed grade
+at 1.5 GHz). They are the earliest SRAM arrivals in the table.
+
 .. include:: clocks.rst
 
 Port timing
@@ -207,8 +233,8 @@ For an input, the parent's launch register, buffers and wires may take up to
 the budget after the clock edge at the block's mean register arrival, and the
 input must not change before that edge. For example, a query word launched
 at the parent has 300 ps from that edge to reach ``query_tdata``, and the
-block keeps the remaining 440.7 ps of the ``clk`` period, less the 22 ps of
-setup uncertainty. For an output, the parent's path from the pin to its
+block keeps the remaining 366.7 ps of the ``clk`` period at 1.5 GHz, or
+440.7 ps at 1.35 GHz, less the 22 ps of setup uncertainty. For an output, the parent's path from the pin to its
 capture register, setup included, may take up to the budget. Both clocks have
 22 ps of setup and 8 ps of hold uncertainty. The budgets are among the
 locked limits of the sign-off configuration.
@@ -231,13 +257,15 @@ The parent joins only its own rail's two straps under each pad, and the IR
 drop check feeds each of those straps at three points along the pad.
 
 Static IR drop is limited to 3% per rail over both levels, because the drops
-of the block and the parent add. At the workload power of the seventh whole
-sign-off run (112.9 mW at TT), the block itself drops 1.38% on VDD (9.6 mV) and
-1.68% on VSS (11.7 mV) from the pads to the cells. The parent may therefore
-use 1.62% of VDD and 1.32% of VSS (11.4 mV and 9.3 mV at 0.7 V) between its
-supply and the pads. A parent with another bump plan must run the block's drop check
-again. The SRAM power assumed there is 3.0 mW for each point bank and 1.0 mW
-for each node bank.
+of the block and the parent add. Both drops rise with the clock rate, so the
+split is set at 1.5 GHz. At the 1.5 GHz workload power of the grade's whole
+sign-off run (126.1 mW at TT, with the banks at 3.34 mW and 1.12 mW), the
+block itself drops 1.53% on VDD (10.7 mV) and 1.58% on VSS (11.1 mV) from the
+pads to the cells. The parent may therefore use 1.47% of VDD and 1.42% of
+VSS (10.3 mV and 9.9 mV at 0.7 V) between its supply and the pads, with its
+own 1.5 GHz currents. At 1.35 GHz (113.6 mW) the block drops 1.38% and
+1.43%, and the parent's drop is lower too, so the same split holds. A parent
+with another bump plan must run the block's drop check again.
 
 The supply current of each power run is the total power at 0.7 V. The SRAM
 power rests on the typical-only SRAM models and is an estimate. It does not

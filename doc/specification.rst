@@ -635,13 +635,14 @@ otherwise. An equivalence run with every register matched proves the RTL
 equal to the revision 1.4 RTL of commit d87c579.
 
 The routed builds decided what was kept (run records, Release 1.5). The
-node banks' earlier clock is kept. The scanner's change was built three
-times and each build ended 24 to 27 ps worse than the same flow without it,
-because synthesis then chose a netlist with less SLVT (21.9% of its cells
-against 27.7%), and the result port already keeps more than 40 ps without
-it, so the scanner is unchanged. The tree stage's 30 ps margin raised the
-routing overflow to twice the bound and is not kept. The collector keeps
-its inferred gates.
+node banks' earlier clock is kept. The scanner's change was proved equal to
+the revision 1.4 RTL and built from three synthesis seeds to the clock tree
+stage, where the take's path ended 8 to 31 ps worse after the stage's repair
+in every seed, because synthesis does not keep the AND-OR form. Routed, each
+build with it ended 21 to 25 ps worse than the same flow without it. The
+result port keeps more than 40 ps without it, so the scanner is unchanged.
+The tree stage's 30 ps margin raised the routing overflow to twice the bound
+and is not kept. The collector keeps its inferred gates.
 
 .. list-table::
    :header-rows: 1

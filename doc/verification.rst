@@ -534,8 +534,9 @@ break the revision 1.2 logic, the lane field and the revision in ``INFO``
 (``revision_bit_flipped`` was written again for revision 0x14). The six in
 Revision 1.4 break the approximate flag and the ``INFO`` bits that revision
 1.4 changed. ``signoff/bachata_knn.toml`` lists all twelve as
-``[[fault]]`` entries that the top-level testbench must catch, and the
-whole sign-off run signoff-7 caught all twelve. Sign-off gives an extra bench
+``[[fault]]`` entries that the top-level testbench must catch, and
+``signoff/bachata_knn_1500.toml`` names the same runs of the grade's cases.
+The whole sign-off runs of release 1.5 caught all twelve at both ratings. Sign-off gives an extra bench
 no item of its own that a fault can name, so the other columns come from
 ``--only bench`` runs on patched copies: the top-level and lane testbench
 columns from copies of commit 9f4d7f1 that Revision 1.4 describes
@@ -721,9 +722,11 @@ flagged word and that no result of the burst appears after it.
 Coverage, mutants and faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures here come from the seventh whole sign-off run (run records,
-Seventh whole sign-off run), on commit ffd6fdb, which gave SIGNOFF PASS.
-Coverage of the RTL is 100% of lines and 99.4% of branches. The two branches
+The figures here come from the whole sign-off runs of release 1.5 (run
+records, Release 1.5), on commit 6d50e27, which gave SIGNOFF PASS at both
+ratings. The 1.35 GHz run used the cases above and the 1.5 GHz run the
+grade's cases, and both gave the same figures. Coverage of the RTL is 100% of
+lines and 99.4% of branches. The two branches
 missed are the taken arms of ``cfg_bound == 2'd3`` in
 ``rtl/knn_descent.sv`` (line 79) and of ``test_mode`` in
 ``rtl/knn_reset_sync.sv`` (line 24). The mutant draw gave 29 of 30 and 20 of
