@@ -401,6 +401,72 @@ and are estimates.
      - 11,510
      - 76,851
 
+   * - `release-1.5`_ (baseline, 1.5 GHz)
+     - b99534b
+     - routed and ECO'd at 666.7 ps, unchanged RTL and flow
+     - +27.51
+     - 0
+     - +5.08
+     - 46 / 15
+     - 0 (router)
+     - 11,531
+     - 76,823
+
+   * - `release-1.5`_ (node banks' clock, kept)
+     - 76d7597
+     - routed and ECO'd at 666.7 ps
+     - +34.92
+     - 0
+     - +3.01
+     - 106 / 20
+     - 0 (router)
+     - 11,504
+     - 76,565
+
+   * - `release-1.5`_ (scanner change, not kept)
+     - 76d7597 and the scanner change
+     - routed and ECO'd at 666.7 ps
+     - +9.71
+     - 0
+     - +2.23
+     - 67 / 30
+     - 0 (router)
+     - 11,567
+     - 77,018
+
+   * - `release-1.5`_ (collector hold multiplexer, not kept)
+     - 76d7597 and the synthesis change
+     - routed and ECO'd at 666.7 ps
+     - +36.64
+     - 0
+     - +2.03
+     - 97 / 45
+     - 0 (router)
+     - 11,584
+     - 77,723
+
+   * - `release-1.5`_ (1.5 GHz)
+     - 6d50e27
+     - whole sign-off and release run of the 1.5 GHz rating, SIGNOFF PASS, own checks
+     - +38.6
+     - 0
+     - +2.2
+     - 106 / 20
+     - 0 (deck)
+     - 11,504
+     - 76,565
+
+   * - `release-1.5`_ (1.35 GHz)
+     - 6d50e27
+     - whole sign-off and release run of the 1.35 GHz rating on the same layout, SIGNOFF PASS, own checks, equivalence, hand-off
+     - +112.6
+     - 0
+     - +2.2
+     - 106 / 20
+     - 0 (deck)
+     - 11,504
+     - 76,565
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -431,3 +497,4 @@ sign-off command's figure.
 .. _release-1.4: release-1.4.rst
 .. _signoff-7: signoff-7.rst
 .. _speed-1.5-survey: speed-1.5-survey.rst
+.. _release-1.5: release-1.5.rst

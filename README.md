@@ -4,9 +4,9 @@ Bachata-KNN is the approximate k-nearest-neighbour search engine of a robotics
 point-cloud accelerator. For each query it returns the four nearest points of
 a tile of up to 2,048 points, with their exact squared distances. Eight query
 lanes share eight point banks and four node banks through one round-robin
-arbiter. The block is an ASAP7 hard macro clocked at 1.35 GHz, with an
-AHB-Lite register interface on a 450 MHz fabric clock, and the accelerator
-places four copies of it.
+arbiter. The block is an ASAP7 hard macro rated at 1.5 GHz and at 1.35 GHz,
+with an AHB-Lite register interface on a 450 MHz fabric clock, and the
+accelerator places four copies of it.
 
 ![Routed layout](doc/layout.png)
 
@@ -19,96 +19,94 @@ it from the routed DEF of the layout that this commit's flow builds.
 
 ## Releases
 
-Release 1.4, commit c980aac, is the part in the parent. It is a metal-only
-ECO on the release 1.3 layout: `result_tdata[46]` is the approximate flag,
-high when the query's elided count in bits 28:24 is not zero, and `INFO`
-reads 0x1408. Its ECO script, its patches to the 1.3 RTL, model, benches and
-cases, its sign-off configuration and its views build from that commit
-([runs/release-1.4.rst](runs/release-1.4.rst)). Release 1.3 builds from
-b020f53, release 1.2 from 1b5078c, release 1.1 from a520a25 and release 1.0
-from 73f4295, each with its own flow.
+Release 1.5, commit 6d50e27, is the part. It is the revision 1.4 function
+(`result_tdata[46]` is the approximate flag, `INFO` reads 0x1408) laid out
+from the RTL with `clk` at 666.7 ps in the release 1.3 floorplan, and one
+layout carries two ratings. `signoff/bachata_knn_1500.toml` signs it off at
+1.5 GHz and `signoff/bachata_knn.toml` at 1.35 GHz, the rating that the
+parent uses now. Its outline, pins, pin order and LEF are those of releases
+1.3 and 1.4 byte for byte, so a parent can place it without a change to its
+floorplan, pin plan or LEF ([runs/release-1.5.rst](runs/release-1.5.rst)).
+Later commits add the records and documents that describe it, and change no
+input of the flow or of sign-off.
 
-## Mainline
+Release 1.4 builds from c980aac (a metal-only ECO on the 1.3 layout),
+release 1.3 from b020f53, release 1.2 from 1b5078c, release 1.1 from a520a25
+and release 1.0 from 73f4295, each with its own flow. The 1.35 GHz layout of
+mainline before release 1.5 builds from ffd6fdb
+([runs/signoff-7.rst](runs/signoff-7.rst)).
 
-The mainline sources describe revision 1.4 as the design. The RTL, the
-model, the cases and both benches carry the approximate flag and the
-revision, and the specification and the interface document give the change
-in their revision histories. The result collector's output register loads
-the flag into bit 46 itself, and no register of the metal-only change stays.
-The change is recorded in [runs/change-1.4.rst](runs/change-1.4.rst).
+The figures below come from the whole sign-off run of each rating on commit
+6d50e27 (`release-1.5` in [runs/README.rst](runs/README.rst)), which both gave
+SIGNOFF PASS with the project's own checks, and from their release runs.
 
-The flow builds this RTL from scratch in the release 1.3 floorplan and
-outline, with the spare groups placed as in 1.3, and the main configuration
-`signoff/bachata_knn.toml` signs the result off. `[frozen]` holds the ports,
-pins, pin order and outline to the release 1.3 DEF, which `make base` builds
-from b020f53 and checks against `eco/release_1_3.sha256`. This layout is
-mainline's signed-off state and not a release: its cells, clock arrivals and
-timing views differ from release 1.4's, while its LEF is release 1.3's and
-1.4's byte for byte.
+| Target (specification) | 1.5 GHz | 1.35 GHz | Run |
+|---|---|---|---|
+| Compute clock at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +38.6 ps (goal 20 ps), hold +2.2 ps, both modes; the result outputs +103.7 ps against their budget | setup +112.6 ps (goal 30 ps), hold +2.2 ps; result outputs +177.7 ps | release-1.5 |
+| Node bank read, margin 30 ps at 1.5 GHz | +51.4 ps, estimate (own survey on sign-off's parasitics) | +125.4 ps, estimate | release-1.5 |
+| Fabric clock 450 MHz, scan shift 200 MHz | met (shift setup 3.46 ns) | met | release-1.5 |
+| At least 0.6 point evaluations per lane per cycle | 0.803 (workload_1500 run) | 0.803 (workload run) | release-1.5 |
+| About 80,000 placed cells, `LANES` 4 to 10 | 76,565 standard cells at `LANES` = 8, 1,391 of them hold buffers and 396 spare cells, none used | the same layout | release-1.5 |
+| SLVT at most 35% of cells | 21.6% | the same layout | release-1.5 |
+| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 63.3% at the start, 71.7% routed; outline, pins, pin order and LEF of release 1.3 | the same layout | release-1.5 (goals and frozen checks) |
+| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check (frozen check) | the same layout | release-1.5 |
+| Static IR drop at most 3% per rail, banks at 3.34 and 1.12 mW (1.5 GHz), 3.0 and 1.0 mW (1.35 GHz) | VDD 1.53%, VSS 1.58% | VDD 1.38%, VSS 1.43% | release-1.5 |
+| Idle standard-cell power at most 15% of full load | 5.3% (2.6 of 48.0 mW, estimate) | 5.5% (2.4 of 43.2 mW, estimate) | release-1.5 |
+| Two lanes at a quarter rate at most 40% of full load | 32.1% (15.4 of 48.0 mW, estimate) | 32.2% (13.9 of 43.2 mW, estimate) | release-1.5 |
+| At least 90% of flops behind clock gates | 99.2% of `clk` flops, 91.8% of `hclk` flops | the same layout | release-1.5 |
+| Standard-cell power of the sign-off workload | 43.8 mW (bound 45.15 mW) | 39.5 mW (bound 40.64 mW) | release-1.5 |
+| DRC and LVS | 0 violations, LVS clean | the same layout | release-1.5 |
+| Overflow no worse than 49 tracks at the first global route and 17 when detailed routing starts | 106 and 20 tracks, 0 router violations (missed) | the same layout | release-1.5 |
+| Equivalence | the final netlist proved equal to the RTL (`make equiv`), and the RTL to the revision 1.4 RTL of d87c579 with every register paired (`make equiv-rtl`) | the same | release-1.5 |
+| Line and branch coverage at least 90% | 100% and 99.4% on the grade's cases | 100% and 99.4% | release-1.5 |
+| Mutants and faults | 29 of 30 caught, 20 of 20 control, 12 of 12 faults | the same | release-1.5 |
 
-The figures below come from the seventh whole sign-off run on commit
-ffd6fdb (`signoff-7` in [runs/README.rst](runs/README.rst),
-[runs/signoff-7.rst](runs/signoff-7.rst)), which gave SIGNOFF PASS with the
-project's own checks.
-
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Compute clock 1.35 GHz at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +44.3 ps at SS, hold +2.5 ps at FF, both modes; the result outputs +117.5 ps against their budget | signoff-7 |
-| Fabric clock 450 MHz, scan shift 200 MHz | met in the same run (shift setup 3.49 ns) | signoff-7 |
-| At least 0.6 point evaluations per lane per cycle | 0.803 (workload run) | signoff-7 |
-| About 80,000 placed cells, `LANES` 4 to 10 | 75,430 standard cells at `LANES` = 8, 1,574 of them hold buffers and 396 spare cells, none used | signoff-7 |
-| SLVT at most 35% of cells | 17.4% | signoff-7 |
-| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 62.9% at the start, 71.4% routed; outline, pins, pin order and LEF of release 1.3 | signoff-7 (goals and frozen checks) |
-| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check, and unchanged since 1.1 (frozen check) | signoff-7 |
-| Static IR drop at most 3% per rail | VDD 1.38%, VSS 1.68%, fed from the parent's bumps | signoff-7 |
-| Idle standard-cell power at most 15% of full load | 5.4% (2.3 of 42.4 mW, estimate) | signoff-7 |
-| Two lanes at a quarter rate at most 40% of full load | 31.7% (13.4 of 42.4 mW, estimate) | signoff-7 |
-| At least 90% of flops behind clock gates | 99.2% of `clk` flops, 91.8% of `hclk` flops | signoff-7 |
-| DRC and LVS | 0 violations, LVS clean | signoff-7 |
-| No overflow before detailed routing | 49 tracks at the first global route, 17 when detailed routing starts (release 1.3: 70 and 24), 0 router violations (missed) | signoff-7 |
-| Equivalence of the netlist with the RTL | the final netlist proved equal to the RTL directly (`make equiv`), and to the synthesized netlist by sign-off | signoff-7 |
-| Line and branch coverage at least 90% | 100% and 99.4% | signoff-7 |
-| Mutants | 29 of 30 caught, 20 of 20 control, and 12 of 12 faults, six of them in the revision 1.4 logic | signoff-7 |
-
-Power at TT is 112.9 mW for the workload run by the sign-off command, of
-which the SRAMs are estimated at about 74 mW. Standard-cell power is
-38.8 mW there, against 39.0 mW for the 1.3 layout.
+Power at TT for the sign-off workload is 126.1 mW at 1.5 GHz and 113.6 mW at
+1.35 GHz, of which the SRAMs are estimated at 82.3 and 74.1 mW.
 
 The RTL is frozen at commit d4ca3f3. Since then an RTL change needs a reason
 from a report, a review finding or a failing test, recorded in `runs/`. The
-change for revision 1.2 is recorded in
-[runs/change-1.2.rst](runs/change-1.2.rst), release 1.3 changed no RTL, and
-the change for revision 1.4 in [runs/change-1.4.rst](runs/change-1.4.rst).
+changes for revisions 1.2 and 1.4 are recorded in
+[runs/change-1.2.rst](runs/change-1.2.rst) and
+[runs/change-1.4.rst](runs/change-1.4.rst). Release 1.5 changed no RTL: the
+planned change of the scanner's open-query count was made and proved, and
+left out because every routed build with it ended 21 to 25 ps worse
+([runs/release-1.5.rst](runs/release-1.5.rst)).
 
 ## Open items
 
-- **Routability.** The layout overflows by 49 tracks at the route stage's
-  first global route and by 17 when detailed routing starts, where the
-  specification asks for none; detailed routing ends with 0 violations. What
-  limits it is the horizontal tracks in the lane field, which the lanes and
-  the unfenced units fill in the fixed outline
-  ([runs/floorplan-1.3.rst](runs/floorplan-1.3.rst)).
+- **Routability.** The layout overflows by 106 tracks at the route stage's
+  first global route and by 20 when detailed routing starts, against 49 and
+  17 for the 1.35 GHz layout of ffd6fdb; detailed routing ends with 0
+  violations. Only the 1.5 GHz build without the node banks' earlier clock
+  stayed within them (46 and 15), and it missed the node bank read's margin.
+  The overflow lies where the arbiter, the node crossbar and the lanes meet,
+  and every repair that buys slack adds cells there.
+- **SRAM access times.** The SRAMs have typical-only Liberty, so their
+  access time, their power and the IR drop are estimates. The 1.5 GHz
+  rating keeps its 30 ps on the node bank read only if the banks' SS access
+  is at most 237.4 ps (typical 218 ps with the 10% derate), and the path
+  fails above 264.7 ps. The 1.35 GHz rating fails above 332.0 ps. No metal
+  fill was inserted.
+- **The scanner's open-query count** is not prepared for the take, as the
+  plan asked, for the reason above. The result port keeps +42.5 ps at
+  1.5 GHz without it.
+- **Power bench at 1.5 GHz.** The power testbench's idle rules key on the run
+  names `idle` and `twolane`, so the grade's sign-off does not apply them to
+  its own cases. The 1.35 GHz run applies them to the same RTL.
 - **Mutants.** Two survivors stay pending in `signoff/pending`, each with its
   reason: `raw_level == 3'd7` stuck at 1 in `rtl/knn_descent.sv` (line 188),
   which survives the default draw, and the lost reset of `level1_pending` in
   the draw of seed 2.
-- **Estimates.** The SRAMs have typical-only Liberty, so their access time,
-  their power and the IR drop are estimates. No metal fill was inserted.
-- **At a parent.** The Liberty views have not been read at a parent, and the
-  physical netlist has not been LVS'd at one. This layout's clock arrivals
-  and port timing differ from release 1.4's, so a parent must check its
-  clock balancing and budgets against the new views before this layout
-  replaces release 1.4 ([doc/integration.rst](doc/integration.rst)).
-- **Not run on this layout.** The release run (`make release-run`) and a
-  whole sign-off from a clean clone, since this layout is not a release.
-- **Locked limit.** `cells = 160000` in the sign-off limits misstates the
+- **At a parent.** The Liberty views have not been read at a parent, the
+  physical netlist has not been LVS'd at one, and the parent's IR drop with
+  four copies at 1.5 GHz was not computed. The clock arrivals and port timing
+  differ from release 1.4's ([doc/integration.rst](doc/integration.rst)).
+- **Not run.** A whole sign-off from a clean clone. The runs used the
+  working build and a copy of it in a second checkout.
+- **Locked limit.** `cells = 160000` in both limits files misstates the
   specification's estimate of about 80,000 placed cells. The limit is
   looser, so nothing fails.
-- **1.5 GHz.** The survey of the paths at 666.7 ps met after the clock
-  tree's repair with +3.95 ps on estimated wires, at 17.8% SLVT, and was not
-  routed. The result port's absolute input budget is the limit, and the
-  node SRAM read takes an estimated 36% of the period
-  ([runs/speed-1.5-survey.rst](runs/speed-1.5-survey.rst)).
 - **Equivalence run of release 1.2.** One run failed on inputs equal to
   those of passing runs, and its cause is not found (below).
 
@@ -122,25 +120,27 @@ passed. A repeat of that arrangement, with the hashes of every input of the
 check taken every 15 seconds, showed no input changing, and both runs
 passed. The failing run had read byte-identical inputs but paired registers
 differently inside the check, and its cause is not found
-([runs/equiv-1.2.rst](runs/equiv-1.2.rst)).
+([runs/equiv-1.2.rst](runs/equiv-1.2.rst)). The two ratings of release 1.5
+ran side by side, each on a build of its own in a checkout of its own.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the benches, coverage and mutants through sign-off, the whole flow from the RTL through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
+| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the benches, coverage and mutants through sign-off, the 1.5 GHz bench, the whole flow from the RTL through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
 | `make cases` | Writes the bench cases from the reference model |
 | `make base` | Builds release 1.3 from commit b020f53 with that commit's own flow and checks its database, DEF and netlist against the release hashes in `eco/release_1_3.sha256`. Sign-off holds the outline and the pins to its DEF |
 | `make synth`, `floorplan`, `place`, `groute`, `cts`, `route` | Flow stages from the RTL, each redone only when the content of its inputs changes |
 | `make eco`, `gds` | Repair timing on the extracted wires of the route stage's database and route the changed nets again, write the spare table, then stream the layout |
 | `make views` | Writes the abstract LEF and the Liberty at SS, TT and FF, each corner in a session of its own, which sign-off compares with the copies in `views/` |
-| `make signoff` | Builds release 1.3 (`make base`), the layout to GDS and its views, synthesizes the RTL for the equivalence checks, and runs the whole sign-off of `signoff/bachata_knn.toml` and then the project's own checks |
-| `make release-run` | After `make signoff`, the release run on the same build. Sign-off runs on one build take a lock and run one at a time |
-| `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs and their ratios, and the gating and SLVT shares |
-| `make handoff` | After `make signoff`, writes the hand-off into `build/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, both modes' constraints and the three power reports, and the pin, clock and power tables of the integration notes |
+| `make signoff` | Builds release 1.3 (`make base`), the layout to GDS and its views, synthesizes the RTL for the equivalence checks, and runs the whole sign-off of one rating and then the project's own checks on that rating's cases: `signoff/bachata_knn.toml` at 1.35 GHz by default, `SIGNOFF_CONFIG=bachata_knn_1500` for 1.5 GHz |
+| `make release-run` | After `make signoff`, the release run of the same rating (`SIGNOFF_CONFIG`) on the same build. Sign-off runs on one build take a lock and run one at a time |
+| `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs of the rating and their ratios, and the gating and SLVT shares |
+| `make handoff` | After `make signoff`, writes the hand-off into `build/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, the functional constraints of both ratings and the shift mode's, the three power reports of each rating (after `make signoff` of both on this build), and the pin, clock and power tables of the integration notes |
 | `make congestion` | Maps the route stage's first global route, with the overflowing edges and their nets by kind |
 | `make equiv` | Proves the routed netlist equal to the RTL, with scan held off |
-| `make paths`, `paths-trial` | Times the clock tree stage's database before and after its timing repair, classes the near-failing paths and draws them on the placement; `paths-trial` repairs that database again with a setup margin. With `FUNC_SDC=constraints/func_1500.sdc` and a `BUILD` of its own, the flow builds for the 1.5 GHz survey ([runs/speed-1.5-survey.rst](runs/speed-1.5-survey.rst)) |
+| `make equiv-rtl` | Proves the RTL equal to the revision 1.4 RTL of d87c579, every register paired by name |
+| `make paths`, `paths-trial`, `paths-final` | Times the clock tree stage's database before and after its timing repair, or the routed database on its extracted wires (`paths-final`), classes the near-failing paths and draws them on the placement; `paths-trial` repairs the tree stage's database again with a setup margin. The flow reads `FUNC_SDC`, the 1.5 GHz constraints by default ([runs/speed-1.5-survey.rst](runs/speed-1.5-survey.rst)) |
 | `make margin-rtl11`, `margin-adjust30` | Margin builds on the same floorplan and flow, each in its own folder under `build/`: the release 1.1 RTL (from commit a520a25) through the whole flow to the routed database, and the current RTL with a global-route layer adjustment of 0.30 through the route stage's global route and its repair, without detailed routing (`make route-global`) |
 | `make picture` | Draws `doc/layout.png` from the routed DEF |
 
