@@ -136,6 +136,19 @@ its last one before detailed routing, in tracks.
      - +38.43
      - 1,754
      - 97, 45
+   * - b15p
+     - b15h with the placer relieving congestion down to 85% use, not 90%
+     - +40.55
+     - +41.61
+     - 1,965
+     - 76, 13
+   * - b15q
+     - b15h with the placement density east of the node stacks (x 100 to
+       140 um, y 18 to 42 um) held to 55%
+     - +25.34
+     - +25.87
+     - 1,692
+     - 119, 21
 
 Moving the banks to their branch net (b15c) loaded the branch buffer that the
 arbiter's mask registers share, and 44 hold buffers went onto those
@@ -377,6 +390,14 @@ The target is missed. Detailed routing ended with 0 violations. The
 overflowing edges lie east and south of the east node stack (x 100 to
 140 um, y 20 to 40 um), nearly all horizontal, and along the bottom of the point bank row in its middle,
 where the arbiter, the node crossbar and the lanes meet.
+
+Two trials aimed at the overflow alone, on top of the kept clock change.
+The placer relieving congestion down to 85% use (b15p) brought the count
+when detailed routing starts to 13, within its bound, but the first global
+route still overflowed by 76 tracks, and the build took 574 more hold
+buffers. A density cap on the lanes east of the node stacks (b15q) made
+both counts and the timing worse (119 and 21, +25.34 ps). Neither meets both
+bounds, and the signed-off layout stays b15h.
 
 Three things were seen in the trials. First, the first global route's count
 moves by tens of tracks between builds of the same structure: a trivial

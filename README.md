@@ -81,7 +81,9 @@ left out because every routed build with it ended 21 to 25 ps worse
   violations. Only the 1.5 GHz build without the node banks' earlier clock
   stayed within them (46 and 15), and it missed the node bank read's margin.
   The overflow lies where the arbiter, the node crossbar and the lanes meet,
-  and every repair that buys slack adds cells there.
+  and every repair that buys slack adds cells there. Two trials aimed at it
+  alone, a lower congestion target for the placer (76 and 13) and a density
+  cap east of the node stacks (119 and 21), did not meet both bounds.
 - **SRAM access times.** The SRAMs have typical-only Liberty, so their
   access time, their power and the IR drop are estimates. The 1.5 GHz
   rating keeps its 30 ps on the node bank read only if the banks' SS access
