@@ -21,7 +21,7 @@ Baseline
 --------
 
 The unchanged flow and RTL of commit b99534b with ``FUNC_SDC`` set to the
-grade's constraints (``build/b15``) routed with 0 violations and met 666.7 ps
+grade's constraints (build folder b15) routed with 0 violations and met 666.7 ps
 with +27.51 ps. Its worst path was the node bank read, and every class within
 50 ps of failing:
 

@@ -27,8 +27,9 @@ layout carries two ratings. `signoff/bachata_knn_1500.toml` signs it off at
 parent uses now. Its outline, pins, pin order and LEF are those of releases
 1.3 and 1.4 byte for byte, so a parent can place it without a change to its
 floorplan, pin plan or LEF ([runs/release-1.5.rst](runs/release-1.5.rst)).
-Later commits add the records and documents that describe it, and change no
-input of the flow or of sign-off.
+Later commits add the records and documents that describe it and the rows
+of `runs/signoff.csv` that its whole sign-off runs wrote, and change no input
+of the flow.
 
 Release 1.4 builds from c980aac (a metal-only ECO on the 1.3 layout),
 release 1.3 from b020f53, release 1.2 from 1b5078c, release 1.1 from a520a25
