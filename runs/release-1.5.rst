@@ -275,6 +275,21 @@ record check against its rows of ``runs/signoff.csv`` (17 items)::
     make release-run, 1.5 GHz:  SIGNOFF PASS bachata_knn_1500: 32 passed; not
                              applicable: antenna, levels
 
+Two clean clones of commit 6b9808a, each with an empty build folder, then ran
+``make THREADS=8 SIGNOFF_JOBS=4 signoff`` for one rating each, side by side,
+without ``--record``. The flow in each rebuilt the final DEF byte for byte
+equal to that of ``build/``, and both runs gave the same figures as above::
+
+    clean clone, 1.35 GHz:   SIGNOFF PASS bachata_knn: 31 passed; not
+                             applicable: lock, antenna, levels
+                             OWN CHECKS PASS
+    clean clone, 1.5 GHz:    SIGNOFF PASS bachata_knn_1500: 31 passed; not
+                             applicable: lock, antenna, levels
+                             OWN CHECKS PASS
+
+The lock check had no locked copy to compare with in a clone, and the
+record check passed against the committed rows.
+
 Lines of the 1.5 GHz run::
 
     pass goals setup_slack_func_SS_ns 0.038638 (at least 0.02)
@@ -431,6 +446,5 @@ Not run or not checked
   inserted.
 - The views were not read at a parent, and the parent's own IR drop with
   four copies was not computed.
-- The sign-off runs used a copy of the build and a second checkout for the
-  grade, not a clean clone.
+- The release runs used the working build and its copy, not a clean clone.
 - The trials ran one build each, at one thread count.

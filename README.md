@@ -105,7 +105,8 @@ left out because every routed build with it ended 21 to 25 ps worse
   physical netlist has not been LVS'd at one, and the parent's IR drop with
   four copies at 1.5 GHz was not computed. The clock arrivals and port timing
   differ from release 1.4's ([doc/integration.rst](doc/integration.rst)).
-- **Not run.** A whole sign-off from a clean clone. The runs used the
+- **Not run.** A release run from a clean clone. The whole sign-off of each
+  rating passed from a clean clone of 6b9808a, and the release runs used the
   working build and a copy of it in a second checkout.
 - **Locked limit.** `cells = 160000` in both limits files misstates the
   specification's estimate of about 80,000 placed cells. The limit is
