@@ -287,8 +287,15 @@ equal to that of ``build/``, and both runs gave the same figures as above::
                              applicable: lock, antenna, levels
                              OWN CHECKS PASS
 
+Their release runs (``make release-run``) followed in the same clones::
+
+    clean clone, 1.35 GHz:   SIGNOFF PASS bachata_knn: 31 passed; not
+                             applicable: lock, antenna, levels
+    clean clone, 1.5 GHz:    SIGNOFF PASS bachata_knn_1500: 31 passed; not
+                             applicable: lock, antenna, levels
+
 The lock check had no locked copy to compare with in a clone, and the
-record check passed against the committed rows.
+record check passed against the committed rows in all four runs.
 
 Lines of the 1.5 GHz run::
 
@@ -446,5 +453,4 @@ Not run or not checked
   inserted.
 - The views were not read at a parent, and the parent's own IR drop with
   four copies was not computed.
-- The release runs used the working build and its copy, not a clean clone.
 - The trials ran one build each, at one thread count.
