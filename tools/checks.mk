@@ -110,7 +110,7 @@ power-reports: $(CELL_DIR)/cells.f
 		TOP=$(TOP) FINAL_DIR=$(BUILD)/final POWER_RUN=$$run POWER_SAIF=$(POWER_DIR)/$$run.pins.saif \
 		POWER_SCOPE=power_tb/bench/dut POWER_WINDOW="$$first-$$end ($$start_ps-$$end_ps ps)" \
 		POWER_START="random flop values, seed $(POWER_SEED)" \
-		POWER_REPORT=$(POWER_DIR)/$$run.rpt POWER_SDC=$(POWER_SDC) POWER_SPEF=$(wildcard $(BUILD)/final/$(TOP).spef) \
+		POWER_REPORT=$(POWER_DIR)/$$run.rpt POWER_INSTANCES=$(POWER_DIR)/$$run.instances.tsv POWER_SDC=$(POWER_SDC) POWER_SPEF=$(wildcard $(BUILD)/final/$(TOP).spef) \
 			openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/power.tcl \
 			> $(POWER_DIR)/$$run.log 2>&1 || { echo "$$run: the power report failed, see $(POWER_DIR)/$$run.log"; rm -f $(POWER_DIR)/$$run.rpt; }; \
 	done
