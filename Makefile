@@ -32,7 +32,7 @@ HOLD_CELL_NAMES := hold[0-9]+|eco[0-9]+_hold[0-9]*
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS := $(addprefix $(LEF_DIR)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x28.lef)
 
-.PHONY: synth floorplan place groute cts route eco equiv gds picture views pins clocks handoff signoff early check-floorplan check-flow sources clean-flow cases ci FORCE
+.PHONY: power-breakdown synth floorplan place groute cts route eco equiv gds picture views pins clocks handoff signoff early check-floorplan check-flow sources clean-flow cases ci FORCE
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage's digest is rewritten only when the sum of its inputs differs.
@@ -271,6 +271,30 @@ handoff: views pins clocks $(FINAL_DIR)/$(TOP).gds
 	python3 scripts/power_table.py --rating '1.35 GHz' $(BUILD)/power '' --rating '1.5 GHz' $(BUILD)/power_1500 _1500 \
 	    --rst doc/power.rst --commit "$(BUILD_COMMIT)"
 	ls -l $(HANDOFF_DIR)
+
+# Power by class and by unit
+# The power checks write each run's instance table, and a whole sign-off run
+# leaves one of its workload, which is added where it exists.
+power-breakdown:
+	for rating in '' _1500; do \
+	    reports=$(BUILD)/power$$rating; \
+	    name=$$([ -z "$$rating" ] && echo 1.35 || echo 1.5)' GHz'; \
+	    tables=; \
+	    for run in workload$$rating idle$$rating twolane$$rating; do \
+	        python3 scripts/power_breakdown.py split --table $$reports/$$run.instances.tsv \
+	            --clock-table $$reports/$$run.instances.tsv.clock --netlist $(FINAL_DIR)/$(TOP).v --lef $(LAYOUT_LEFS) \
+	            --name $$run --csv $$reports/$$run.breakdown.csv; \
+	        tables="$$tables $$reports/$$run.breakdown.csv"; \
+	    done; \
+	    signoff_table=$(BUILD)/signoff/whole$$rating/power/instances.tsv; \
+	    if [ -f $$signoff_table ]; then \
+	        python3 scripts/power_breakdown.py split --table $$signoff_table --netlist $(FINAL_DIR)/$(TOP).v --lef $(LAYOUT_LEFS) \
+	            --name signoff$$rating --csv $$reports/signoff$$rating.breakdown.csv; \
+	        tables="$$tables $$reports/signoff$$rating.breakdown.csv"; \
+	    fi; \
+	    python3 scripts/power_breakdown.py table --csv $$tables --source "the build of commit $(BUILD_COMMIT)" \
+	        --rating "$$name" --rst $$reports/breakdown.rst; \
+	done
 
 # Sign-off
 # One layout carries two ratings. SIGNOFF_CONFIG names the configuration that

@@ -44,3 +44,32 @@ puts $handle "wire load: $wire_load"
 close $handle
 report_activity_annotation >> $report
 report_power -digits 6 >> $report
+
+# Power of each instance
+# The second table repeats the registers with their data, scan and output pins
+# held still, which leaves the internal power that the clock pin alone costs.
+if {[info exists ::env(POWER_INSTANCES)]} {
+    set table [open $::env(POWER_INSTANCES) w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    set registers {}
+    foreach inst [get_cells *] {
+        set cell [get_property $inst ref_name]
+        puts $table [join [list [string map {\\ {}} [get_full_name $inst]] $cell {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+        if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} $cell]} {
+            lappend registers $inst
+        }
+    }
+    close $table
+
+    set data_pins [get_pins -quiet -of_objects $registers -filter "direction != input"]
+    foreach name {D SI SE} {
+        set data_pins [concat $data_pins [get_pins -quiet -of_objects $registers -filter "lib_pin_name == $name"]]
+    }
+    set_power_activity -pins $data_pins -activity 0 -duty 0.5
+    set table [open $::env(POWER_INSTANCES).clock w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst $registers {
+        puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+    }
+    close $table
+}
