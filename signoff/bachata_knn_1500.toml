@@ -40,6 +40,15 @@ files = ["tb/bachata_knn_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=approximate_1500"]
 
+# Idle gate rules of the grade
+# The power bench turns its gate rules on only in the runs named idle and
+# twolane. A fourth bench runs it with the rules forced on in the grade's
+# cases of those two runs.
+[[extra_bench]]
+top = "bachata_knn_idle_tb"
+files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_power_tb.sv", "tb/bachata_knn_idle_tb.sv"]
+plusargs = ["+test=idle_1500", "+test=twolane_1500"]
+
 # Outline, margins and bounds of the grade
 # The outline and the cell area are release 1.0's. Setup at SS keeps 20 ps in
 # func at 666.7 ps and release 1.0's 30 ps in shift. The standard-cell power
