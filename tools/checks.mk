@@ -15,6 +15,7 @@ RESET_DIR = $(BUILD)/reset
 POWER_DIR = $(BUILD)/power$(RATING)
 POWER_SDC = constraints/func$(RATING).sdc
 SRAM_MODELS = $(sort $(wildcard models/*.v))
+IDLE_DIR = $(BUILD)/idle$(RATING)
 
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -23,7 +24,7 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc
 # $(call simulate,OPTIONS,LOG) leaves the exit status in $$status
 simulate = status=0; poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) $(1) > $(2) 2>&1 || status=$$?
 
-.PHONY: own-checks scan-shift reset-check power-reports gating-share vt-share
+.PHONY: own-checks scan-shift reset-check power-reports gating-share vt-share idle-bench
 
 own-checks:
 	@failed=""; \
@@ -122,3 +123,21 @@ gating-share:
 
 vt-share:
 	python3 scripts/vt_share.py --netlist $(CHECK_NETLIST) --lef $(KIT_LEFS)
+
+# Idle gate rules in the rating's idle and two-lane runs, on the RTL
+idle-bench: $(CELL_DIR)/cells.f
+	mkdir -p $(IDLE_DIR)
+	@failed=0; \
+	for run in idle$(RATING) twolane$(RATING); do \
+		log=$(IDLE_DIR)/$$run.log; \
+		$(call simulate,-f $(CELL_DIR)/cells.f $(RTL) tb/bachata_knn_tb.sv tb/bachata_knn_power_tb.sv tb/bachata_knn_idle_tb.sv \
+			--top bachata_knn_idle_tb --cache $(IDLE_DIR)/cache +test=$$run,$$log); \
+		last=$$(grep -v '^\s*$$' $$log | tail -n 1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'ERROR|BENCH FAIL' $$log; then \
+			echo "PASS  $$run"; \
+		else \
+			failed=1; \
+			echo "FAIL  $$run  exit $$status  $$(grep -m 1 -E 'ERROR|[Ee]rror' $$log || echo "$$last")"; \
+		fi; \
+	done; \
+	exit $$failed
