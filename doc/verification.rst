@@ -307,11 +307,21 @@ lane testbench and ``test=approximate_1500``. Coverage was 100% of lines and
 99.4% of branches, with the same two branches missed as at 1.35 GHz.
 
 The power testbench judges its gate rules only in runs named exactly
-``idle`` and ``twolane``, so ``idle_1500`` and ``twolane_1500`` run without
-them, and the rating has no idle gate check of its own. A copy of that
-testbench with the two new names added, built outside the repository, passed
-both runs on the RTL. With the arbiter gate enable tied high it failed both,
-at cycles 1108 and 1109 (arbiter clock runs while the unit is idle).
+``idle`` and ``twolane``, and that file is locked. A fourth testbench,
+``tb/bachata_knn_idle_tb.sv`` (top ``bachata_knn_idle_tb``), therefore runs
+the power testbench unchanged inside it and forces its gate rules on in
+``test=idle_1500`` and ``test=twolane_1500``. Nothing of the power testbench
+is copied, and its probes, its rules and its check that all twelve gates were
+found stay in that file. The new testbench also takes ``test=idle`` and
+``test=twolane``, and fails any other run, which would check nothing new. The
+grade's configuration runs it as an extra bench, and ``make idle-bench
+SIGNOFF_CONFIG=bachata_knn_1500`` runs both runs in the simulator.
+The fault ``collector_gate_one_late`` keeps the result collector's gate
+enable high for one cycle after its wake falls. ``test=twolane_1500`` of the
+new testbench fails on it at cycle 4176 (collector clock runs while the unit
+is idle), and the power testbench passes both runs of the grade. Sign-off's
+bench check runs only the top-level testbench, so the fault's entry in the
+configuration runs the make target instead.
 
 Clock gating, bank enables and operand isolation
 ------------------------------------------------
@@ -529,7 +539,8 @@ top-level testbench. The same holds for the other fields of the result word.
 Faults
 ~~~~~~
 
-The fault patches in ``tests/faults/`` fall into two groups. The six below
+Apart from ``collector_gate_one_late`` (Cases of the 1.5 GHz rating), the
+fault patches in ``tests/faults/`` fall into two groups. The six below
 break the revision 1.2 logic, the lane field and the revision in ``INFO``
 (``revision_bit_flipped`` was written again for revision 0x14). The six in
 Revision 1.4 break the approximate flag and the ``INFO`` bits that revision

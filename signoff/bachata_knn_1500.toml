@@ -137,3 +137,12 @@ fails = "bench:run/test=regs_1500"
 [[fault]]
 patch = "tests/faults/revision_bit10_low.patch"
 fails = "bench:run/test=regs_1500"
+
+# Fault in the collector's gate enable
+# It changes power alone, so only the gate rules see it, and test=idle_1500
+# has no query. The bench check runs the main bench alone, so the fourth
+# bench's make target judges it.
+[[fault]]
+patch = "tests/faults/collector_gate_one_late.patch"
+command = "make idle-bench SIGNOFF_CONFIG=bachata_knn_1500"
+says = "collector clock runs while the unit is idle"

@@ -98,7 +98,10 @@ left out because every routed build with it ended 21 to 25 ps worse
   1.5 GHz without it.
 - **Power bench at 1.5 GHz.** The power testbench's idle rules key on the run
   names `idle` and `twolane`, so the grade's sign-off does not apply them to
-  its own cases. The 1.35 GHz run applies them to the same RTL.
+  its own cases. The 1.35 GHz run applies them to the same RTL. The idle gate
+  testbench (`tb/bachata_knn_idle_tb.sv`) now applies them to `idle_1500` and
+  `twolane_1500`, as an extra bench of the grade, which a release run does
+  not count.
 - **Mutants.** Two survivors stay pending in `signoff/pending`, each with its
   reason: `raw_level == 3'd7` stuck at 1 in `rtl/knn_descent.sv` (line 188),
   which survives the default draw, and the lost reset of `level1_pending` in
@@ -138,6 +141,7 @@ ran side by side, each on a build of its own in a checkout of its own.
 | `make views` | Writes the abstract LEF and the Liberty at SS, TT and FF, each corner in a session of its own, which sign-off compares with the copies in `views/` |
 | `make signoff` | Builds release 1.3 (`make base`), the layout to GDS and its views, synthesizes the RTL for the equivalence checks, and runs the whole sign-off of one rating and then the project's own checks on that rating's cases: `signoff/bachata_knn.toml` at 1.35 GHz by default, `SIGNOFF_CONFIG=bachata_knn_1500` for 1.5 GHz |
 | `make release-run` | After `make signoff`, the release run of the same rating (`SIGNOFF_CONFIG`) on the same build. Sign-off runs on one build take a lock and run one at a time |
+| `make idle-bench` | The idle and two-lane runs of the rating (`SIGNOFF_CONFIG`) on the RTL, with the power testbench's gate rules on |
 | `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs of the rating and their ratios, and the gating and SLVT shares |
 | `make handoff` | After `make signoff`, writes the hand-off into `build/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, the functional constraints of both ratings and the shift mode's, the three power reports of each rating (after `make signoff` of both on this build), and the pin, clock and power tables of the integration notes |
 | `make congestion` | Maps the route stage's first global route, with the overflowing edges and their nets by kind |
