@@ -710,6 +710,79 @@ and is not kept. The collector keeps its inferred gates.
      - Budgets above
      - None
 
+Power recovery
+--------------
+
+Release 1.6 lowers the standard-cell power of the layout at both ratings. The
+function, every port cycle, every register's value, the outline, the pins
+and the LEF stay those of release 1.5. The aims are 10% below release 1.5 on
+sign-off's workload (35.5 mW at 1.35 GHz and 39.4 mW at 1.5 GHz) and on the
+project's own workload run (38.9 and 43.2 mW), with the idle and two-lane
+runs no higher than in release 1.5. Setup at SS keeps 30 ps at 1.35 GHz and
+20 ps at 1.5 GHz, the node bank read keeps 30 ps at 1.5 GHz, hold stays
+positive at FF, and the routing overflow stays within release 1.5's 106 and
+20 tracks.
+
+The breakdown of release 1.5 (run records, Release 1.6) puts 59% of the
+workload's standard-cell power into the clock network. Two findings in it
+call for the changes below. The gains and costs were measured on routed
+trial builds with the project's own workload run at 1.35 GHz, and the gain
+at 1.5 GHz is that figure scaled by the clock rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Figure that calls for it
+     - Expected gain at 1.35 and 1.5 GHz
+     - Cost
+   * - Synthesis puts the registers of one enable behind one gate, up to 64
+       registers, in place of one gate for every six or seven. The tree
+       builder buffers the clock behind each gate.
+     - 2,117 gates for 400 enables draw 5.5 mW (6.1 mW at 1.5 GHz). The
+       1,176 gates of the lanes' descent, top-four and control registers open
+       in 7 to 20% of the cycles and switch in every cycle.
+     - 3.1 and 3.4 mW. The gates fall to about 410 and 2.5 mW.
+     - A gate sits a buffer or two higher in the tree, so its enable has less
+       time: the flow's final setup slack fell from 34.9 to 29.0 ps in the
+       trial. About 1,200 fewer cells and 350 fewer hold buffers.
+   * - The scanner's candidate copies load behind a gate of their own, which
+       ``just_started`` opens. The gate also opens for scan shift, and not in
+       reset, since the copies have no reset.
+     - 94 registers in each lane are clocked in every cycle of the lane and
+       0.6% of their bits change. Their clock pins draw 0.73 mW at 1.35 GHz.
+     - 1.0 and 1.1 mW at least, with the leaf buffers that feed them.
+     - One gate in each lane, whose enable is a register output. The
+       registers and their next states stay, so the change is proved equal to
+       the revision 1.4 RTL register by register.
+
+Both changes together gave 37.8 mW at 1.35 GHz in a routed trial, 12.6%
+below release 1.5, with 1.7 mW idle and 11.7 mW for two lanes. Its final
+setup slack was 23.5 ps on the flow's own extraction, which sign-off's
+extraction has read 3 to 4 ps better in earlier releases, and its overflow
+56 and 23 tracks. The overflow moves by tens of tracks between builds of the
+same structure, so it is judged on the build that is signed off.
+
+Other changes were weighed and left out.
+
+- **Gates of up to 1,024 registers.** A trial saved 0.3 mW more than gates
+  of 64. The collector's output gate then drives all 256 bits of the result
+  register from the root of its own tree, and its enable comes from
+  ``result_tready``, which arrives 330 ps into the cycle. That path missed by
+  78 ps at the tree stage in one build and kept 12.4 ps in another.
+- **Slower clock edges at the leaves.** The tree aims at 33 ps at the
+  registers. At 60 ps it saved a further 1.5 mW, and at 45 or 60 ps setup
+  fell by 5 to 11 ps below the 1.5 GHz rating's need.
+- **The counters' upper bits.** Their carry enable is not gated, which costs
+  0.39 mW of clock pins, but a change in the RTL would rest on synthesis
+  choosing a gate that it declined before.
+- **The distance pipeline's ID and address in a ring of five entries**, in
+  place of five pipeline stages. About 0.9 mW by the clock pins, but the
+  top-four's tie compare would read the address through a five-way select,
+  and the registers of the pipeline's tail would all change.
+- **Threshold voltage.** Leakage is 0.21 mW at TT, so swapping cells to LVT
+  saves at most that.
+
 RTL freeze
 ----------
 
