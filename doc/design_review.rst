@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported faults that they could show. A second reading of the plan against
-the requirements added four cases (rows 13 to 16). The table keeps each
+the requirements added four cases (rows 13 to 16). Later plans that
+changed the design were read the same way: the change of revision 1.4 (rows
+23 to 31), the 1.5 GHz grade (rows 32 to 38) and the power recovery of
+release 1.6 (rows 39 to 46). The table keeps each
 failing case, its severity, what changed, and the test or run that covers
 it. Runs named ``test=...`` are runs of the top-level testbench (see
 Verification).
@@ -399,3 +402,76 @@ the plan, before any RTL change. Its seven findings and what changed:
      - One line each in the plan.
      - Project's own power, SLVT and gating checks on the grade's cases;
        ``[[rebuilt]]`` LEF; equivalence with the revision 1.4 RTL
+   * - 39
+     - The only trial with both power changes overflowed by 56 and 23
+       tracks, over release 1.5's 20 when detailed routing starts, and the
+       plan named no step for it. The Speed grade section still gave 49 and
+       17 as the bound.
+     - high
+     - The clock tree puts its non-default rule on the root nets alone, since
+       the gates of up to 64 registers added tree levels whose nets took
+       double spacing in the congested column (63 such nets against 34 in
+       release 1.5). The trial then overflowed by 39 and 11 tracks. The
+       specification keeps release 1.5's 106 and 20 as the bound.
+     - Run records, Release 1.6, Routability
+   * - 40
+     - The two changes were listed at 4.1 mW at 1.35 GHz and 4.5 mW at
+       1.5 GHz, below the 4.32 and 4.80 mW that 10% needs, while the combined
+       trial saved 1.3 mW more than its parts without a reason. Nothing was
+       measured at 1.5 GHz or on sign-off's workload, and the count of about
+       410 gates could not hold.
+     - medium
+     - The plan gives the combined trial's breakdown by class and unit, its
+       own and sign-off power at both ratings, and the gate count of its
+       netlist.
+     - Specification, Power recovery; run records, Release 1.6
+   * - 41
+     - The trial kept 23.5 ps of setup on the flow's extraction at 1.5 GHz,
+       with no figure for the node bank read or the collector's gate
+       enables, whose path had moved by 90 ps between two builds with wide
+       gates, and no hold figure.
+     - medium
+     - The plan gives sign-off's setup and hold on the trial and the path
+       survey's node bank read. The build that is signed off is judged on
+       each.
+     - Run records, Release 1.6, Timing; sign-off ``slack``
+   * - 42
+     - The scanner's gate opens for scan shift, where the revision 1.4 enable
+       did not, so the RTL proof holds only with ``scan_en`` low. The plan
+       said neither that nor how the proof reads the gate, and named no fault
+       for the gate. The fault that puts the copies back on the lane clock is
+       revision 1.4 itself, so no port-level check can see it.
+     - medium
+     - The proof reads a library clock gate as the enable of its registers
+       and holds ``scan_en`` low, which the plan states. A bench of its own
+       counts the copies' clock edges against the gate's enable, and the
+       fault that removes the gate fails it. The test enable is covered by
+       the scan shift simulation through every chain on the final netlist.
+     - ``make equiv-rtl``; gate bench and its fault; own scan shift check
+   * - 43
+     - The limits of 38.9 and 43.2 mW are 10% below rounded figures, and
+       the idle and two-lane limits round release 1.5's figures up.
+     - low
+     - The plan aims at 38.88 and 43.15 mW and at release 1.5's unrounded
+       idle and two-lane figures.
+     - Project's own power checks
+   * - 44
+     - The 1.5 GHz breakdown seemed to scale power on ``hclk`` with the
+       compute clock.
+     - low
+     - ``hclk`` runs at 450 MHz in the runs of both ratings. The unit that
+       scales is the counters, which run on ``clk``, and the record now puts
+       the idle run's 0.5 mW there.
+     - Run records, Release 1.6
+   * - 45
+     - SLVT share, cell area and hold at FF of the trial were not given.
+     - low
+     - The plan gives them.
+     - Project's own SLVT check; sign-off ``size`` and ``slack``
+   * - 46
+     - The Clock gating section said every gate is held open in reset,
+       which the scanner's new gate is not, and the Speed grade section
+       compared the LEF with release 1.4's view.
+     - low
+     - Both restated.
+     - Specification, Clock gating and Speed grade

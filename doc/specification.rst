@@ -260,7 +260,15 @@ any lane or the loader is active, the collector while any lane, its own queue
 or its output register holds a result, and the counters while the query port
 is open, a query is in flight, a result is offered, the loader is active or
 an event waits to be counted. While ``rst_n`` or its synchronized copy is
-asserted, every gate is held open (Resets).
+asserted, every root gate is held open (Resets).
+
+Below the root gates, synthesis puts the registers that share an enable
+behind one gate of up to 64 registers, and the tree builder buffers the
+clock behind each gate. The scanner's copies of the next query's candidates
+have a gate of their own in each lane, which opens in the cycle after a
+start and for scan shift. It is not held open in reset, because the copies
+have no reset, and their next state is the same as with the enable that
+they had before.
 
 A point bank is enabled only in a cycle in which the arbiter grants it or the
 loader writes it. A lane's distance pipeline loads a stage only for a point
@@ -615,9 +623,10 @@ Other targets of the grade are held as at 1.35 GHz. SLVT is at most 35% of
 the cells (the project's own count on the final netlist), the outline, pins
 and pin order are those of release 1.3 (sign-off's frozen check), and the LEF
 is written from the routed database and compared byte for byte with the
-committed release 1.4 view. Routing overflow must be no worse than at
-1.35 GHz, 49 tracks at the route stage's first global route and 17 when
-detailed routing starts, with no violation left by the router. The three
+committed view of the release before. Routing overflow was to be no worse
+than at 1.35 GHz, 49 tracks at the route stage's first global route and 17
+when detailed routing starts, with no violation left by the router. Release
+1.5 reached 106 and 20 tracks, and later releases keep within those. The three
 power reports at TT come from the grade's own cases at 666.7 ps, and idle
 and two-lane power are judged against the 1.5 GHz workload.
 
@@ -717,51 +726,92 @@ Release 1.6 lowers the standard-cell power of the layout at both ratings. The
 function, every port cycle, every register's value, the outline, the pins
 and the LEF stay those of release 1.5. The aims are 10% below release 1.5 on
 sign-off's workload (35.5 mW at 1.35 GHz and 39.4 mW at 1.5 GHz) and on the
-project's own workload run (38.9 and 43.2 mW), with the idle and two-lane
-runs no higher than in release 1.5. Setup at SS keeps 30 ps at 1.35 GHz and
-20 ps at 1.5 GHz, the node bank read keeps 30 ps at 1.5 GHz, hold stays
-positive at FF, and the routing overflow stays within release 1.5's 106 and
-20 tracks.
+project's own workload run (38.88 and 43.15 mW), with the idle and two-lane
+runs no higher than in release 1.5 (2.36 and 13.90 mW, 2.56 and 15.38 mW).
+Setup at SS keeps 30 ps at 1.35 GHz and 20 ps at 1.5 GHz, the node bank
+read keeps 30 ps at 1.5 GHz, hold stays positive at FF, and the routing
+overflow stays within release 1.5's 106 and 20 tracks.
 
 The breakdown of release 1.5 (run records, Release 1.6) puts 59% of the
 workload's standard-cell power into the clock network. Two findings in it
-call for the changes below. The gains and costs were measured on routed
-trial builds with the project's own workload run at 1.35 GHz, and the gain
-at 1.5 GHz is that figure scaled by the clock rate.
+call for the first two changes below, and the third pays for the first one's
+routing. Each change was judged on routed trial builds with the project's
+own power runs, and the three together on sign-off's timing and power.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Figure that calls for it
-     - Expected gain at 1.35 and 1.5 GHz
+     - Gain, own workload at 1.35 GHz
      - Cost
    * - Synthesis puts the registers of one enable behind one gate, up to 64
        registers, in place of one gate for every six or seven. The tree
        builder buffers the clock behind each gate.
      - 2,117 gates for 400 enables draw 5.5 mW (6.1 mW at 1.5 GHz). The
-       1,176 gates of the lanes' descent, top-four and control registers open
-       in 7 to 20% of the cycles and switch in every cycle.
-     - 3.1 and 3.4 mW. The gates fall to about 410 and 2.5 mW.
+       1,176 gates of the lanes' descent, top-four and control registers
+       open in 7 to 20% of the cycles and switch in every cycle.
+     - 3.1 mW alone. The netlist holds 414 gates, 22 of them from the RTL,
+       and the gates draw 2.4 mW.
      - A gate sits a buffer or two higher in the tree, so its enable has less
        time: the flow's final setup slack fell from 34.9 to 29.0 ps in the
-       trial. About 1,200 fewer cells and 350 fewer hold buffers.
+       trial. 507 fewer cells, 11,182 against 11,504 um2, and 1,035 hold
+       buffers against 1,391.
    * - The scanner's candidate copies load behind a gate of their own, which
        ``just_started`` opens. The gate also opens for scan shift, and not in
        reset, since the copies have no reset.
      - 94 registers in each lane are clocked in every cycle of the lane and
        0.6% of their bits change. Their clock pins draw 0.73 mW at 1.35 GHz.
-     - 1.0 and 1.1 mW at least, with the leaf buffers that feed them.
+     - 2.3 mW on top of the first: 0.9 mW in the registers' clock pins, 0.8 mW
+       in the scanners' select and copies, and the leaf buffers that fed
+       them.
      - One gate in each lane, whose enable is a register output. The
-       registers and their next states stay, so the change is proved equal to
-       the revision 1.4 RTL register by register.
+       registers and their next states stay. The flow's final setup slack
+       fell to 23.5 ps in the trial.
+   * - The clock tree puts its non-default rule (double width and spacing)
+       on the root nets alone.
+     - The gates of the first change add tree levels. With the rule on half
+       the levels, 63 clock nets took double spacing through the congested
+       column between the arbiter, the node crossbar and the lanes (34 in
+       release 1.5), and the trial overflowed by 56 and 23 tracks.
+     - None. The overflow fell to 39 and 11 tracks.
+     - The flow's final setup slack was 21.9 ps and hold 2.1 ps on the flow's
+       extraction. 75,768 cells in 11,114 um2, with 903 hold buffers.
 
-Both changes together gave 37.8 mW at 1.35 GHz in a routed trial, 12.6%
-below release 1.5, with 1.7 mW idle and 11.7 mW for two lanes. Its final
-setup slack was 23.5 ps on the flow's own extraction, which sign-off's
-extraction has read 3 to 4 ps better in earlier releases, and its overflow
-56 and 23 tracks. The overflow moves by tens of tracks between builds of the
-same structure, so it is judged on the build that is signed off.
+With all three, the trial's sign-off timing and power met every aim:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.35 GHz
+     - 1.5 GHz
+   * - Sign-off's workload, standard cells
+     - 34.5 mW (-12.5%)
+     - 38.3 mW (-12.5%)
+   * - Own workload, idle and two-lane runs
+     - 37.9, 1.7 and 11.8 mW
+     - 42.1 and 1.9 mW, two lanes not yet run
+   * - Setup at SS and hold at FF (sign-off)
+     - +104.8 ps and +0.9 ps
+     - +30.8 ps and +0.9 ps
+   * - Node bank read (survey on sign-off's parasitics)
+     - not judged
+     - +30.3 ps
+   * - SLVT share
+     - 23.0%
+     - the same layout
+
+The proofs and checks of the changes are these. ``make equiv`` proves the
+final netlist equal to the RTL, which covers the gates that synthesis
+places. ``make equiv-rtl`` proves the RTL equal to the revision 1.4 RTL
+register by register, reading a library clock gate as the enable of its
+registers, with ``scan_en`` held low, since the scanner's new gate opens for
+scan shift where the old enable did not. A bench of its own counts the
+copies' clock edges against the gate's enable in every lane, and two faults,
+one that removes the gate and one that leaves it open a cycle late, each
+fail it. The scan shift simulation through every chain covers the gate's
+test enable on the final netlist.
 
 Other changes were weighed and left out.
 
@@ -771,11 +821,13 @@ Other changes were weighed and left out.
   ``result_tready``, which arrives 330 ps into the cycle. That path missed by
   78 ps at the tree stage in one build and kept 12.4 ps in another.
 - **Slower clock edges at the leaves.** The tree aims at 33 ps at the
-  registers. At 60 ps it saved a further 1.5 mW, and at 45 or 60 ps setup
-  fell by 5 to 11 ps below the 1.5 GHz rating's need.
-- **The counters' upper bits.** Their carry enable is not gated, which costs
-  0.39 mW of clock pins, but a change in the RTL would rest on synthesis
-  choosing a gate that it declined before.
+  registers. An aim of 45 or 60 ps saved another 0.3 or 0.6 mW on top of the
+  first two changes, and the flow's final setup slack fell by 11 or 5 ps.
+- **The counters.** Their 256 bits are clocked whenever the query port is
+  open, which is 0.5 of the idle run's 1.7 mW. Synthesis left them without
+  a gate even with an enable written for each counter (a trial synthesis),
+  so a gate would have to stand in the RTL for each counter, and the idle
+  run already meets its aim.
 - **The distance pipeline's ID and address in a ring of five entries**, in
   place of five pipeline stages. About 0.9 mW by the clock pins, but the
   top-four's tie compare would read the address through a five-way select,
