@@ -13,7 +13,10 @@ unset_dont_use $clock_gate_cell
 set_keep_registers
 set_register_policy keep
 set_design_rules -same_polarity
-set_clock_gating -cells $clock_gate_cell
+# The registers of one enable share a gate of up to 64 registers, with a
+# tree behind it, in place of a gate for every six or seven registers whose
+# clock pins all switch in every cycle of their unit.
+set_clock_gating -cells $clock_gate_cell -max_bits 64
 
 # Logic is optimized across module borders, but every cell keeps the path of
 # its module, so that the floorplan can size and place each unit.
