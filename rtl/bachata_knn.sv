@@ -361,6 +361,7 @@ module bachata_knn #(
       .clk            (clk),
       .gclk           (lane_gclk[lane]),
       .rst_n          (rst_n_sync),
+      .scan_en        (scan_en),
       .handover       (handover[lane]),
       .handover_query (handover_query),
       .cfg_bound      (cfg_bound),

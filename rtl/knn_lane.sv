@@ -11,6 +11,7 @@ module knn_lane #(
   input  logic             clk,
   input  logic             gclk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             handover,
   input  logic [63:0]      handover_query,
@@ -94,6 +95,7 @@ module knn_lane #(
   knn_scan u_scan (
     .gclk                (gclk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .descent_done        (descent_done),
     .descent_bound       (descent_bound),
     .descent_home_bucket (descent_home_bucket),

@@ -8,6 +8,7 @@
 module knn_scan (
   input  logic             gclk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             descent_done,
   input  logic [1:0]       descent_bound,
@@ -81,13 +82,24 @@ module knn_scan (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (just_started) begin
-      bound_held <= descent_bound;
-      bucket_held <= descent_cand_bucket;
-      fill_held <= {descent_cand_fill, descent_home_fill};
-      plane_held <= descent_cand_plane;
-    end
+  // The copies load only in the cycle after a start, so they have a gate of
+  // their own. Synthesis would otherwise fold their enable into the select
+  // above and clock them in every cycle of the lane. The gate opens for scan
+  // shift but not in reset, since the copies have no reset.
+  logic held_gclk;
+
+  knn_clock_gate u_held_gate (
+    .clk     (gclk),
+    .en      (just_started),
+    .test_en (scan_en),
+    .gclk    (held_gclk)
+  );
+
+  always_ff @(posedge held_gclk) begin
+    bound_held <= descent_bound;
+    bucket_held <= descent_cand_bucket;
+    fill_held <= {descent_cand_fill, descent_home_fill};
+    plane_held <= descent_cand_plane;
   end
 
   // Contexts and open queries
