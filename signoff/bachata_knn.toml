@@ -38,6 +38,17 @@ files = ["tb/bachata_knn_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=approximate"]
 
+# Held clock gate of the scanner
+# The candidate copies of each lane load behind a gate of their own, which no
+# port shows. This bench probes the eight gates and fails an edge that the
+# gate's enable did not allow, a missed one, and a lane with results whose
+# held clock never ran.
+[[extra_bench]]
+top = "bachata_knn_held_tb"
+files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_held_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload", "+test=twolane"]
+
 # Bounds from release 1.0
 # A later layout must keep the outline, the setup margin at SS in both modes,
 # the cell area and the standard-cell power of the sign-off workload. The

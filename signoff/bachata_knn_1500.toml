@@ -49,6 +49,17 @@ top = "bachata_knn_idle_tb"
 files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_power_tb.sv", "tb/bachata_knn_idle_tb.sv"]
 plusargs = ["+test=idle_1500", "+test=twolane_1500"]
 
+# Held clock gate of the scanner
+# The candidate copies of each lane load behind a gate of their own, which no
+# port shows. This bench probes the eight gates and fails an edge that the
+# gate's enable did not allow, a missed one, and a lane with results whose
+# held clock never ran.
+[[extra_bench]]
+top = "bachata_knn_held_tb"
+files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_held_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload_1500", "+test=twolane_1500"]
+
 # Outline, margins and bounds of the grade
 # The outline and the cell area are release 1.0's. Setup at SS keeps 20 ps in
 # func at 666.7 ps and release 1.0's 30 ps in shift. The standard-cell power
