@@ -16,6 +16,7 @@ POWER_DIR = $(BUILD)/power$(RATING)
 POWER_SDC = constraints/func$(RATING).sdc
 SRAM_MODELS = $(sort $(wildcard models/*.v))
 IDLE_DIR = $(BUILD)/idle$(RATING)
+HELD_DIR = $(BUILD)/held$(RATING)
 
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -24,7 +25,7 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc
 # $(call simulate,OPTIONS,LOG) leaves the exit status in $$status
 simulate = status=0; poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) $(1) > $(2) 2>&1 || status=$$?
 
-.PHONY: own-checks scan-shift reset-check power-reports gating-share vt-share idle-bench
+.PHONY: own-checks scan-shift reset-check power-reports gating-share vt-share idle-bench held-bench
 
 own-checks:
 	@failed=""; \
@@ -135,6 +136,24 @@ idle-bench: $(CELL_DIR)/cells.f
 		last=$$(grep -v '^\s*$$' $$log | tail -n 1); \
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'ERROR|BENCH FAIL' $$log; then \
 			echo "PASS  $$run"; \
+		else \
+			failed=1; \
+			echo "FAIL  $$run  exit $$status  $$(grep -m 1 -E 'ERROR|[Ee]rror' $$log || echo "$$last")"; \
+		fi; \
+	done; \
+	exit $$failed
+
+# Scanner's held clock gate in the rating's workload and two-lane runs, on the RTL
+held-bench: $(CELL_DIR)/cells.f
+	mkdir -p $(HELD_DIR)
+	@failed=0; \
+	for run in workload$(RATING) twolane$(RATING); do \
+		log=$(HELD_DIR)/$$run.log; \
+		$(call simulate,-f $(CELL_DIR)/cells.f $(RTL) tb/bachata_knn_tb.sv tb/bachata_knn_held_tb.sv \
+			--top bachata_knn_held_tb --cache $(HELD_DIR)/cache +test=$$run,$$log); \
+		last=$$(grep -v '^\s*$$' $$log | tail -n 1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'ERROR|BENCH FAIL' $$log; then \
+			echo "PASS  $$run  $$(grep -m 1 '^Held clock edges' $$log)"; \
 		else \
 			failed=1; \
 			echo "FAIL  $$run  exit $$status  $$(grep -m 1 -E 'ERROR|[Ee]rror' $$log || echo "$$last")"; \
