@@ -454,6 +454,75 @@ three mutants that change power alone: point bank 5's chip enable stuck at 1
 (``rtl/knn_clock_gate.sv:9``) and ``|point_req`` stuck at 1 in the arbiter's
 wake term (``rtl/knn_arbiter.sv:181``).
 
+Held clock gate of the scanner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's scanner loads its candidate copies (``bound_held``,
+``bucket_held``, ``fill_held`` and ``plane_held``, 94 bits) only in the cycle
+after a start, through a clock gate of its own (``u_held_gate``, enable
+``just_started``, test enable ``scan_en``). The copies hold the same values
+with or without the gate, so no port shows whether it works. A fifth
+testbench, ``tb/bachata_knn_held_tb.sv`` (top ``bachata_knn_held_tb``), runs
+the top-level testbench unchanged inside it and probes the eight gates.
+
+The gate latches its enable while the lane clock is low, and
+``just_started`` changes only on lane clock edges. The held clock therefore
+has an edge at ``k`` exactly when the lane clock has one and ``just_started``
+or ``scan_en`` was high in cycle ``k-1``. The gate has no reset term, because
+the copies have no reset, and the lane's reset clears ``just_started``. The
+testbench judges this rule in both directions from cycle 3 on, so a gate
+left open and a gate that misses a load both fail. It also fails a lane
+that returns a result while its held clock has never run, a run that takes
+queries with no held clock edge at all, and a gate found in fewer than eight
+lanes. The enable is read in the scanner, so that an enable pin tied high
+still fails. The flattened RTL of the mutant check keeps the gate cells under
+their instance names but no scanner, and there the enable is read at the
+gate's pins.
+
+Both configurations run the testbench as an extra bench in ``test=workload``
+and ``test=twolane`` (``_1500`` for the grade), and ``make held-bench`` runs
+the same two runs of the rating that ``SIGNOFF_CONFIG`` names in the
+simulator. On the clean RTL every lane's held clock has exactly one edge per
+result in both runs, and all thirteen cases of both ratings passed when
+tried once. Two faults in ``tests/faults/`` act on the gate alone, and every
+run of the top-level testbench passes with either. Each configuration lists
+both, judged by ``make held-bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - First error in ``test=workload``
+   * - ``held_gate_removed``
+     - The gate is removed, and the copies load on the lane clock with
+       ``just_started`` as their enable
+     - cycle 1: held clock gate found in lanes 00000000, expected all 8
+   * - ``held_gate_one_late``
+     - The gate stays open for one cycle after ``just_started`` falls, so
+       the copies load twice with the same values
+     - cycle 1129: lane 0 held clock has an edge with just_started and
+       scan_en low in the cycle before
+
+With the gate removed, every result also fails as a lane whose held clock
+never ran, and the run ends with ``3300 queries taken, yet no held clock
+ever ticked``. The other checks were each seen to fail once on an altered
+copy of the RTL, built outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Message
+   * - Gate enable ANDed with ``~descent_bound[1]``
+     - lane 0 held clock missed a lane clock edge with its enable high in the
+       cycle before
+   * - Gate clock given a second pulse 200 ps after each lane clock edge
+     - lane 0 held clock has 2 edges in one cycle
+   * - ``LANES`` set to 7
+     - held clock gate found in lanes 01111111, and scanner enable probed in
+       lanes 01111111
+
 Lane field and revision
 -----------------------
 
@@ -539,9 +608,10 @@ top-level testbench. The same holds for the other fields of the result word.
 Faults
 ~~~~~~
 
-Apart from ``collector_gate_one_late`` (Cases of the 1.5 GHz rating), the
-fault patches in ``tests/faults/`` fall into two groups. The six below
-break the revision 1.2 logic, the lane field and the revision in ``INFO``
+Apart from ``collector_gate_one_late`` (Cases of the 1.5 GHz rating) and
+the two faults of the scanner's held clock gate (Held clock gate of the
+scanner), the fault patches in ``tests/faults/`` fall into two groups. The
+six below break the revision 1.2 logic, the lane field and the revision in ``INFO``
 (``revision_bit_flipped`` was written again for revision 0x14). The six in
 Revision 1.4 break the approximate flag and the ``INFO`` bits that revision
 1.4 changed. ``signoff/bachata_knn.toml`` lists all twelve as

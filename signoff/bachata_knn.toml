@@ -136,3 +136,16 @@ fails = "bench:run/test=regs"
 [[fault]]
 patch = "tests/faults/revision_bit10_low.patch"
 fails = "bench:run/test=regs"
+
+# Faults in the held clock gate of the scanner
+# Both change power alone, so the results never show them. The bench check
+# runs the main bench alone, so the held gate bench's make target judges them.
+[[fault]]
+patch = "tests/faults/held_gate_removed.patch"
+command = "make held-bench"
+says = "held clock gate found in lanes 00000000"
+
+[[fault]]
+patch = "tests/faults/held_gate_one_late.patch"
+command = "make held-bench"
+says = "held clock has an edge with just_started and scan_en low"

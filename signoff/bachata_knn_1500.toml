@@ -157,3 +157,16 @@ fails = "bench:run/test=regs_1500"
 patch = "tests/faults/collector_gate_one_late.patch"
 command = "make idle-bench SIGNOFF_CONFIG=bachata_knn_1500"
 says = "collector clock runs while the unit is idle"
+
+# Faults in the held clock gate of the scanner
+# Both change power alone, so the results never show them. The bench check
+# runs the main bench alone, so the held gate bench's make target judges them.
+[[fault]]
+patch = "tests/faults/held_gate_removed.patch"
+command = "make held-bench SIGNOFF_CONFIG=bachata_knn_1500"
+says = "held clock gate found in lanes 00000000"
+
+[[fault]]
+patch = "tests/faults/held_gate_one_late.patch"
+command = "make held-bench SIGNOFF_CONFIG=bachata_knn_1500"
+says = "held clock has an edge with just_started and scan_en low"

@@ -142,6 +142,7 @@ ran side by side, each on a build of its own in a checkout of its own.
 | `make signoff` | Builds release 1.3 (`make base`), the layout to GDS and its views, synthesizes the RTL for the equivalence checks, and runs the whole sign-off of one rating and then the project's own checks on that rating's cases: `signoff/bachata_knn.toml` at 1.35 GHz by default, `SIGNOFF_CONFIG=bachata_knn_1500` for 1.5 GHz |
 | `make release-run` | After `make signoff`, the release run of the same rating (`SIGNOFF_CONFIG`) on the same build. Sign-off runs on one build take a lock and run one at a time |
 | `make idle-bench` | The idle and two-lane runs of the rating (`SIGNOFF_CONFIG`) on the RTL, with the power testbench's gate rules on |
+| `make held-bench` | The workload and two-lane runs of the rating (`SIGNOFF_CONFIG`) on the RTL, with probes on the scanners' held clock gates |
 | `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs of the rating and their ratios, and the gating and SLVT shares |
 | `make handoff` | After `make signoff`, writes the hand-off into `build/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, the functional constraints of both ratings and the shift mode's, the three power reports of each rating (after `make signoff` of both on this build), and the pin, clock and power tables of the integration notes |
 | `make congestion` | Maps the route stage's first global route, with the overflowing edges and their nets by kind |
