@@ -38,6 +38,17 @@ files = ["tb/bachata_knn_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=approximate"]
 
+# Held clock gate of the scanner
+# The candidate copies of each lane load behind a gate of their own, which no
+# port shows. This bench probes the eight gates and fails an edge that the
+# gate's enable did not allow, a missed one, and a lane with results whose
+# held clock never ran.
+[[extra_bench]]
+top = "bachata_knn_held_tb"
+files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_held_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload", "+test=twolane"]
+
 # Bounds from release 1.0
 # A later layout must keep the outline, the setup margin at SS in both modes,
 # the cell area and the standard-cell power of the sign-off workload. The
@@ -125,3 +136,16 @@ fails = "bench:run/test=regs"
 [[fault]]
 patch = "tests/faults/revision_bit10_low.patch"
 fails = "bench:run/test=regs"
+
+# Faults in the held clock gate of the scanner
+# Both change power alone, so the results never show them. The bench check
+# runs the main bench alone, so the held gate bench's make target judges them.
+[[fault]]
+patch = "tests/faults/held_gate_removed.patch"
+command = "make held-bench"
+says = "held clock gate found in lanes 00000000"
+
+[[fault]]
+patch = "tests/faults/held_gate_one_late.patch"
+command = "make held-bench"
+says = "held clock has an edge with just_started and scan_en low"

@@ -49,6 +49,17 @@ top = "bachata_knn_idle_tb"
 files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_power_tb.sv", "tb/bachata_knn_idle_tb.sv"]
 plusargs = ["+test=idle_1500", "+test=twolane_1500"]
 
+# Held clock gate of the scanner
+# The candidate copies of each lane load behind a gate of their own, which no
+# port shows. This bench probes the eight gates and fails an edge that the
+# gate's enable did not allow, a missed one, and a lane with results whose
+# held clock never ran.
+[[extra_bench]]
+top = "bachata_knn_held_tb"
+files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_held_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload_1500", "+test=twolane_1500"]
+
 # Outline, margins and bounds of the grade
 # The outline and the cell area are release 1.0's. Setup at SS keeps 20 ps in
 # func at 666.7 ps and release 1.0's 30 ps in shift. The standard-cell power
@@ -146,3 +157,16 @@ fails = "bench:run/test=regs_1500"
 patch = "tests/faults/collector_gate_one_late.patch"
 command = "make idle-bench SIGNOFF_CONFIG=bachata_knn_1500"
 says = "collector clock runs while the unit is idle"
+
+# Faults in the held clock gate of the scanner
+# Both change power alone, so the results never show them. The bench check
+# runs the main bench alone, so the held gate bench's make target judges them.
+[[fault]]
+patch = "tests/faults/held_gate_removed.patch"
+command = "make held-bench SIGNOFF_CONFIG=bachata_knn_1500"
+says = "held clock gate found in lanes 00000000"
+
+[[fault]]
+patch = "tests/faults/held_gate_one_late.patch"
+command = "make held-bench SIGNOFF_CONFIG=bachata_knn_1500"
+says = "held clock has an edge with just_started and scan_en low"
