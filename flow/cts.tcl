@@ -24,7 +24,11 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Clock tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
+# The gates of up to 64 registers add levels to the tree. The non-default
+# rule (double width and spacing) stays on the root nets, since on half the
+# levels it took 63 nets through the congested column between the arbiter,
+# the node crossbar and the lanes, and the route stage overflowed.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -apply_ndr root_only
 
 # Node banks one buffer early
 # The node bank read into the descent is the tightest path at 1.5 GHz, while
