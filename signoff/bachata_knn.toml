@@ -49,11 +49,10 @@ files = ["tb/bachata_knn_tb.sv", "tb/bachata_knn_held_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=workload", "+test=twolane"]
 
-# Bounds from release 1.0
-# A later layout must keep the outline, the setup margin at SS in both modes,
-# the cell area and the standard-cell power of the sign-off workload. The
-# power figure is the sign-off run's total less its macros, which was
-# 40.63 mW in the third whole sign-off run.
+# Bounds
+# A later layout must keep release 1.0's outline, setup margin at SS in both
+# modes and cell area. The standard-cell power of the sign-off workload, the
+# run's total less its macros, must stay 10% below release 1.5's 39.48 mW.
 [[goal]]
 figure = "die_width_um"
 min = 194.39
@@ -83,7 +82,7 @@ max = 11797.8
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 40.64
+max = 35.5
 
 # Faults in the lane field and the revision
 [[fault]]

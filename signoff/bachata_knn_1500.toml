@@ -63,9 +63,7 @@ plusargs = ["+test=workload_1500", "+test=twolane_1500"]
 # Outline, margins and bounds of the grade
 # The outline and the cell area are release 1.0's. Setup at SS keeps 20 ps in
 # func at 666.7 ps and release 1.0's 30 ps in shift. The standard-cell power
-# bound is release 1.0's 40.63 mW (third whole sign-off run) scaled by the
-# clock rate, 740.7 / 666.7, and rounded up, which is generous by the share of
-# leakage, about 5%.
+# of the sign-off workload must stay 10% below release 1.5's 43.81 mW.
 [[goal]]
 figure = "die_width_um"
 min = 194.39
@@ -95,7 +93,7 @@ max = 11797.8
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 45.15
+max = 39.4
 
 # Faults in the lane field and the revision
 [[fault]]
