@@ -41,6 +41,13 @@ grade_checks() {
     verdict_ok "$logs/function-1500.out"
 }
 
+# Benches of the clock gates that no port shows, at both ratings
+gate_benches() {
+    make BUILD="$build" held-bench &&
+        make BUILD="$build" held-bench SIGNOFF_CONFIG=bachata_knn_1500 &&
+        make BUILD="$build" idle-bench SIGNOFF_CONFIG=bachata_knn_1500
+}
+
 # The flow builds the layout with the 1.5 GHz constraints.
 early_checks() {
     signoff run signoff/bachata_knn_1500.toml --early "$build/place/placed.def" \
@@ -52,6 +59,7 @@ step cases python3 model/gen_cases.py --check
 step model-tests python3 -m pytest -q model/test_model.py
 step signoff-function function_checks
 step signoff-function-1500 grade_checks
+step gate-benches gate_benches
 step flow make BUILD="$build" eco groute
 step signoff-early early_checks
 step floorplan-check make BUILD="$build" check-floorplan
