@@ -6,15 +6,33 @@ Bachata-KNN is delivered as one hard macro, ``bachata_knn``, 194.4 um wide and
 the same GDS, LEF and Liberty. This page gives what the parent level must
 provide and what it can rely on.
 
-This page describes release 1.5, the layout that the flow builds from the
-revision 1.4 RTL in the release 1.3 floorplan. It is rated at 1.5 GHz and at
-1.35 GHz, and both ratings are signed off on the same layout. Its function at
-the ports is that of release 1.4, and the outline, the pins, their order and
-shapes, and the LEF are those of releases 1.3 and 1.4 byte for byte. The
+This page describes release 1.6. It is the layout that the flow builds from
+the revision 1.4 function in the release 1.3 floorplan, rated at 1.5 GHz and
+at 1.35 GHz, with both ratings signed off on the same layout. Its function
+at the ports is that of release 1.4, and the outline, the pins, their order
+and shapes, and the LEF are those of releases 1.3 to 1.5 byte for byte. The
 cells, the timing views, the netlists, the parasitics and the GDS are new.
 The figures below come from the whole sign-off runs of both ratings (run
-records, Release 1.5). The tables are generated from the routed database by
+records, Release 1.6). The tables are generated from the routed database by
 ``make handoff`` and are written again whenever the layout changes.
+
+Release 1.6
+-----------
+
+Release 1.6 lowers the block's standard-cell power by 12.5% at both ratings
+and changes nothing for the host. A parent that holds release 1.5 can place
+it without a change to its floorplan, pin plan or LEF. What the parent must
+check again:
+
+- Clock arrivals. The registers' mean ``clk`` arrival at SS is 265 ps,
+  against 254 ps in release 1.5, and the banks' 250 ps (Clocks).
+- Port timing. The Liberty views are new. The budgets are unchanged
+  (Port timing).
+- IR drop. The block's drop on ``VSS`` at 1.5 GHz rose from 1.58% to 1.59%,
+  though its power fell, because the drop peaks at a node bank, whose assumed
+  power is unchanged. The parent's share of ``VSS`` is therefore 9.8 mV
+  (1.40%) in place of 9.9 mV (Power). ``VDD`` keeps its split.
+- Power. The three runs are given at both ratings (Power).
 
 Release 1.5
 -----------
@@ -259,11 +277,11 @@ drop check feeds each of those straps at three points along the pad.
 Static IR drop is limited to 3% per rail over both levels, because the drops
 of the block and the parent add. Both drops rise with the clock rate, so the
 split is set at 1.5 GHz. At the 1.5 GHz workload power of the grade's whole
-sign-off run (126.1 mW at TT, with the banks at 3.34 mW and 1.12 mW), the
-block itself drops 1.53% on VDD (10.7 mV) and 1.58% on VSS (11.1 mV) from the
-pads to the cells. The parent may therefore use 1.47% of VDD and 1.42% of
-VSS (10.3 mV and 9.9 mV at 0.7 V) between its supply and the pads, with its
-own 1.5 GHz currents. At 1.35 GHz (113.6 mW) the block drops 1.38% and
+sign-off run (120.6 mW at TT, with the banks at 3.34 mW and 1.12 mW), the
+block itself drops 1.53% on VDD (10.7 mV) and 1.59% on VSS (11.1 mV) from the
+pads to the cells. The parent may therefore use 1.47% of VDD and 1.40% of
+VSS (10.3 mV and 9.8 mV at 0.7 V) between its supply and the pads, with its
+own 1.5 GHz currents. At 1.35 GHz (108.7 mW) the block drops 1.38% and
 1.43%, and the parent's drop is lower too, so the same split holds. A parent
 with another bump plan must run the block's drop check again.
 
