@@ -855,6 +855,11 @@ with the RTL change kept as a patch. The change now stands in the RTL
 itself, which the flow builds from scratch in the 1.3 floorplan. The run
 records give the request, the commits and the ECO's gate-level plan.
 
+Release 1.6 changes the RTL for a finding of the power breakdown: the
+scanner's candidate copies load behind a gate of their own (Power recovery).
+No port cycle changes, and the registers and their next states stay those of
+revision 1.4.
+
 Revision history
 ----------------
 
@@ -884,3 +889,10 @@ Revision history
        1.3 layout (bit 46 from a spare flop, ``INFO`` bits 9 and 10 from
        spare ties). In the RTL since, where the output register's own bit
        46 holds the flag
+   * - 1.5
+     - 0x14
+     - Layout only: a 1.5 GHz grade beside the 1.35 GHz rating, on one layout
+   * - 1.6
+     - 0x14
+     - Power: wider clock gates from synthesis and a gate for the scanner's
+       candidate copies, with the same registers and port cycles

@@ -467,6 +467,72 @@ and are estimates.
      - 11,504
      - 76,565
 
+   * - `release-1.6`_ (gates of 1,024)
+     - 272d8b1 and the synthesis change
+     - routed and ECO'd at 666.7 ps
+     - +12.41
+     - 0
+     - +2.01
+     - 37 / 9
+     - 0 (router)
+     - 11,209
+     - 76,698
+
+   * - `release-1.6`_ (gates of 1,024 and the scanner's gate)
+     - 272d8b1 and both changes
+     - tree stage at -77.65, ECO stopped on a port buffer
+     - n/a
+     - n/a
+     - n/a
+     - 208 / 34
+     - n/a
+     - n/a
+     - n/a
+
+   * - `release-1.6`_ (gates of 64)
+     - 272d8b1 and the synthesis change
+     - routed and ECO'd at 666.7 ps
+     - +29.01
+     - 0
+     - +2.61
+     - 142 / 31
+     - 0 (router)
+     - 11,182
+     - 76,058
+
+   * - `release-1.6`_ (gates of 64 and the scanner's gate)
+     - 272d8b1 and both changes
+     - routed and ECO'd at 666.7 ps
+     - +23.46
+     - 0
+     - +3.38
+     - 56 / 23
+     - 0 (router)
+     - 11,118
+     - 75,872
+
+   * - `release-1.6`_ (and slew aims of 45 and 60 ps, not kept)
+     - as above, with the tree's slew aim
+     - routed and ECO'd at 666.7 ps
+     - +12.05, +18.06
+     - 0
+     - +2.30, +2.14
+     - 59 / 26, 46 / 19
+     - 0 (router)
+     - 11,108, 11,107
+     - 75,914, 76,090
+
+   * - `release-1.6`_ (rule on root nets, kept)
+     - 719e6f4
+     - routed and ECO'd at 666.7 ps
+     - +21.85
+     - 0
+     - +2.13
+     - 39 / 11
+     - 0 (router)
+     - 11,114
+     - 75,768
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -498,3 +564,4 @@ sign-off command's figure.
 .. _signoff-7: signoff-7.rst
 .. _speed-1.5-survey: speed-1.5-survey.rst
 .. _release-1.5: release-1.5.rst
+.. _release-1.6: release-1.6.rst

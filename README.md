@@ -19,97 +19,95 @@ it from the routed DEF of the layout that this commit's flow builds.
 
 ## Releases
 
-Release 1.5, commit 6d50e27, is the part. It is the revision 1.4 function
-(`result_tdata[46]` is the approximate flag, `INFO` reads 0x1408) laid out
-from the RTL with `clk` at 666.7 ps in the release 1.3 floorplan, and one
-layout carries two ratings. `signoff/bachata_knn_1500.toml` signs it off at
-1.5 GHz and `signoff/bachata_knn.toml` at 1.35 GHz, the rating that the
-parent uses now. Its outline, pins, pin order and LEF are those of releases
-1.3 and 1.4 byte for byte, so a parent can place it without a change to its
-floorplan, pin plan or LEF ([runs/release-1.5.rst](runs/release-1.5.rst)).
-Later commits add the records and documents that describe it and the rows
-of `runs/signoff.csv` that its whole sign-off runs wrote, and change no input
-of the flow.
+Release 1.6, commit 69f6d0d, is the part. It keeps the revision 1.4 function
+(`result_tdata[46]` is the approximate flag, `INFO` reads 0x1408), both
+ratings, the release 1.3 floorplan and release 1.5's outline, pins, pin order
+and LEF byte for byte, and lowers the standard-cell power of the sign-off
+workload by 12.5% at both ratings. Synthesis puts the registers of one
+enable behind one clock gate of up to 64 registers, the scanner's candidate
+copies load behind a gate of their own, and the clock tree keeps its
+non-default rule on the root nets
+([runs/release-1.6.rst](runs/release-1.6.rst)). One layout carries two
+ratings: `signoff/bachata_knn_1500.toml` signs it off at 1.5 GHz and
+`signoff/bachata_knn.toml` at 1.35 GHz, the rating that the parent uses now.
+Later commits add the records and documents that describe it, the CI's gate
+benches and the rows of `runs/signoff.csv` that its whole sign-off runs
+wrote, and change no input of the flow.
 
-Release 1.4 builds from c980aac (a metal-only ECO on the 1.3 layout),
-release 1.3 from b020f53, release 1.2 from 1b5078c, release 1.1 from a520a25
-and release 1.0 from 73f4295, each with its own flow. The 1.35 GHz layout of
-mainline before release 1.5 builds from ffd6fdb
+Release 1.5 builds from 6d50e27, release 1.4 from c980aac (a metal-only ECO
+on the 1.3 layout), release 1.3 from b020f53, release 1.2 from 1b5078c,
+release 1.1 from a520a25 and release 1.0 from 73f4295, each with its own
+flow. The 1.35 GHz layout of mainline before release 1.5 builds from ffd6fdb
 ([runs/signoff-7.rst](runs/signoff-7.rst)).
 
-The figures below come from the whole sign-off run of each rating on commit
-6d50e27 (`release-1.5` in [runs/README.rst](runs/README.rst)), which both gave
-SIGNOFF PASS with the project's own checks, and from their release runs.
-The whole run and the release run of each rating also passed from a clean
-clone of 6b9808a.
+The figures below come from the whole sign-off run of each rating on the
+layout of commit 69f6d0d (`release-1.6` in [runs/README.rst](runs/README.rst)),
+which both gave SIGNOFF PASS with the project's own checks, and from their
+release runs.
 
 | Target (specification) | 1.5 GHz | 1.35 GHz | Run |
 |---|---|---|---|
-| Compute clock at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +38.6 ps (goal 20 ps), hold +2.2 ps, both modes; the result outputs +103.7 ps against their budget | setup +112.6 ps (goal 30 ps), hold +2.2 ps; result outputs +177.7 ps | release-1.5 |
-| Node bank read, margin 30 ps at 1.5 GHz | +51.4 ps, estimate (own survey on sign-off's parasitics) | +125.4 ps, estimate | release-1.5 |
-| Fabric clock 450 MHz, scan shift 200 MHz | met (shift setup 3.46 ns) | met | release-1.5 |
-| At least 0.6 point evaluations per lane per cycle | 0.803 (workload_1500 run) | 0.803 (workload run) | release-1.5 |
-| About 80,000 placed cells, `LANES` 4 to 10 | 76,565 standard cells at `LANES` = 8, 1,391 of them hold buffers and 396 spare cells, none used | the same layout | release-1.5 |
-| SLVT at most 35% of cells | 21.6% | the same layout | release-1.5 |
-| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), 63.3% at the start, 71.7% routed; outline, pins, pin order and LEF of release 1.3 | the same layout | release-1.5 (goals and frozen checks) |
-| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check (frozen check) | the same layout | release-1.5 |
-| Static IR drop at most 3% per rail, banks at 3.34 and 1.12 mW (1.5 GHz), 3.0 and 1.0 mW (1.35 GHz) | VDD 1.53%, VSS 1.58% | VDD 1.38%, VSS 1.43% | release-1.5 |
-| Idle standard-cell power at most 15% of full load | 5.3% (2.6 of 48.0 mW, estimate) | 5.5% (2.4 of 43.2 mW, estimate) | release-1.5 |
-| Two lanes at a quarter rate at most 40% of full load | 32.1% (15.4 of 48.0 mW, estimate) | 32.2% (13.9 of 43.2 mW, estimate) | release-1.5 |
-| At least 90% of flops behind clock gates | 99.2% of `clk` flops, 91.8% of `hclk` flops | the same layout | release-1.5 |
-| Standard-cell power of the sign-off workload | 43.8 mW (bound 45.15 mW) | 39.5 mW (bound 40.64 mW) | release-1.5 |
-| DRC and LVS | 0 violations, LVS clean | the same layout | release-1.5 |
-| Overflow no worse than 49 tracks at the first global route and 17 when detailed routing starts | 106 and 20 tracks, 0 router violations (missed) | the same layout | release-1.5 |
-| Equivalence | the final netlist proved equal to the RTL (`make equiv`), and the RTL to the revision 1.4 RTL of d87c579 with every register paired (`make equiv-rtl`) | the same | release-1.5 |
-| Line and branch coverage at least 90% | 100% and 99.4% on the grade's cases | 100% and 99.4% | release-1.5 |
-| Mutants and faults | 29 of 30 caught, 20 of 20 control, 12 of 12 faults | the same | release-1.5 |
+| Compute clock at SS, hold at FF, 22 ps and 8 ps uncertainty, 5% OCV | setup +30.8 ps (goal 20 ps), hold +0.9 ps, both modes; the result outputs +119.7 ps against their budget | setup +104.8 ps (goal 30 ps), hold +0.9 ps; result outputs +193.7 ps | release-1.6 |
+| Node bank read, margin 30 ps at 1.5 GHz | +30.3 ps, estimate (own survey on sign-off's parasitics) | +104.3 ps, estimate | release-1.6 |
+| Fabric clock 450 MHz, scan shift 200 MHz | met (shift setup 3.50 ns) | met | release-1.6 |
+| At least 0.6 point evaluations per lane per cycle | 0.803 (workload_1500 run) | 0.803 (workload run) | release-1.6 |
+| About 80,000 placed cells, `LANES` 4 to 10 | 75,768 standard cells at `LANES` = 8, 903 of them hold buffers and 396 spare cells, none used | the same layout | release-1.6 |
+| SLVT at most 35% of cells | 23.0% | the same layout | release-1.6 |
+| Outline 3:2 at 63% starting utilization, die area at most 25,200 um2 | 194.4 x 129.6 um (25,194 um2), outline, pins, pin order and LEF of release 1.3 and 1.5; cell area 11,114 um2 (goal 11,798) | the same layout | release-1.6 (goals and frozen checks) |
+| Pins by edge, signal on M1 to M7, M8 and M9 for power | held by the floorplan check and the routing check (frozen check) | the same layout | release-1.6 |
+| Static IR drop at most 3% per rail, banks at 3.34 and 1.12 mW (1.5 GHz), 3.0 and 1.0 mW (1.35 GHz) | VDD 1.53%, VSS 1.59% | VDD 1.38%, VSS 1.43% | release-1.6 |
+| Standard-cell power of the sign-off workload, 10% below release 1.5 | 38.3 mW (bound 39.4 mW; release 1.5 43.8 mW) | 34.5 mW (bound 35.5 mW; release 1.5 39.5 mW) | release-1.6 |
+| Own power runs: workload 10% below release 1.5, idle and two lanes no higher (estimates) | 42.1 mW (aim 43.15), 1.9 mW (2.56), 13.0 mW (15.38) | 37.9 mW (aim 38.88), 1.7 mW (2.36), 11.8 mW (13.90) | release-1.6 |
+| Idle standard-cell power at most 15% of full load | 4.5% | 4.6% | release-1.6 |
+| Two lanes at a quarter rate at most 40% of full load | 31.0% | 31.1% | release-1.6 |
+| At least 90% of flops behind clock gates | 99.2% of `clk` flops, 91.8% of `hclk` flops | the same layout | release-1.6 |
+| DRC and LVS | 0 violations, LVS clean | the same layout | release-1.6 |
+| Overflow no worse than release 1.5's 106 tracks at the first global route and 20 when detailed routing starts | 39 and 11 tracks, 0 router violations | the same layout | release-1.6 |
+| Equivalence | the final netlist proved equal to the RTL (`make equiv`), and the RTL to the revision 1.4 RTL of d87c579 with every register paired (`make equiv-rtl`, clock gates read as enables, `scan_en` low) | the same | release-1.6 |
+| Line and branch coverage at least 90% | 100% and 99.4% on the grade's cases | 100% and 99.4% | release-1.6 |
+| Mutants and faults | 29 of 30 caught, 20 of 20 control, 15 of 15 faults | 29 of 30, 20 of 20, 14 of 14 faults | release-1.6 |
 
-Power at TT for the sign-off workload is 126.1 mW at 1.5 GHz and 113.6 mW at
+Power at TT for the sign-off workload is 120.6 mW at 1.5 GHz and 108.7 mW at
 1.35 GHz, of which the SRAMs are estimated at 82.3 and 74.1 mW.
 
 The RTL is frozen at commit d4ca3f3. Since then an RTL change needs a reason
 from a report, a review finding or a failing test, recorded in `runs/`. The
 changes for revisions 1.2 and 1.4 are recorded in
 [runs/change-1.2.rst](runs/change-1.2.rst) and
-[runs/change-1.4.rst](runs/change-1.4.rst). Release 1.5 changed no RTL: the
-planned change of the scanner's open-query count was made and proved, and
-left out because every routed build with it ended 21 to 25 ps worse
-([runs/release-1.5.rst](runs/release-1.5.rst)).
+[runs/change-1.4.rst](runs/change-1.4.rst). Release 1.5 changed no RTL.
+Release 1.6 gave the scanner's candidate copies a clock gate of their own,
+for a finding of its power breakdown, with the same registers and next
+states ([runs/release-1.6.rst](runs/release-1.6.rst)).
 
 ## Open items
 
-- **Routability.** The layout overflows by 106 tracks at the route stage's
-  first global route and by 20 when detailed routing starts, against 49 and
-  17 for the 1.35 GHz layout of ffd6fdb; detailed routing ends with 0
-  violations. Only the 1.5 GHz build without the node banks' earlier clock
-  stayed within them (46 and 15), and it missed the node bank read's margin.
-  The overflow lies where the arbiter, the node crossbar and the lanes meet,
-  and every repair that buys slack adds cells there. Two trials aimed at it
-  alone, a lower congestion target for the placer (76 and 13) and a density
-  cap east of the node stacks (119 and 21), did not meet both bounds.
 - **SRAM access times.** The SRAMs have typical-only Liberty, so their
   access time, their power and the IR drop are estimates. The 1.5 GHz
-  rating keeps its 30 ps on the node bank read only if the banks' SS access
-  is at most 237.4 ps (typical 218 ps with the 10% derate), and the path
-  fails above 264.7 ps. The 1.35 GHz rating fails above 332.0 ps. No metal
-  fill was inserted.
+  rating keeps its 30 ps on the node bank read only while the banks' access
+  is at most 218.3 ps by the specification's rule (Speed grade at 1.5 GHz),
+  just above the typical view's 218 ps, and the path fails above 245.6 ps.
+  Release 1.5 kept its margin up to 237.4 ps. The 1.35 GHz rating fails above
+  312.8 ps. No metal fill was inserted.
+- **Hold.** Hold at FF is +0.9 ps at both ratings, against +2.2 ps in
+  release 1.5, on sign-off's extraction.
 - **The scanner's open-query count** is not prepared for the take, as the
-  plan asked, for the reason above. The result port keeps +42.5 ps at
-  1.5 GHz without it.
-- **Power bench at 1.5 GHz.** The power testbench's idle rules key on the run
-  names `idle` and `twolane`, so the grade's sign-off does not apply them to
-  its own cases. The 1.35 GHz run applies them to the same RTL. The idle gate
-  testbench (`tb/bachata_knn_idle_tb.sv`) now applies them to `idle_1500` and
-  `twolane_1500`, as an extra bench of the grade, which a release run does
-  not count.
+  plan of release 1.5 asked, because every routed build with it ended 21 to
+  25 ps worse ([runs/release-1.5.rst](runs/release-1.5.rst)).
+- **Gate benches.** The idle gate testbench (`tb/bachata_knn_idle_tb.sv`)
+  applies the power testbench's idle rules to `idle_1500` and `twolane_1500`,
+  and the held gate testbench (`tb/bachata_knn_held_tb.sv`) checks the
+  scanners' gates at both ratings. Both are extra benches, which a release
+  run does not count, and the faults that they catch are judged by their
+  make targets.
 - **Mutants.** Two survivors stay pending in `signoff/pending`, each with its
   reason: `raw_level == 3'd7` stuck at 1 in `rtl/knn_descent.sv` (line 188),
   which survives the default draw, and the lost reset of `level1_pending` in
   the draw of seed 2.
 - **At a parent.** The Liberty views have not been read at a parent, the
   physical netlist has not been LVS'd at one, and the parent's IR drop with
-  four copies at 1.5 GHz was not computed. The clock arrivals and port timing
-  differ from release 1.4's ([doc/integration.rst](doc/integration.rst)).
+  four copies at 1.5 GHz was not computed. The clock arrivals, the port
+  timing and the IR split differ from release 1.5's
+  ([doc/integration.rst](doc/integration.rst)).
 - **Locked limit.** `cells = 160000` in both limits files misstates the
   specification's estimate of about 80,000 placed cells. The limit is
   looser, so nothing fails.
@@ -126,14 +124,15 @@ passed. A repeat of that arrangement, with the hashes of every input of the
 check taken every 15 seconds, showed no input changing, and both runs
 passed. The failing run had read byte-identical inputs but paired registers
 differently inside the check, and its cause is not found
-([runs/equiv-1.2.rst](runs/equiv-1.2.rst)). The two ratings of release 1.5
-ran side by side, each on a build of its own in a checkout of its own.
+([runs/equiv-1.2.rst](runs/equiv-1.2.rst)). The two ratings of releases 1.5
+and 1.6 ran side by side, each on a build of its own in a checkout of its
+own.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the benches, coverage and mutants through sign-off, the 1.5 GHz bench, the whole flow from the RTL through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
+| `make ci` | The test command and the landing checks: case files against the model, the model's tests, the benches, coverage and mutants through sign-off, the 1.5 GHz bench, the gate benches of both ratings, the whole flow from the RTL through detailed routing, the early sign-off run on the placed design, the floorplan, scan and flow checks, and equivalence of the routed netlist |
 | `make cases` | Writes the bench cases from the reference model |
 | `make base` | Builds release 1.3 from commit b020f53 with that commit's own flow and checks its database, DEF and netlist against the release hashes in `eco/release_1_3.sha256`. Sign-off holds the outline and the pins to its DEF |
 | `make synth`, `floorplan`, `place`, `groute`, `cts`, `route` | Flow stages from the RTL, each redone only when the content of its inputs changes |
@@ -145,6 +144,7 @@ ran side by side, each on a build of its own in a checkout of its own.
 | `make held-bench` | The workload and two-lane runs of the rating (`SIGNOFF_CONFIG`) on the RTL, with probes on the scanners' held clock gates |
 | `make own-checks` | Scan shift through every chain, the four-state reset check, the three power runs of the rating and their ratios, and the gating and SLVT shares |
 | `make handoff` | After `make signoff`, writes the hand-off into `build/handoff/`: GDS, LEF, Liberty, netlists with and without fill and taps, SPEF, the functional constraints of both ratings and the shift mode's, the three power reports of each rating (after `make signoff` of both on this build), and the pin, clock and power tables of the integration notes |
+| `make power-breakdown` | After the own checks of both ratings, splits each power run's standard-cell power, and that of sign-off's workload where a whole run left its table, by class and by unit |
 | `make congestion` | Maps the route stage's first global route, with the overflowing edges and their nets by kind |
 | `make equiv` | Proves the routed netlist equal to the RTL, with scan held off |
 | `make equiv-rtl` | Proves the RTL equal to the revision 1.4 RTL of d87c579, every register paired by name |
