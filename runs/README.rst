@@ -533,6 +533,28 @@ and are estimates.
      - 11,114
      - 75,768
 
+   * - `release-1.6`_ (1.5 GHz)
+     - 69f6d0d
+     - whole sign-off and release run of the 1.5 GHz rating, SIGNOFF PASS, own checks
+     - +30.8
+     - 0
+     - +0.9
+     - 39 / 11
+     - 0 (deck)
+     - 11,114
+     - 75,768
+
+   * - `release-1.6`_ (1.35 GHz)
+     - 69f6d0d
+     - whole sign-off and release run of the 1.35 GHz rating on the same layout, SIGNOFF PASS, own checks, equivalence, hand-off
+     - +104.8
+     - 0
+     - +0.9
+     - 39 / 11
+     - 0 (deck)
+     - 11,114
+     - 75,768
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.

@@ -240,7 +240,10 @@ Sign-off
 
 The layout of commit 69f6d0d gave SIGNOFF PASS in the whole
 ``make signoff --record`` of each rating, with the project's own checks,
-and in each rating's release run. The two ratings ran side by side, each on
+and then in each rating's release run on the same build, whose record check
+held the figures to the committed rows of ``runs/signoff.csv``. CI passed on
+a clean clone of 9b7e45b in 11.5 minutes, and its flow rebuilt the final DEF
+byte for byte. The two ratings ran side by side, each on
 a build of its own in a checkout of its own, and their final DEFs were the
 same file as that of the kept trial. The node bank read comes from the path
 survey on each whole run's SS parasitics.
@@ -253,6 +256,9 @@ survey on each whole run's SS parasitics.
     SIGNOFF PASS bachata_knn_1500: 31 passed; not applicable: antenna, levels, record
     figures: ... cell_area_um2=11114 ... power_mw=120.62 period_ns=0.6667
              setup_slack_ns=0.030836 hold_slack_ns=0.000924 ... cell_power_mw=38.344
+    release runs:
+    SIGNOFF PASS bachata_knn: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bachata_knn_1500: 32 passed; not applicable: antenna, levels
 
 .. list-table::
    :header-rows: 1
