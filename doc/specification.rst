@@ -762,9 +762,9 @@ own power runs, and the three together on sign-off's timing and power.
        reset, since the copies have no reset.
      - 94 registers in each lane are clocked in every cycle of the lane and
        0.6% of their bits change. Their clock pins draw 0.73 mW at 1.35 GHz.
-     - 2.3 mW on top of the first: 0.9 mW in the registers' clock pins, 0.8 mW
-       in the scanners' select and copies, and the leaf buffers that fed
-       them.
+     - 2.3 mW on top of the first: 0.9 mW in the registers' clock pins,
+       1.0 mW in the clock buffers that fed them and 0.4 mW in the gates,
+       logic and registers' data.
      - One gate in each lane, whose enable is a register output. The
        registers and their next states stay. The flow's final setup slack
        fell to 23.5 ps in the trial.

@@ -60,12 +60,15 @@ The netlist and the workload's activity show where switching is wasted.
   cycles, the workload's evaluation rate, and load only for granted points,
   so the squarers' operands already hold still between points. Hold buffers
   and leakage are too small to matter, so threshold-voltage swaps could
-  save at most 0.2 mW at TT. Of the 503 leaf buffers, 174 drive fewer than
-  five sinks.
+  save at most 0.2 mW at TT.
+- **Small leaves.** Of the 503 leaf buffers, 174 drive fewer than five
+  sinks. The tree's slew aim at the registers sets how many leaves it
+  builds.
 
 In the idle run, 1.2 of the 2.4 mW go into the clock tree above the unit
-gates, 0.6 mW into the register file and the snapshot crossing on ``hclk``
-and 0.3 mW into the dispatcher, which stays clocked to take a query.
+gates, 0.5 mW into the counters, which are clocked while the query port is
+open, and 0.3 mW into the dispatcher, which stays clocked to take a query.
+The register file and the crossings on ``hclk`` draw under 0.1 mW.
 
 Changes
 -------
