@@ -169,17 +169,11 @@ pins sat on the free clock above the unit gates.
 
 Gates of up to 1,024 registers saved 0.28 mW more, but they move the
 collector's output gate to the root of a tree of 256 registers. Its enable
-comes from ``result_tready``, 330 ps into the cycle, and the gate's clock
-arrived 142 ps into the cycle with 76 ps of setup:
-
-.. code-block:: text
-
-    Endpoint: u_results.clockgate$_1 (rising clock gating-check end-point clocked by clk)
-     330.00  613.51 ^ input external delay
-       9.39  788.14 ^ u_results.clockgate$_1/ENA (ICGx6p67DC_ASAP7_75t_SL)
-     141.80  808.50   clock network delay (propagated)
-     -76.01  710.49   library setup time
-             -77.65   slack (VIOLATED)
+comes from ``result_tready``, 330 ps after the registers' mean clock
+arrival, and reached the gate at 788.1 ps. The gate's own clock arrived
+only 141.8 ps into the next cycle, and with 22 ps of uncertainty and 76.0 ps
+of the gate's setup the enable was required at 710.5 ps, 77.65 ps before it
+came (tools/README.rst, Log excerpts).
 
 That was the tree stage of the first build with the scanner's gate, whose ECO
 then stopped on the port buffer of ``result_tready``. The same path kept
@@ -206,17 +200,9 @@ registers and a descent gate's enable next (+26.14 to +28.33 ps).
 ``make equiv-rtl`` proves the RTL equal to the revision 1.4 RTL of d87c579
 register by register. The job reads a library clock gate as the enable of
 its registers and holds ``scan_en`` low, because the new gate opens for scan
-shift where the old enable did not:
-
-.. code-block:: text
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-    mode strict, register by register, assuming inputs held at constants:
-    scan_en=0; control_rule: off; clock_gates: as_enables
-
-Without ``clock_gates: as_enables`` the job stopped on the gate's latch,
-which has no partner, and without ``scan_en`` held low it found the 752
-copies different, as it should.
+shift where the old enable did not (tools/README.rst, Log excerpts). Without
+the first, the job stopped on the gate's latch, which has no partner, and
+with ``scan_en`` free it found the 752 copies different, as it should.
 
 The tree's non-default rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
