@@ -751,8 +751,8 @@ own power runs, and the three together on sign-off's timing and power.
      - 2,117 gates for 400 enables draw 5.5 mW (6.1 mW at 1.5 GHz). The
        1,176 gates of the lanes' descent, top-four and control registers
        open in 7 to 20% of the cycles and switch in every cycle.
-     - 3.1 mW alone. The netlist holds 414 gates, 22 of them from the RTL,
-       and the gates draw 2.4 mW.
+     - 3.1 mW alone. The final netlist holds 414 gates, 22 of them from the
+       RTL, which draw 2.4 mW.
      - A gate sits a buffer or two higher in the tree, so its enable has less
        time: the flow's final setup slack fell from 34.9 to 29.0 ps in the
        trial. 507 fewer cells, 11,182 against 11,504 um2, and 1,035 hold
