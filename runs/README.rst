@@ -546,7 +546,7 @@ and are estimates.
 
    * - `release-1.6`_ (1.35 GHz)
      - 69f6d0d
-     - whole sign-off and release run of the 1.35 GHz rating on the same layout, SIGNOFF PASS, own checks, equivalence, hand-off
+     - whole sign-off and release run of the 1.35 GHz rating on the same layout, SIGNOFF PASS, own checks, equivalence, hand-off; both whole runs repeated from clean clones of 93057a9, SIGNOFF PASS
      - +104.8
      - 0
      - +0.9

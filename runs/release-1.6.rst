@@ -313,6 +313,16 @@ the routed database is release 1.5's byte for byte, and the Liberty views,
 the netlists, the SPEF, the GDS, the SDCs of both ratings and the three power
 reports of each rating come from ``make handoff``.
 
+The whole run of each rating was repeated from a clean clone of 93057a9,
+with its own build folder, and both gave SIGNOFF PASS (31 passed, the record
+check against the committed rows included) and OWN CHECKS PASS, with the
+flow rebuilding the final DEF byte for byte. Sign-off's lock check has
+nothing to compare outside the project's own folder there, so it was not
+applicable. A first attempt failed both runs' faults check on a full disk,
+because each clone held its build folder inside it, and the check copies
+the project once for each fault. The repeat linked each build folder from
+outside the clone.
+
 Hold at FF fell from +2.2 to +0.9 ps on sign-off's extraction, where the
 flow's own kept +2.1 ps. The node bank read keeps its 30 ps by 0.3 ps. By
 the specification's rule the margin holds while the banks' access is at
