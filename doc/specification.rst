@@ -338,13 +338,18 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer, which ``test_mode`` bypasses. Every compute flip-flop that holds
-control state resets synchronously while the synchronized reset is low, and
-every root clock gate is held open while it is low. Data registers (port
-flops, queue and hand-over words, pipeline data, result words, snapshot and
-held words) have no reset, and nothing reads them before a control flop marks
-them valid. A ``load_tvalid`` seen while in reset starts no load in the first
-cycle after the release. ``hresetn`` is
+synchronizer, which ``test_mode`` bypasses. The synchronized reset falls as
+soon as ``rst_n`` is asserted. The three stream port flops,
+``query_tready``, ``load_tready`` and ``result_tvalid``, clear asynchronously
+on it, so no stream port takes a transfer at the first ``clk`` edge in reset;
+they and the synchronizer's two flops are the only flops with an asynchronous
+clear. Every other compute flip-flop that holds control state resets
+synchronously while the synchronized reset is low, and every root clock gate
+is held open while it is low. Data registers (input port flops, queue and
+hand-over words, pipeline data, result words, snapshot and held words) have
+no reset, and nothing reads them before a control flop marks them valid. A
+``load_tvalid`` seen while in reset starts no load in the first cycle after
+the release. ``hresetn`` is
 synchronous to ``hclk`` and resets the fabric flip-flops directly, without a
 synchronizer, so a transfer in the first cycle after it ends is taken.
 
@@ -357,10 +362,10 @@ synchronizer, so a transfer in the first cycle after it ends is taken.
    * - ``rst_n`` alone
      - Lanes, arbiter, loader, dispatcher, collector and counters restart.
        Queries in flight are lost, the tile is invalid and the counters are
-       zero. The stream ports hold ready and valid low until the synchronized
-       reset has released their logic, and ``query_tready`` stays low until
-       the configuration sent again after the reset has landed. The registers
-       keep their values.
+       zero. The stream ports hold ready and valid low from the assertion of
+       ``rst_n`` until the synchronized reset has released their logic, and
+       ``query_tready`` stays low until the configuration sent again after
+       the reset has landed. The registers keep their values.
      - 4 ``hclk`` periods and 8 ``clk`` periods (8.9 ns at the nominal
        clocks)
    * - ``hresetn`` alone

@@ -11,7 +11,12 @@ fails on any difference from the committed files.
 The top-level testbench (``tb/bachata_knn_tb.sv``) is written from this page
 and interface.rst. It reads one case, drives every port exactly as the case
 says, checks every result word, its order and its cycle, checks every AHB-Lite
-read, and checks the stream and bus protocols on its own. ``+test=NAME`` picks
+read, and checks the stream and bus protocols on its own. What the parent
+samples at an edge is the value in front of it, so once ``rst_n`` has been
+released, ``query_tready``, ``load_tready`` and ``result_tvalid`` must be low
+in front of every ``clk`` edge at which ``rst_n`` is low, and 1 ps after
+every edge from the third ``clk`` edge of a compute reset. At power-up, whose
+flops start unknown, only the latter applies. ``+test=NAME`` picks
 ``tests/cases/NAME``. The last line of a run is ``BENCH PASS`` or
 ``BENCH FAIL``.
 
@@ -549,9 +554,9 @@ in bits 39:37 and 47, and have bit 46 high when bits 28:24 are not zero and
 low otherwise (revision 1.4). A mask takes effect once the compute side has
 taken it, which the testbench waits for by reading ``STATUS`` from the third
 ``hclk`` cycle after the write until bit 4 is clear. While ``result_tready``
-is low a word on the stream must not change, and from the third ``clk`` edge
-of a compute reset ``query_tready``, ``load_tready`` and ``result_tvalid``
-must be low. Every run ends with a read of ``INFO``, which must return
+is low a word on the stream must not change, and ``query_tready``,
+``load_tready`` and ``result_tvalid`` are judged around a compute reset as in
+the top-level testbench. Every run ends with a read of ``INFO``, which must return
 0x00001408. A mismatch prints a ``BENCH FAIL`` line, and the run stops after
 five.
 

@@ -106,13 +106,21 @@ module knn_loader (
     if (!rst_n) begin
       loading <= 1'b0;
       dropping <= 1'b0;
-      load_tready <= 1'b0;
       ready_copy <= 1'b0;
     end else begin
       loading <= loading_next;
       dropping <= dropping_next;
-      load_tready <= loading_next | dropping_next;
       ready_copy <= load_tready;
+    end
+  end
+
+  // The port flop clears as soon as the synchronized reset falls, so no beat
+  // is taken at the first edge in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_tready <= 1'b0;
+    end else begin
+      load_tready <= loading_next | dropping_next;
     end
   end
 

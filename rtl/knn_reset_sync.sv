@@ -9,7 +9,9 @@ module knn_reset_sync (
   logic stage1;
   logic stage2;
 
-  // These are the only flops with an asynchronous clear in the design.
+  // Beside these, only the three stream port flops that must be low in
+  // reset (query_tready, load_tready, result_tvalid) clear asynchronously,
+  // on this synchronizer's output.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage1 <= 1'b0;

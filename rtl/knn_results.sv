@@ -126,12 +126,21 @@ module knn_results #(
 
   assign valid_next = move | (output_valid & ~result_tready);
 
-  always_ff @(posedge gclk) begin
+  // The port flop clears as soon as the synchronized reset falls, so no word
+  // is handed over at the first edge in reset; output_valid, its twin for the
+  // logic, resets at that edge with the rest of the logic.
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       result_tvalid <= 1'b0;
-      output_valid <= 1'b0;
     end else begin
       result_tvalid <= valid_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else begin
       output_valid <= valid_next;
     end
   end

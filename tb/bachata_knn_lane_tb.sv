@@ -247,6 +247,11 @@ module bachata_knn_lane_tb;
   longint cycle = 0;
   bit rst_n_at_edge;
   int reset_edges = 0;
+  // What the parent samples at an edge is the value in front of it. Once
+  // rst_n has been released, no stream output may be high in front of an
+  // edge at which rst_n is low, or a transfer is taken in reset.
+  logic [2:0] ports_before_edge;
+  bit compute_released = 1'b0;
   bit result_stalled = 1'b0;
   logic [255:0] result_held;
 
@@ -287,10 +292,15 @@ module bachata_knn_lane_tb;
     logic [63:0] query;
     bit ready;
 
-    if (rst_n_at_edge)
+    if (!rst_n_at_edge && compute_released && ports_before_edge !== 3'b000)
+      fail($sformatf("cycle %0d: rst_n low at the edge, yet query_tready %b, load_tready %b, result_tvalid %b in front of it",
+                     cycle, ports_before_edge[2], ports_before_edge[1], ports_before_edge[0]));
+    if (rst_n_at_edge) begin
       reset_edges = 0;
-    else
+      compute_released = 1'b1;
+    end else begin
       reset_edges++;
+    end
 
     // Stream ports in reset, after the synchronizer and the gate enable have acted
     if (reset_edges >= 3 && (query_tready !== 1'b0 || load_tready !== 1'b0 || result_tvalid !== 1'b0))
@@ -351,6 +361,7 @@ module bachata_knn_lane_tb;
     forever begin
       @(posedge clk);
       rst_n_at_edge = rst_n;
+      ports_before_edge = {query_tready, load_tready, result_tvalid};
       #1ps;
       cycle++;
       if (!run_ended)

@@ -15,7 +15,8 @@ module bachata_knn_tb;
   localparam int ERROR_LIMIT = 5;
 
   // Edges with a reset low after which its outputs are judged. The compute
-  // side needs the root gate's enable and one gated edge.
+  // side needs the root gate's enable and one gated edge. A reset asserted
+  // after a release is also judged in front of its first edge.
   localparam int RESET_SETTLE_CYCLES = 3;
   localparam int BUS_RESET_SETTLE_CYCLES = 2;
 
@@ -398,6 +399,11 @@ module bachata_knn_tb;
   bit compute_reset_acted;
   int compute_reset_cycles;
   bit rst_n_at_edge;
+  // What the parent samples at an edge is the value in front of it. Once
+  // rst_n has been released, no stream output may be high in front of an
+  // edge at which rst_n is low, or a transfer is taken in reset.
+  logic [2:0] ports_before_edge;
+  bit compute_released;
   int query_next;
   bit query_presented;
   int load_next;
@@ -498,9 +504,15 @@ module bachata_knn_tb;
   task automatic compute_cycle(input longint cycle);
     bit result_ready;
 
+    // Stream outputs in front of an edge in reset
+    if (!rst_n_at_edge && compute_released && ports_before_edge !== 3'b000)
+      report_error($sformatf("cycle %0d: rst_n low at the edge, yet query_tready %b, load_tready %b, result_tvalid %b in front of it",
+                             cycle, ports_before_edge[2], ports_before_edge[1], ports_before_edge[0]));
+
     // Reset seen at the edge
     if (rst_n_at_edge) begin
       compute_reset_cycles = 0;
+      compute_released = 1'b1;
     end else begin
       compute_reset_cycles++;
       if (compute_reset_cycles >= RESET_SETTLE_CYCLES)
@@ -561,6 +573,7 @@ module bachata_knn_tb;
     longint edge_time;
     compute_reset_acted = 1'b0;
     compute_reset_cycles = 0;
+    compute_released = 1'b0;
     query_next = 0;
     query_presented = 1'b0;
     load_next = 0;
@@ -578,6 +591,7 @@ module bachata_knn_tb;
     for (longint cycle = 0; ; cycle++) begin
       pause(now, edge_time);
       rst_n_at_edge = rst_n;
+      ports_before_edge = {query_tready, load_tready, result_tvalid};
       clk = 1'b1;
       pause(now, edge_time + 1);
       if (cycle == run_length)
