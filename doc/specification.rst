@@ -326,9 +326,11 @@ AHB-Lite timing
 An address phase is taken at an ``hclk`` edge where ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. For a write taken at edge
 ``A``, ``ahb_hwdata`` is registered at ``A+1`` and the register changes at
-``A+2``. A read taken at ``A`` loads ``ahb_hrdata`` at ``A``, with the data
-of a word write that changes the same read-write register at ``A`` passed
-through. Registers are decoded on ``ahb_haddr[11:2]``. A read taken directly
+``A+2``. A read taken at ``A`` loads ``ahb_hrdata`` at ``A`` from the values
+before that edge, with a word write that lands at ``A`` passed through: its
+data if it changes the register read, and in ``STATUS`` the pending flag
+that it sets (bit 4 for ``LANE_ENABLE``, ``BACKTRACK`` or ``DEFER_LIMIT``,
+bit 5 for a 1 written to ``SNAPSHOT``). Registers are decoded on ``ahb_haddr[11:2]``. A read taken directly
 after any write address phase (at the next edge, also a byte write or a write
 to a read-only or unmapped address) gets one wait state:
 ``ahb_hreadyout`` is low in its first data cycle, and ``ahb_hrdata`` is

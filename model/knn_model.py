@@ -724,8 +724,9 @@ class FabricDomain:
 
     def read_value(self, address, landing, data):
         """Read data from the values before the edge, with a word write to
-        the same register landing at this edge passed through. Addresses are
-        decoded on bits 11:2, and BACKTRACK reads back 3 as written."""
+        the same register landing at this edge passed through, and STATUS
+        with the pending flag that such a write sets. Addresses are decoded
+        on bits 11:2, and BACKTRACK reads back 3 as written."""
         register = address & 0xFFC
         forward = landing is not None and landing[1] and (landing[0] & 0xFFC) == register
         if register == LANE_ENABLE:
@@ -735,7 +736,13 @@ class FabricDomain:
         if register == DEFER_LIMIT:
             return data & 15 if forward else self.defer_limit
         if register == STATUS:
-            return self.status()
+            # a configuration or SNAPSHOT write landing at this edge sets its
+            # pending flag, which the read passes through
+            landed = landing is not None and landing[1]
+            landed_register = landing[0] & 0xFFC if landed else None
+            config_landing = landed_register in (LANE_ENABLE, BACKTRACK, DEFER_LIMIT)
+            snapshot_landing = landed_register == SNAPSHOT and data & 1
+            return self.status() | int(config_landing) << 4 | int(bool(snapshot_landing)) << 5
         if register == SNAPSHOT:
             return self.snapshot_pending | (data & 1 if forward else 0)
         if register == INFO:

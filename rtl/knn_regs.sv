@@ -1,7 +1,8 @@
 // AHB-Lite registers on hclk
 // Write data are registered one edge after the address phase and the
 // register changes one edge later. A read loads ahb_hrdata at the edge that
-// takes its address phase, passing through a write that lands at that edge,
+// takes its address phase, passing through a write that lands at that edge
+// (the written register, and the pending flag that the write sets in STATUS),
 // and a read right after a write waits one cycle so that it sees the write.
 // The fabric side of the configuration and snapshot handshakes sits here too.
 module knn_regs #(
@@ -227,8 +228,8 @@ module knn_regs #(
       value[3:0] = (commit && commit_address == DEFER_LIMIT) ? defer_limit_written : defer_limit;
     end
     if (address == STATUS) begin
-      value[5:0] = {snapshot_pending, config_dirty | config_request, compute_in_reset, load_error_seen, busy_seen,
-                    tile_valid_seen};
+      value[5:0] = {snapshot_pending | snapshot_write, config_dirty | config_request | config_write, compute_in_reset,
+                    load_error_seen, busy_seen, tile_valid_seen};
     end
     if (address == SNAPSHOT) begin
       value[0] = (commit && commit_address == SNAPSHOT) ? snapshot_written : snapshot_pending;
