@@ -83,7 +83,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have one typical view for every corner, so they get twice
-# the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+# SRAM macros
+# The macros have one typical view for every corner, so it is scaled by the
+# kit's own corner spread: the delay tables of the kit's LVT cells have a
+# median ratio of 1.393 at SS and 0.758 at FF to the same tables at TT
+# (scripts/corner_spread.py). With the 5% on-chip variation of the cells on
+# top, the macros' delays take 1.46 late and 0.72 early, and their setup
+# times 1.46 late. Their hold times keep the typical view's, the larger. One
+# timing session holds SS and FF, so both apply at every corner: setup binds
+# at SS and hold at FF, and the other side of each corner only gets slower.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -early 0.72 -cell_delay $sram_cells
+set_timing_derate -late 1.46 -cell_delay $sram_cells
+set_timing_derate -late 1.46 -cell_check $sram_cells

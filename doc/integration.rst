@@ -160,8 +160,9 @@ Each timing view is written in a session with its corner alone, from the
 1.35 GHz functional constraints without the driving cells. The arcs do not
 depend on the period, so the same views serve both ratings. The arcs are therefore
 indexed by the slew that the parent actually drives. The views were written
-with the block's own derates in force (5% on cells and wires, 10% on the
-SRAMs), so the parent should not derate the block's arcs again. Every figure
+with the block's own derates in force (5% on cells and wires, and on the
+SRAMs the kit's corner spread with that 5%: 1.46 late and 0.72 early), so the
+parent should not derate the block's arcs again. Every figure
 that rests on the SRAM models is an estimate, because their Liberty has one
 typical view for all corners.
 

@@ -536,7 +536,7 @@ The block has two ratings on one layout. The 1.5 GHz grade runs ``clk`` at
 666.7 ps and the 1.35 GHz rating at 740.7 ps. The function, the ports in
 every cycle, ``INFO`` (0x1408), the outline, the pins and the LEF are the
 same at both. Uncertainty (22 ps setup, 8 ps hold), the 5% derate on cells and
-nets, the 10% derate on the typical-only SRAM views, the port budgets in
+nets, the derates of the typical-only SRAM views (SRAM corners), the port budgets in
 absolute time, ``hclk`` at 450 MHz and the 200 MHz shift mode do not change
 with the rating. The two ratings have their own functional constraints
 (``constraints/func.sdc`` and ``constraints/func_1500.sdc``), sign-off
@@ -577,9 +577,9 @@ and the launching flop's clock-to-output for an output.
    * - Unit clock gate enable from ``result_tready``
      - about 300 ps
      - about 225 ps
-   * - Node bank read, access as timed (239.8 ps) in the period
-     - 32.4%
-     - 36.0%
+   * - Node bank read, access as timed (318.3 ps) in the period
+     - 43.0%
+     - 47.7%
    * - Reset and crossing bounds (``set_max_delay``)
      - 740.7 ps
      - 666.7 ps
@@ -601,16 +601,55 @@ so they get the result stream's time less 60 ps and the buffering of the
 move term.
 
 The node bank read is timed with the macro's typical access time of 218 ps
-and the 10% derate, 239.8 ps, 36% of the 1.5 GHz period. The word must be
-compared in the cycle in which it arrives (Descent), so the read cannot be
-pipelined without moving the result port's cycles. The grade keeps 30 ps of
-setup on this read at SS, and 20 ps on every other path in ``func``. A read
-path with slack ``S`` at 1.5 GHz loses that margin when the access as timed
-exceeds ``239.8 + S - 30`` ps, which is a Liberty access time of
-``218 + (S - 30) / 1.1`` ps under the 10% derate, or ``(209.8 + S) / 1.05``
-ps under the 5% derate of a real SS view. It fails outright at
-``218 + S / 1.1`` and ``(239.8 + S) / 1.05`` ps. At 1.35 GHz the same path has
-74 ps more. The run records give the figures of the signed-off layout.
+and the late derate of 1.46 (SRAM corners), 318.3 ps, 47.7% of the 1.5 GHz
+period. The word must be compared in the cycle in which it arrives
+(Descent), so the read cannot be pipelined without moving the result port's
+cycles. The grade keeps 30 ps of setup on this read at SS, and 20 ps on
+every other path in ``func``. A read path with slack ``S`` at 1.5 GHz loses
+that margin when the access as timed exceeds ``318.3 + S - 30`` ps, which is
+a Liberty access time of ``218 + (S - 30) / 1.46`` ps under the derate, or
+an SS access of ``(288.3 + S) / 1.05`` ps under the 5% derate of a real SS
+view. It fails outright at ``218 + S / 1.46`` and ``(318.3 + S) / 1.05`` ps.
+At 1.35 GHz the same path has 74 ps more. The run records give the figures
+of the signed-off layout.
+
+SRAM corners
+~~~~~~~~~~~~
+
+The SRAM macros have one typical Liberty view for every corner, so the
+constraints scale it by the kit's own corner spread. For each delay table of
+the kit's LVT cells, ``scripts/corner_spread.py`` takes the median ratio of
+its entries at SS, or at FF, to the same entries at TT. The median of those
+ratios is 1.393 at SS and 0.758 at FF. With the 5% on-chip variation of the
+cells on top, the macros' delays take 1.46 late and 0.72 early, and their
+setup times 1.46 late. Their hold times keep the typical view's 50 ps, the
+larger. A timing session of the flow holds SS and FF together, so both
+derates apply at every corner: setup binds at SS and hold at FF, and on the
+other side each corner is timed slower than the spread would give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit cells
+     - SS / TT, median (10th to 90th percentile)
+     - FF / TT, median (10th to 90th percentile)
+   * - LVT, the block's main flavour
+     - 1.393 (1.335 to 1.452)
+     - 0.758 (0.727 to 0.782)
+   * - SLVT
+     - 1.354 (1.304 to 1.416)
+     - 0.784 (0.750 to 0.810)
+   * - RVT
+     - 1.448 (1.373 to 1.489)
+     - 0.731 (0.705 to 0.753)
+   * - SRAM flavour
+     - 1.522 (1.424 to 1.559)
+     - 0.703 (0.685 to 0.730)
+
+The kit's SRAM-flavour cells spread more than the LVT cells. A macro that
+slowed like them at SS (1.60 with the 5%) would time the node bank read
+31 ps later than the derate does. Every figure that rests on the SRAM views
+is an estimate.
 
 The bounds that follow the period are the reset's and the crossings'
 ``set_max_delay`` of one compute period. The minimum length of ``rst_n`` is

@@ -265,7 +265,7 @@ def main():
               f'{sum(slack for slack in slacks if slack < 0):+9.1f} {period:10.1f} {1000.0 / period:6.3f}')
 
     # SRAM reads and writes
-    print('\nWorst SRAM paths (access and setup from the typical-only Liberty, derated 10%)')
+    print('\nWorst SRAM paths (access and setup from the typical-only Liberty, with the SDC derates)')
     for kind in ('point', 'node'):
         for direction, label in (('read', 'out of'), ('write', 'into')):
             with open(os.path.join(args.folder, f'{kind}_{direction}.json')) as text:
