@@ -363,8 +363,9 @@ check-flow: $(FINAL_DIR)/$(TOP).def $(GROUTE_DIR)/congestion.rpt
 	python3 scripts/check_flow.py --build $(BUILD) --top $(TOP) --pending signoff/pending
 
 # Feed points of the IR drop check, from the parent's bumps over the mesh
+# The feed points stand in the layout configuration that both ratings include.
 sources: $(FINAL_DIR)/$(TOP).def
-	python3 scripts/bump_sources.py --def $< --config signoff/$(TOP).toml
+	python3 scripts/bump_sources.py --def $< --config signoff/$(TOP)_layout.toml
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GROUTE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(HANDOFF_DIR)

@@ -53,7 +53,8 @@ def bump_points(width, height, straps, pitch, pad, points):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_file', required=True, help='layout with the supply mesh')
-    parser.add_argument('--config', required=True, help='sign-off configuration to update')
+    parser.add_argument('--config', required=True,
+                        help='sign-off configuration that holds the feed points, from its marker line to its end')
     parser.add_argument('--pitch', type=float, default=21.6, help='bump pitch in um, VDD and VSS alternating')
     parser.add_argument('--pad', type=float, default=12.0, help='bump pad size in um')
     parser.add_argument('--points', type=int, default=3, help='feed points along each strap under a pad')
@@ -78,8 +79,11 @@ def main():
 
     with open(args.config) as handle:
         text = handle.read()
-    if MARKER in text:
-        text = text[:text.index(MARKER)]
+    # Only the file that already holds the table is rewritten, so that a
+    # second [power] table is never added beside it in another file.
+    if MARKER not in text.splitlines():
+        sys.exit(f'{args.config} has no line "{MARKER}", so it does not hold the feed points')
+    text = text[:text.index(MARKER)]
     text = text.rstrip('\n') + '\n\n' + '\n'.join(lines) + '\n'
     with open(args.config, 'w') as handle:
         handle.write(text)
