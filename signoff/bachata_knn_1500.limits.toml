@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
-# Twice the estimate of about 80,000 placed cells
-cells = 160000
+# The specification's estimate of about 80,000 placed cells
+cells = 80000
 
 [limits]
 ir_drop_pct = 3
