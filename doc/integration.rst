@@ -353,7 +353,7 @@ After both resets the block starts as follows.
 
 1. On its release, the fabric side sends the configuration in its registers
    (reset values, or ones written since) to the compute side. ``STATUS``
-   bit 4 reads 1 until it has landed.
+   bit 4 reads 1 until the request that carries it has been acknowledged.
 2. Configuration writes to ``LANE_ENABLE``, ``BACKTRACK`` and
    ``DEFER_LIMIT`` may follow at any time. Each is sent to the compute side
    by the handshake in the specification (Clock domain crossings).
@@ -361,7 +361,9 @@ After both resets the block starts as follows.
    interface gives (Tile load): beats 0 to 63 carry the 255 tree nodes, four
    to a beat, and beats 64 to 1087 carry the points, four beats to a bucket.
    Beat 1087 carries ``load_tlast``. ``STATUS`` bit 0 (tile valid) or bit 2
-   (load error) then tells the outcome.
+   (load error) then tells the outcome. Both bits change at the ``clk`` edge
+   after the last beat and reach ``STATUS`` two to three ``hclk`` cycles
+   later, and bit 2 keeps an earlier load's error until then.
 4. ``query_tready`` rises once the tile is valid, a configuration has landed
    and the lane enable mask is not zero.
 

@@ -392,7 +392,9 @@ writes to them have no effect.
      - RO
      - see text
      - Bit 0 tile valid, bit 1 busy, bit 2 load error, bit 3 compute domain
-       in reset, bit 4 configuration transfer pending, bit 5 snapshot pending
+       in reset, bit 4 configuration transfer pending, bit 5 snapshot pending.
+       Bit 4 is the fabric side's dirty flag or request (specification,
+       Clock domain crossings)
    * - 0x010
      - ``SNAPSHOT``
      - RW
@@ -447,6 +449,9 @@ writes to them have no effect.
      - 0
      - Rejected tile loads
 
+Bits outside a register's fields read zero and ignore writes
+(``LANE_ENABLE``: bits ``LANES`` and above).
+
 The counters are 32 bits wide, count on ``clk``, wrap, and are cleared by
 ``rst_n``. The registers 0x020 to 0x03C show the values of the last completed
 snapshot and are cleared by ``hresetn``. Status bits are taken through
@@ -475,7 +480,8 @@ Where requests meet
        sees a mix of two writes
    * - A register write and a read of the same register in back-to-back
        transfers
-     - The read waits one cycle and returns the written value
+     - The read waits one cycle and returns the written value (for
+       ``SNAPSHOT``, its pending flag, which a write of 1 sets)
    * - A load and queries
      - A load waits for every query in flight, and new queries wait for the
        load

@@ -351,7 +351,9 @@ is held open while it is low. Data registers (input port flops, queue and
 hand-over words, pipeline data, result words, snapshot and held words) have
 no reset, and nothing reads them before a control flop marks them valid. A
 ``load_tvalid`` seen while in reset starts no load in the first cycle after
-the release. ``hresetn`` is
+the release. The start rule first acts in the second cycle after the
+release, so a ``load_tvalid`` held through the reset starts a load with beat
+0 in the third. ``hresetn`` is
 synchronous to ``hclk`` and resets the fabric flip-flops directly, without a
 synchronizer, so a transfer in the first cycle after it ends is taken.
 
