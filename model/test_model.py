@@ -459,6 +459,37 @@ def test_read_after_write_waits_one_cycle():
     assert trace[4] == (1, 6)
 
 
+def test_status_read_after_a_write_shows_its_pending_flag():
+    compute = {"config_ack": 0, "snapshot_ack": 0, "snapshot_held": [0] * 8,
+               "tile_valid": 0, "busy": 0, "load_error": 0, "in_reset": 0}
+    idle = {"hsel": 0, "htrans": 0, "hwrite": 0, "hsize": 2, "haddr": 0, "hwdata": 0}
+    for register, data, bit in ((0x000, 0x0F, 4), (0x004, 1, 4), (0x008, 7, 4), (0x010, 1, 5)):
+        write = dict(idle, hsel=1, htrans=2, hwrite=1, haddr=register)
+        for gap in (0, 1):
+            fabric = FabricDomain(8)
+            for _ in range(4):
+                fabric.clock(idle, 1, compute)
+            # a fabric side with nothing pending
+            fabric.dirty = 0
+            fabric.config_request = 0
+            fabric.snapshot_pending = 0
+            bus = [write] + [dict(idle, hwdata=data)] * gap
+            bus += [dict(idle, hsel=1, htrans=2, haddr=0x00C, hwdata=0 if gap else data), idle, idle]
+            trace = []
+            for cycle in bus:
+                fabric.clock(cycle, 1, compute)
+                trace.append((fabric.hreadyout, fabric.hrdata))
+            # the read's data is loaded at the edge where the write lands
+            assert trace[2] == (1, 1 << bit), (register, gap, trace)
+    # SNAPSHOT reads the same flag
+    fabric = FabricDomain(8)
+    fabric.snapshot_pending = 0
+    write = dict(idle, hsel=1, htrans=2, hwrite=1, haddr=0x010)
+    for cycle in (write, dict(idle, hsel=1, htrans=2, haddr=0x010, hwdata=1), idle):
+        fabric.clock(cycle, 1, compute)
+    assert fabric.hrdata == 1
+
+
 def test_info_reads_lanes_and_revision():
     fabric = FabricDomain(8)
     compute = {"config_ack": 0, "snapshot_ack": 0, "snapshot_held": [0] * 8,
