@@ -347,6 +347,12 @@ the specification (Resets): ``rst_n`` at least 4 ``hclk`` periods and 8
 ``clk`` periods, and ``hresetn`` at least 2 ``hclk`` periods. ``rst_n`` may
 be asserted at any time and is released through the block's own synchronizer
 on ``clk``, so the parent needs no timing between it and either clock.
+``query_tready``, ``load_tready`` and ``result_tvalid`` fall at most 400 ps
+after ``rst_n`` falls at the pin (SS; ``make reset-assertion`` gives the
+figures of the layout). A parent that counts as lost only what it handed
+over before asserting ``rst_n`` should assert it at least that long, plus
+its own delay from these pins, before the next ``clk`` edge, or count the
+transfer at that edge as lost too.
 ``hresetn`` is synchronous to ``hclk`` and is timed like the AHB-Lite inputs.
 
 After both resets the block starts as follows.

@@ -22,9 +22,9 @@ into a flip-flop, except the following, which feed next-state logic directly:
 - ``hresetn``, a synchronous reset, which reaches the next-state logic and
   the enables of the register block's clock gates on ``hclk``.
 - ``rst_n``, which clears the two flip-flops of the reset synchronizer
-  asynchronously, and through the synchronizer's output the flip-flops of
-  ``query_tready``, ``load_tready`` and ``result_tvalid``, so that these
-  three outputs fall as soon as ``rst_n`` is asserted.
+  asynchronously, and through one gate the flip-flops of ``query_tready``,
+  ``load_tready`` and ``result_tvalid``, so that these three outputs fall at
+  most 400 ps after ``rst_n`` is asserted (SS, pin to pin).
 
 Some inputs are never read, because the registers are decoded on word
 addresses, hold at most eight bits, and only ``HTRANS[1]`` tells NONSEQ and
@@ -221,10 +221,10 @@ Streams
 
 All three streams follow AXI4-Stream. A transfer takes place on a ``clk``
 edge at which both valid and ready are high. ``query_tready``,
-``load_tready`` and ``result_tvalid`` fall as soon as ``rst_n`` is asserted,
-so no transfer takes place at a ``clk`` edge at which ``rst_n`` is low, and
-stay low while the compute domain is in reset and for the cycles that the
-specification gives after it.
+``load_tready`` and ``result_tvalid`` fall at most 400 ps after ``rst_n`` is
+asserted (SS, pin to pin), so no transfer takes place at a ``clk`` edge at
+which ``rst_n`` has been low that long, and stay low while the compute domain
+is in reset and for the cycles that the specification gives after it.
 
 Query word
 ~~~~~~~~~~

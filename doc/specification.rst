@@ -340,12 +340,15 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer, which ``test_mode`` bypasses. The synchronized reset falls as
-soon as ``rst_n`` is asserted. The three stream port flops,
+synchronizer, which ``test_mode`` bypasses. The three stream port flops,
 ``query_tready``, ``load_tready`` and ``result_tvalid``, clear asynchronously
-on it, so no stream port takes a transfer at the first ``clk`` edge in reset;
-they and the synchronizer's two flops are the only flops with an asynchronous
-clear. Every other compute flip-flop that holds control state resets
+on ``port_clear_n``, the AND of ``rst_n`` and the synchronized reset, which
+falls straight from the pin when ``rst_n`` is asserted and rises with the
+synchronized reset. At SS the three outputs fall at most 400 ps after
+``rst_n`` falls, pin to pin, so no stream port takes a transfer at a ``clk``
+edge that comes that long after the assertion, plus the parent's own delay
+from the pins, or later. They and the synchronizer's two flops are the only
+flops with an asynchronous clear. Every other compute flip-flop that holds control state resets
 synchronously while the synchronized reset is low, and every root clock gate
 is held open while it is low. Data registers (input port flops, queue and
 hand-over words, pipeline data, result words, snapshot and held words) have

@@ -44,12 +44,14 @@ module bachata_knn #(
 
   // Compute reset
   logic rst_n_sync;
+  logic port_clear_n;
 
   knn_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rst_n_sync)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_out    (rst_n_sync),
+    .port_clear_n (port_clear_n)
   );
 
   // Unit wires
@@ -304,6 +306,7 @@ module bachata_knn #(
   ) u_dispatch (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .clear_n        (port_clear_n),
     .query_tdata    (query_tdata),
     .query_tvalid   (query_tvalid),
     .query_tready   (query_tready),
@@ -329,6 +332,7 @@ module bachata_knn #(
     .clk                (clk),
     .gclk               (load_gclk),
     .rst_n              (rst_n_sync),
+    .clear_n            (port_clear_n),
     .load_tdata         (load_tdata),
     .load_tvalid        (load_tvalid),
     .load_tlast         (load_tlast),
@@ -469,6 +473,7 @@ module bachata_knn #(
   ) u_results (
     .gclk          (res_gclk),
     .rst_n         (rst_n_sync),
+    .clear_n       (port_clear_n),
     .result_valid  (result_valid),
     .result_word   (result_word),
     .result_loaded (result_loaded),

@@ -9,6 +9,7 @@ module knn_dispatch #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear_n,
 
   input  logic [63:0]      query_tdata,
   input  logic             query_tvalid,
@@ -128,9 +129,9 @@ module knn_dispatch #(
   // The count includes the query that may be transferred at the next edge,
   // so the queue has room for it whatever the lanes do. The query_tready
   // flop drives only its pin and ready_now is its twin for the logic, so the
-  // port flop can sit at the boundary. The port flop clears as soon as the
-  // synchronized reset falls, so no query is taken at the first edge in
-  // reset; the twin resets at that edge with the rest of the logic.
+  // port flop can sit at the boundary. The port flop clears on clear_n, which
+  // falls as soon as rst_n is asserted, so no query is taken at the first
+  // edge in reset; the twin resets at that edge with the rest of the logic.
   logic [2:0] queue_claimed;
   logic       ready_allowed;
   logic       ready_next;
@@ -139,8 +140,8 @@ module knn_dispatch #(
   assign ready_allowed = tile_valid & cfg_loaded & loader_idle & ~load_seen & mask_open;
   assign ready_next = ready_allowed & (pop ? queue_claimed <= 3'd4 : queue_claimed <= 3'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       query_tready <= 1'b0;
     end else begin
       query_tready <= ready_next;

@@ -9,6 +9,7 @@ module knn_loader (
   input  logic                clk,
   input  logic                gclk,
   input  logic                rst_n,
+  input  logic                clear_n,
 
   input  logic [127:0]        load_tdata,
   input  logic                load_tvalid,
@@ -114,10 +115,10 @@ module knn_loader (
     end
   end
 
-  // The port flop clears as soon as the synchronized reset falls, so no beat
-  // is taken at the first edge in reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The port flop clears on clear_n, which falls as soon as rst_n is
+  // asserted, so no beat is taken at the first edge in reset.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       load_tready <= 1'b0;
     end else begin
       load_tready <= loading_next | dropping_next;

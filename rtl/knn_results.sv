@@ -9,6 +9,7 @@ module knn_results #(
 ) (
   input  logic                    gclk,
   input  logic                    rst_n,
+  input  logic                    clear_n,
 
   input  logic [LANES-1:0]        result_valid,
   input  logic [LANES-1:0][255:0] result_word,
@@ -126,11 +127,12 @@ module knn_results #(
 
   assign valid_next = move | (output_valid & ~result_tready);
 
-  // The port flop clears as soon as the synchronized reset falls, so no word
-  // is handed over at the first edge in reset; output_valid, its twin for the
-  // logic, resets at that edge with the rest of the logic.
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The port flop clears on clear_n, which falls as soon as rst_n is
+  // asserted, so no word is handed over at the first edge in reset;
+  // output_valid, its twin for the logic, resets at that edge with the rest
+  // of the logic.
+  always_ff @(posedge gclk or negedge clear_n) begin
+    if (!clear_n) begin
       result_tvalid <= 1'b0;
     end else begin
       result_tvalid <= valid_next;
