@@ -25,11 +25,11 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc
 # $(call simulate,OPTIONS,LOG) leaves the exit status in $$status
 simulate = status=0; poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) $(1) > $(2) 2>&1 || status=$$?
 
-.PHONY: own-checks scan-shift reset-check power-reports gating-share vt-share idle-bench held-bench
+.PHONY: own-checks scan-shift reset-check reset-assertion power-reports gating-share vt-share idle-bench held-bench
 
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-check power-reports gating-share vt-share; do \
+	for check in scan-shift reset-check reset-assertion power-reports gating-share vt-share; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check BUILD=$(BUILD) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -83,6 +83,22 @@ reset-check: $(CELL_DIR)/cells.f
 		fi; \
 	done; \
 	exit $$failed
+
+# Assertion of rst_n at the stream outputs of the final layout, pin to pin on
+# the flow's extraction, held to the specification's bound at SS (Resets)
+RESET_ASSERTION_BOUND_PS = 400
+RESET_ASSERTION_REPORT = $(RESET_DIR)/assertion$(RATING).rpt
+reset-assertion:
+	mkdir -p $(RESET_DIR)
+	rm -f $(RESET_ASSERTION_REPORT)
+	@test -f $(BUILD)/final/$(TOP).def || { echo "RESET ASSERTION FAIL: no $(BUILD)/final/$(TOP).def"; exit 1; }
+	TOP=$(TOP) FINAL_DIR=$(BUILD)/final RESET_SDC=$(POWER_SDC) RESET_SPEF=$(BUILD)/final/$(TOP).spef \
+	RESET_BOUND_PS=$(RESET_ASSERTION_BOUND_PS) RESET_REPORT=$(RESET_ASSERTION_REPORT) \
+		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/reset_assertion.tcl \
+		> $(RESET_DIR)/assertion$(RATING).log 2>&1 || { echo "RESET ASSERTION FAIL: see $(RESET_DIR)/assertion$(RATING).log"; exit 1; }
+	@test -f $(RESET_ASSERTION_REPORT) || { echo "RESET ASSERTION FAIL: no report, see $(RESET_DIR)/assertion$(RATING).log"; exit 1; }
+	@sed -n '1,/^$$/p' $(RESET_ASSERTION_REPORT)
+	@last=$$(grep -v '^\s*$$' $(RESET_ASSERTION_REPORT) | tail -n 1); echo "$$last"; [ "$$last" = "RESET ASSERTION PASS" ]
 
 # Power of the workload, idle and two-lane runs
 # Each run simulates the final netlist with the bench up to the end of its
