@@ -73,7 +73,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sum
 place: $(PLACE_DIR)/placed.def
 
 $(PLACE_DIR)/inputs.sum: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call digest,$< flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl eco/spare_group.txt flow/loops.tcl flow/reports.tcl $(FUNC_SDC) $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
+	$(call digest,$< flow/place.tcl flow/margins.tcl flow/scan_stitch.tcl flow/spares.tcl eco/spare_group.txt flow/loops.tcl flow/reports.tcl $(FUNC_SDC) $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(PLACE_DIR)/placed.def: $(PLACE_DIR)/inputs.sum
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
@@ -112,7 +112,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sum
 route: $(ROUTE_DIR)/routed.odb
 
 $(ROUTE_DIR)/inputs.sum: $(CTS_DIR)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/reports.tcl $(FUNC_SDC) $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
+	$(call digest,$< flow/route.tcl flow/electrical.tcl flow/margins.tcl flow/reports.tcl $(FUNC_SDC) $(SETTINGS),$(strip $(LAYOUT_VERSION) $(LAYER_ADJUSTMENT)))
 
 $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sum
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)

@@ -78,6 +78,7 @@ foreach bank [get_cells g_node_bank*.u_ram.u_macro] {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+bound_port_clears
 
 # Electrical repair
 # Legalizing the tree's buffers moves cells, and the repair of placement sized

@@ -66,6 +66,7 @@ proc time_routed {spef} {
         add_bank_hold_margin [dict get $::mode_sdc $mode]
     }
     set_mode func
+    bound_port_clears
 }
 
 # Violation tables for scripts/eco_changes.py, in ps
@@ -82,7 +83,9 @@ proc write_violations {folder} {
     }
     close $table
 
-    # Setup: the cells along each failing path, weakest drive first in Python
+    # Setup: the cells along each failing path, weakest drive first in Python.
+    # The port buffers are dont_touch and keep their size, so they are left out.
+    set block [ord::get_db_block]
     set table [open $folder/setup.tsv w]
     foreach path_end [find_timing_paths -path_delay max -scenes $::scenes -group_path_count 1000 \
                           -endpoint_path_count 1 -slack_max 0] {
@@ -90,6 +93,9 @@ proc write_violations {folder} {
         set slack [format %.3f [expr {[$path_end slack] * $scale}]]
         foreach pin [[$path_end path] pins] {
             if {[get_property $pin direction] ne "output" || [catch {get_property $pin instance} inst]} {
+                continue
+            }
+            if {[[$block findInst [get_full_name $inst]] isDoNotTouch]} {
                 continue
             }
             puts $table "$endpoint [get_full_name $inst] [get_property [get_property $inst liberty_cell] name] $slack"

@@ -1,6 +1,7 @@
 # Placement, scan stitching and timing repair at the slow corner
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/margins.tcl
 set top $::env(TOP)
 set out $::env(PLACE_DIR)
 
@@ -15,6 +16,7 @@ foreach lib [dict get $corner_libs SS] {
 read_db $::env(FLOORPLAN_DIR)/floorplan.odb
 set stage_cells [instance_names]
 read_sdc $::env(FUNC_SDC)
+bound_port_clears
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer

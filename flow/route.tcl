@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/electrical.tcl
+source flow/margins.tcl
 set out $::env(ROUTE_DIR)
 
 read_lef $tech_lef
@@ -18,6 +19,7 @@ read_db $::env(CTS_DIR)/cts.odb
 set stage_cells [instance_names]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+bound_port_clears
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $layout_dont_use

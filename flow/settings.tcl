@@ -104,6 +104,13 @@ set bank_hold_margin 7
 # Most hold buffers that the final netlist may hold
 set hold_buffer_limit 2500
 
+# Stream port clears
+# Placement and the repair stages bound the path from rst_n to the clear
+# pins of the three stream port flops (flow/margins.tcl). The clear arc
+# of a port flop, its inverter and its port buffer take about 150 ps at SS,
+# so this leaves room within the specification's 400 ps at the outputs.
+set port_clear_bound 200
+
 # Global route
 # A margin build may raise the adjustment through LAYER_ADJUSTMENT.
 set layer_adjustment 0.25
