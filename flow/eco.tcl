@@ -88,7 +88,7 @@ proc write_violations {folder} {
     set block [ord::get_db_block]
     set table [open $folder/setup.tsv w]
     foreach path_end [find_timing_paths -path_delay max -scenes $::scenes -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0] {
+                          -endpoint_path_count 1 -slack_max $::eco_setup_target] {
         set endpoint [get_full_name [$path_end pin]]
         set slack [format %.3f [expr {[$path_end slack] * $scale}]]
         foreach pin [[$path_end path] pins] {

@@ -129,6 +129,10 @@ set route_setup_margin 20
 set eco_rounds 3
 set eco_hold_target 2
 set eco_setup_keep 10
+# Setup is sized up to this target, below the 1.5 GHz rating's goal of 20 ps,
+# since sign-off's extraction read the worst paths of the port clear layout
+# about 10 ps shorter than the flow's own.
+set eco_setup_target 15
 set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Detailed route
