@@ -6,15 +6,40 @@ Bachata-KNN is delivered as one hard macro, ``bachata_knn``, 194.4 um wide and
 the same GDS, LEF and Liberty. This page gives what the parent level must
 provide and what it can rely on.
 
-This page describes release 1.6. It is the layout that the flow builds from
-the revision 1.4 function in the release 1.3 floorplan, rated at 1.5 GHz and
-at 1.35 GHz, with both ratings signed off on the same layout. Its function
-at the ports is that of release 1.4, and the outline, the pins, their order
-and shapes, and the LEF are those of releases 1.3 to 1.5 byte for byte. The
-cells, the timing views, the netlists, the parasitics and the GDS are new.
-The figures below come from the whole sign-off runs of both ratings (run
-records, Release 1.6). The tables are generated from the routed database by
-``make handoff`` and are written again whenever the layout changes.
+This page describes release 1.7. It is the layout that the flow builds from
+the revision 1.4 function, with the reset and ``STATUS`` mends of release
+1.7, in the release 1.3 floorplan. It is signed off at 1.35 GHz; at 1.5 GHz
+it misses its setup goal by 0.9 ps and is not signed off in this release.
+The outline, the pins, their order and shapes, and the LEF are those of
+releases 1.3 to 1.6 byte for byte. The cells, the timing views, the
+netlists, the parasitics and the GDS are new. The figures below come from
+the whole sign-off runs of both ratings (run records, Release 1.7). The
+tables are generated from the routed database by ``make handoff`` and are
+written again whenever the layout changes.
+
+Release 1.7
+-----------
+
+A parent that holds release 1.6 can place release 1.7 without a change to
+its floorplan, pin plan or LEF. What changes for the host and what the
+parent must check again:
+
+- Reset. ``query_tready``, ``load_tready`` and ``result_tvalid`` fall at
+  most 400 ps after ``rst_n`` falls at the pin (SS; 307.7, 363.9 and
+  334.7 ps in this layout), where they fell at the next ``clk`` edge, so no
+  transfer is taken at a later edge (`Reset and start-up`_).
+- ``STATUS``. A read right after a configuration or ``SNAPSHOT`` write
+  shows bit 4 or bit 5 set, where it read 0.
+- Timing views. The SRAM paths are timed with the kit's corner spread (1.46
+  late, 0.72 early) in place of 1.10 and 0.90, and the views are new. The
+  registers' mean ``clk`` arrival at SS is 272 ps, against 265 ps in
+  release 1.6, and the banks' 253 ps (Clocks). The budgets are unchanged
+  (Port timing).
+- Rating. The 1.5 GHz rating has +19.1 ps of setup at SS against its goal
+  of 20 ps, and its node bank read +23.3 ps against 30 ps, so a parent that
+  runs the block at 1.5 GHz does so outside its sign-off.
+- IR drop. The block's share at 1.5 GHz is 1.52% on VDD and 1.58% on VSS
+  (Power).
 
 Release 1.6
 -----------
@@ -278,12 +303,12 @@ drop check feeds each of those straps at three points along the pad.
 Static IR drop is limited to 3% per rail over both levels, because the drops
 of the block and the parent add. Both drops rise with the clock rate, so the
 split is set at 1.5 GHz. At the 1.5 GHz workload power of the grade's whole
-sign-off run (120.6 mW at TT, with the banks at 3.34 mW and 1.12 mW), the
-block itself drops 1.53% on VDD (10.7 mV) and 1.59% on VSS (11.1 mV) from the
-pads to the cells. The parent may therefore use 1.47% of VDD and 1.40% of
-VSS (10.3 mV and 9.8 mV at 0.7 V) between its supply and the pads, with its
-own 1.5 GHz currents. At 1.35 GHz (108.7 mW) the block drops 1.38% and
-1.43%, and the parent's drop is lower too, so the same split holds. A parent
+sign-off run (120.8 mW at TT, with the banks at 3.34 mW and 1.12 mW), the
+block itself drops 1.52% on VDD (10.6 mV) and 1.58% on VSS (11.1 mV) from the
+pads to the cells. The parent may therefore use 1.48% of VDD and 1.42% of
+VSS (10.4 mV and 9.9 mV at 0.7 V) between its supply and the pads, with its
+own 1.5 GHz currents. At 1.35 GHz (108.8 mW) the block drops 1.37% and
+1.42%, and the parent's drop is lower too, so the same split holds. A parent
 with another bump plan must run the block's drop check again.
 
 The supply current of each power run is the total power at 0.7 V. The SRAM

@@ -829,7 +829,7 @@ own power runs, and the three together on sign-off's timing and power.
      - The flow's final setup slack was 21.9 ps and hold 2.1 ps on the flow's
        extraction. 75,768 cells in 11,114 um2, with 903 hold buffers.
 
-With all three, the trial's sign-off timing and power met every aim:
+In release 1.6, with all three, the trial's sign-off timing and power met every aim:
 
 .. list-table::
    :header-rows: 1
@@ -855,10 +855,12 @@ With all three, the trial's sign-off timing and power met every aim:
 
 The proofs and checks of the changes are these. ``make equiv`` proves the
 final netlist equal to the RTL, which covers the gates that synthesis
-places. ``make equiv-rtl`` proves the RTL equal to the revision 1.4 RTL
-register by register, reading a library clock gate as the enable of its
-registers, with ``scan_en`` held low, since the scanner's new gate opens for
-scan shift where the old enable did not. A bench of its own counts the
+places. ``make equiv-rtl`` proved the RTL of release 1.6 (69f6d0d) equal to
+the revision 1.4 RTL register by register, reading a library clock gate as
+the enable of its registers, with ``scan_en`` held low, since the scanner's
+new gate opens for scan shift where the old enable did not. Release 1.7
+changes the stream port clears and the STATUS read on purpose, so the proof
+runs at 69f6d0d. A bench of its own counts the
 copies' clock edges against the gate's enable in every lane, and two faults,
 one that removes the gate and one that leaves it open a cycle late, each
 fail it. The scan shift simulation through every chain covers the gate's

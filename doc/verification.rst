@@ -16,7 +16,10 @@ samples at an edge is the value in front of it, so once ``rst_n`` has been
 released, ``query_tready``, ``load_tready`` and ``result_tvalid`` must be low
 in front of every ``clk`` edge at which ``rst_n`` is low, and 1 ps after
 every edge from the third ``clk`` edge of a compute reset. At power-up, whose
-flops start unknown, only the latter applies. ``+test=NAME`` picks
+flops start unknown, only the latter applies. The benches simulate without
+delays, so the time that the three outputs take to fall after ``rst_n`` is
+checked on the layout instead (``make reset-assertion``, specification,
+Resets). ``+test=NAME`` picks
 ``tests/cases/NAME``. The last line of a run is ``BENCH PASS`` or
 ``BENCH FAIL``.
 
