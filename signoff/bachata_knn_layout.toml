@@ -209,4 +209,3 @@ sources.VSS = [
     ["M9", 182.25, 70.4], ["M9", 182.25, 75.6], ["M9", 182.25, 80.8], ["M9", 187.65, 70.4], ["M9", 187.65, 75.6], ["M9", 187.65, 80.8],
     ["M9", 182.25, 113.6], ["M9", 182.25, 118.8], ["M9", 182.25, 124], ["M9", 187.65, 113.6], ["M9", 187.65, 118.8], ["M9", 187.65, 124],
 ]
-
