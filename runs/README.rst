@@ -555,6 +555,61 @@ and are estimates.
      - 11,114
      - 75,768
 
+   * - `release-1.7`_ (clear on the synchronized reset, SRAM corner derates)
+     - 9d56e6f
+     - whole sign-off of both ratings and the 1.5 GHz release run, SIGNOFF PASS; not kept, stream outputs 462 to 579 ps after rst_n at SS
+     - +107.4 (1.35 GHz), +33.4 (1.5 GHz)
+     - 0
+     - +1.0
+     - 69 / 15
+     - 0 (deck)
+     - 11,209
+     - 76,475
+
+   * - `release-1.7`_ (bounds on the port clears, trials)
+     - 9d56e6f and flow changes
+     - routed and ECO'd at 666.7 ps, six builds
+     - -54.97 to +17.86
+     - n/a
+     - +1.02 to +2.64
+     - 48 / 18 to 110 / 32
+     - 0 (router)
+     - n/a
+     - n/a
+
+   * - `release-1.7`_ (clear gate, bound from placement)
+     - 789ca15
+     - whole sign-off of both ratings: SIGNOFF PASS at 1.35 GHz, SIGNOFF FAIL at 1.5 GHz on the 20 ps setup goal
+     - +93.1 (1.35 GHz), +19.1 (1.5 GHz)
+     - 0
+     - +2.0
+     - 106 / 29
+     - 0 (deck)
+     - 11,125
+     - 76,125
+
+   * - `release-1.7`_ (ECO setup target, kept, 1.5 GHz)
+     - 968aef1
+     - whole sign-off of the 1.5 GHz rating, 30 of 31 checks passed, the 20 ps setup goal missed and pending, own checks
+     - +19.1
+     - 0
+     - +2.0
+     - 106 / 29
+     - 0 (deck)
+     - 11,126
+     - 76,125
+
+   * - `release-1.7`_ (ECO setup target, kept, 1.35 GHz)
+     - 968aef1
+     - whole sign-off and release run of the 1.35 GHz rating on the same layout, SIGNOFF PASS, own checks, equivalence, hand-off
+     - +93.1
+     - 0
+     - +2.0
+     - 106 / 29
+     - 0 (deck)
+     - 11,126
+     - 76,125
+
 Cells are standard cells without taps, fill or macros. The placed cell area
 includes the scan flops and the repair buffers, the routed cell area is the
 sign-off command's figure.
@@ -587,3 +642,4 @@ sign-off command's figure.
 .. _speed-1.5-survey: speed-1.5-survey.rst
 .. _release-1.5: release-1.5.rst
 .. _release-1.6: release-1.6.rst
+.. _release-1.7: release-1.7.rst
