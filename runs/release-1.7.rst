@@ -215,7 +215,8 @@ included). The 1.5 GHz release run was not made, since a release run allows
 nothing open. The two ratings ran side by side, each on
 a build of its own in a checkout of its own, and their final DEFs were the
 same file. ``make equiv`` proved the final netlist equal to the RTL
-(EQUIVALENT).
+(EQUIVALENT). CI passed with an empty HOME on a clean clone of e36b57d
+(10 passed, 8.5 minutes), and its flow rebuilt the final DEF byte for byte.
 
 .. code-block:: text
 
