@@ -215,6 +215,10 @@ enables directly and are therefore timed with logic inside the block:
   ``ahb_htrans[1]``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``)
 - ``hresetn``, which resets the fabric registers synchronously
 
+``rst_n`` goes to the clear pins of the reset synchronizer's two flip-flops
+and, through one gate, of the flip-flops of ``query_tready``, ``load_tready``
+and ``result_tvalid`` (`Reset and start-up`_).
+
 ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:8]`` are not read,
 and ``ahb_hresp`` is constant 0. The table lists each port by edge, with its
 layers and the centre coordinates of its pins from the block's lower left

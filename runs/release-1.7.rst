@@ -229,8 +229,8 @@ same file. ``make equiv`` proved the final netlist equal to the RTL
     SIGNOFF OPEN bachata_knn_1500 (not signed off): 31 passed; open: goals; not applicable: antenna, levels
     release run of the 1.35 GHz rating:
     SIGNOFF PASS bachata_knn: 32 passed; not applicable: antenna, levels
-    figures: ... power_mw=120.79 period_ns=0.6667 setup_slack_ns=0.019095
-             hold_slack_ns=0.002037 ... cell_power_mw=38.558
+    figures: ... power_mw=108.83 period_ns=0.7407 setup_slack_ns=0.093095
+             hold_slack_ns=0.002037 ... cell_power_mw=34.738
 
 .. list-table::
    :header-rows: 1
